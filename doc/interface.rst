@@ -1,0 +1,581 @@
+Interface
+=========
+
+This is what can be seen at the ports and registers of ``imsic_top`` and
+``imsic_cluster``. A testbench can be written from it alone. Sizes are given for
+``GUEST_FILES`` = 3, which is the built configuration. Every register is 32 bits,
+reserved bits read 0 and are ignored on write, and every count is of rising
+edges of ``clk`` unless stated otherwise.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 850 MHz (1176 ps). The control clock ``ctl_clk`` is made inside
+the top by gating ``clk`` on alternate cycles, so it runs at 425 MHz with every
+edge on a core edge. The output ``clk_div_phase`` is high in the core cycle that
+ends with a rising edge of ``ctl_clk``, so a control master in the core clock
+domain can find the phase at the boundary. Every ``ctl_`` port is sampled and
+driven on rising edges of ``ctl_clk``.
+
+Both resets are active low and asynchronous at the port, and each level
+synchronizes them in two registers before use. Release is therefore seen two or
+three cycles after the port rises.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - what a reset of this domain alone does
+   * - ``rst_n``
+     - ``clk``: the top's core logic and all four partitions
+     - Clears every pipeline, queue, credit counter, error counter, the
+       doorbell address and every per-file register. After release a clearing
+       sweep writes every row of all 18 SRAMs to zero, which takes 2048 cycles
+       (the MSI table sets the length). Until the sweep ends, ``msi_awready``
+       and every ``req_ready`` stay low. A control request that was in flight
+       when the reset was asserted is answered with SLVERR. A control request
+       that needs the core side waits while the core side is in reset or
+       sweeping, and then completes normally. ``ctl_clk`` and ``clk_div_phase``
+       keep their period and phase. A hart request or MSI that was in flight is
+       dropped without a response.
+   * - ``rst_ctl_n``
+     - ``ctl_clk``: the AXI4-Lite slave of the top
+     - Resets the slave only. MSI translation and delivery go on. A request
+       that the core side had already taken completes in the core side, but
+       its response is discarded (a notice pop whose R handshake has not
+       happened pops nothing). After release, ``ctl_awready`` and
+       ``ctl_arready`` stay low until no such request is outstanding.
+       ``ctl_clk`` and ``clk_div_phase`` keep their period and phase.
+
+The phase register of ``ctl_clk`` restarts only while both resets are asserted.
+Every ready output is forced low by its domain's synchronized reset after the
+output register, so no handshake completes on the first edge of an active
+reset. The first accepted transfer after a reset can come in the first cycle
+in which the ready output is high.
+
+Top ports
+---------
+
+.. list-table:: ``imsic_top`` ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - core clock
+   * - ``rst_n``, ``rst_ctl_n``
+     - in
+     - 1
+     - south
+     - core and control resets, active low
+   * - ``clk_div_phase``
+     - out
+     - 1
+     - south
+     - phase of ``ctl_clk``
+   * - ``hyp_irq``
+     - out
+     - 1
+     - south
+     - high while the notice queue is not empty
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 28
+     - south
+     - chains 0 to 3 are the top's own, chains 4+6n to 9+6n are cluster n's
+   * - ``msi_aw*``
+     - in/out
+     -
+     - south
+     - AXI4 write address: ``awvalid``, ``awready``, ``awid[7:0]``,
+       ``awaddr[63:0]``, ``awlen[7:0]``, ``awsize[2:0]``, ``awuser[7:0]``
+       (device index)
+   * - ``msi_w*``
+     - in/out
+     -
+     - south
+     - AXI4 write data: ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``,
+       ``wlast``
+   * - ``msi_b*``
+     - in/out
+     -
+     - south
+     - AXI4 write response: ``bvalid``, ``bready``, ``bid[7:0]``, ``bresp[1:0]``
+   * - ``ctl_aw*``, ``ctl_w*``, ``ctl_b*``
+     - in/out
+     -
+     - south
+     - AXI4-Lite write: ``awvalid``, ``awready``, ``awaddr[19:0]``, ``wvalid``,
+       ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``, ``bvalid``, ``bready``,
+       ``bresp[1:0]``
+   * - ``ctl_ar*``, ``ctl_r*``
+     - in/out
+     -
+     - south
+     - AXI4-Lite read: ``arvalid``, ``arready``, ``araddr[19:0]``, ``rvalid``,
+       ``rready``, ``rdata[31:0]``, ``rresp[1:0]``
+   * - ``clusterN_req_*``
+     - in/out
+     -
+     - north
+     - hart request of cluster N (0 to 3, west to east): ``req_valid``,
+       ``req_ready``, ``req_op[1:0]``, ``req_hart[3:0]``, ``req_file[1:0]``,
+       ``req_sel[7:0]``, ``req_wdata[31:0]``
+   * - ``clusterN_rsp_*``
+     - in/out
+     -
+     - north
+     - hart response of cluster N: ``rsp_valid``, ``rsp_ready``,
+       ``rsp_data[31:0]``, ``rsp_error``
+   * - ``clusterN_irq``
+     - out
+     - 64
+     - north
+     - interrupt lines of cluster N; ``irq[4h+f]`` belongs to hart h, file f
+
+The cluster ports are wired straight to the partition of that cluster, so
+their behaviour is the partition's, described below.
+
+MSI ingress
+-----------
+
+An MSI is a single-beat 32-bit AXI4 write to the doorbell address. The write
+data is the event number, and ``msi_awuser`` is the device index. The top can
+accept one MSI in every cycle. ``msi_awready`` and ``msi_wready`` are high
+together for a write whose AW and first W beat are both present, so AW and W
+are taken in the same cycle. A W beat may arrive before its AW and then waits.
+
+A write is malformed when any of these holds: ``awaddr`` is not the doorbell
+address (DOORBELL_HI and DOORBELL_LO), ``awlen`` is not 0, ``awsize`` is not 2,
+``wstrb`` is not 4'hF, or ``wlast`` is not 1 on the beat that ``awlen`` makes
+the last. A burst (``awlen`` above 0) is taken in whole, one W beat a cycle,
+and answered with one SLVERR after its last beat, so the next AW always pairs
+with its own first beat. A malformed write increments FORM_COUNT and delivers
+nothing.
+
+Write responses come in the order of the writes, with ``bid`` equal to
+``awid``. ``bresp`` is OKAY when the MSI was routed to its partition or pushed
+into the notice queue, and SLVERR when it was malformed or rejected by
+translation. ``msi_awready`` falls while the response queue (8 entries) is full.
+
+Translation
+-----------
+
+The device table has 256 entries, indexed by ``awuser``. The MSI table has
+2048 entries. An MSI with event ``e`` from device ``d`` reads entry ``d`` of
+the device table and then entry ``base + e`` of the MSI table.
+
+.. list-table:: Device-table entry
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 10:0
+     - base
+     - first MSI-table index of the device's window
+   * - 22:11
+     - size
+     - number of entries in the window, 0 to 2048
+   * - 29:23
+     -
+     - reserved
+   * - 31:30
+     - mode
+     - 0 off, 1 translate, 2 and 3 reserved (treated as off)
+
+.. list-table:: MSI-table entry (39 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 9:0
+     - identity
+     - interrupt identity, 1 to 1023
+   * - 11:10
+     - file
+     - 0 supervisor, 1 to 3 guest file
+   * - 15:12
+     - hart
+     - hart within the cluster
+   * - 17:16
+     - partition
+     - cluster 0 to 3
+   * - 29:18
+     - guest
+     - guest number, carried into the notice queue
+   * - 36:30
+     -
+     - reserved
+   * - 37
+     - resident
+     - the guest's file is loaded in the hart
+   * - 38
+     - valid
+     - the entry is in use
+
+An MSI is rejected, answered with SLVERR and counted in REJECT_COUNT, when its
+device's mode is not 1, when ``e`` is not below the window size, when
+``base + e`` computed in 12 bits exceeds 2047, when the entry is not valid,
+when its identity is 0, or when its file is above ``GUEST_FILES``. Otherwise a
+resident entry sends the MSI to its partition, and a non-resident one pushes a
+notice. While the notice queue is full, an MSI that needs it waits in the
+route stage and holds up every MSI behind it. While a partition has no credit,
+an MSI for it waits in the same way.
+
+A table write from the control port waits for a cycle in which ingress accepts
+nothing, for at most 16 cycles, and then takes one cycle from ingress. An MSI
+whose table read comes before the write sees the old entry, and one whose read
+comes after sees the new entry. An MSI-table entry is always written whole, so
+no MSI sees half of an update.
+
+The status bit DRAINED is 1 when every MSI whose MSI-table read came before the
+most recent MSI-table write has set its pending bit, been pushed into the
+notice queue, or been rejected. Software uses it before it saves or reassigns a
+file: it marks the guest's entries non-resident, then polls DRAINED, popping
+notices while it waits, and only then saves the file.
+
+MSI latency is counted from the rising edge at which the AW and W handshake of
+a single-beat MSI completes to the first rising edge at which the hart's line
+is seen high. It is at most 11 cycles when the MSI meets no other traffic, the
+file's line was low, the identity is enabled, delivery is on and the threshold
+is 0.
+
+Control port
+------------
+
+The AXI4-Lite slave handles one request at a time. When a read and a write are
+both waiting, the one that did not go last goes first, so the order between
+the two channels is free. A write with ``wstrb`` other than 4'hF, and any
+access outside the map, gets SLVERR, changes nothing and reads 0. The address
+is a byte address and bits 1:0 are ignored.
+
+.. list-table:: Control-port map
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x00000
+     - ID
+     - RO
+     - 0x494D_5300 plus ``GUEST_FILES``
+   * - 0x00004
+     - STATUS
+     - RO
+     - [0] READY, the clearing sweep has ended; [1] DRAINED; [2] notice queue
+       not empty; [13:8] notice count, 0 to 32
+   * - 0x00008
+     - DOORBELL_LO
+     - RW
+     - doorbell address bits 31:0, reset 0
+   * - 0x0000C
+     - DOORBELL_HI
+     - RW
+     - doorbell address bits 63:32, reset 0
+   * - 0x00010
+     - NOTICE_POP
+     - RO
+     - [31] valid, [29:0] bits 29:0 of the MSI-table entry of the oldest
+       notice. The entry leaves the queue when the R handshake completes. An
+       empty queue reads 0.
+   * - 0x00014
+     - FORM_COUNT
+     - RW
+     - malformed MSI writes, saturating at 0xFFFF_FFFF; any write clears it
+   * - 0x00018
+     - REJECT_COUNT
+     - RW
+     - MSIs rejected by translation, saturating; any write clears it
+   * - 0x08000 + 4d
+     - DEVICE[d]
+     - RW
+     - device-table entry d, 0 to 255
+   * - 0x10000 + 8i
+     - MSI_LO[i]
+     - RW
+     - a write fills the staging register; a read returns bits 31:0 of entry i
+   * - 0x10004 + 8i
+     - MSI_HI[i]
+     - RW
+     - a write stores {``wdata[6:0]``, staging} into entry i; a read returns
+       bits 38:32 of entry i in [6:0]
+   * - 0x40000 + 0x1000p + 4a
+     - CLUSTER[p]
+     - RW
+     - word ``a`` (0 to 1023) of the configuration map of partition p
+
+STATUS, ID, DOORBELL and the counters are answered at once. Table and
+partition accesses wait for the sweep to end and, for table writes, for the
+idle ingress cycle described above. The staging register is shared by all MSI
+entries; a write of MSI_HI[i] uses whatever MSI_LO write came last.
+
+Partition ports
+---------------
+
+Every partition port is registered at the pin. Sizes are for one partition.
+
+.. list-table:: ``imsic_cluster`` ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - function
+   * - ``hart_req_valid``, ``hart_req_ready``
+     - in, out
+     - 1
+     - north
+     - request handshake
+   * - ``hart_req_op``
+     - in
+     - 2
+     - north
+     - 0 claim, 1 read, 2 set bits, 3 clear bits
+   * - ``hart_req_hart``, ``hart_req_file``
+     - in
+     - 4, 2
+     - north
+     - the file addressed
+   * - ``hart_req_sel``
+     - in
+     - 8
+     - north
+     - indirect register, see below; ignored by a claim
+   * - ``hart_req_wdata``
+     - in
+     - 32
+     - north
+     - bit mask of a set or clear
+   * - ``hart_rsp_valid``, ``hart_rsp_ready``
+     - out, in
+     - 1
+     - north
+     - response handshake
+   * - ``hart_rsp_data``, ``hart_rsp_error``
+     - out
+     - 32, 1
+     - north
+     - read data or claimed identity, and the error flag
+   * - ``irq``
+     - out
+     - 64
+     - north
+     - ``irq[4h+f]``, the line of hart h, file f
+   * - ``msi_valid``
+     - in
+     - 1
+     - south
+     - one MSI, sent only against a credit
+   * - ``msi_hart``, ``msi_file``, ``msi_id``
+     - in
+     - 4, 2, 10
+     - south
+     - its file and identity
+   * - ``msi_credit``
+     - out
+     - 1
+     - south
+     - one-cycle pulse for each MSI whose pending bit has been written
+   * - ``cfg_req_valid``, ``cfg_req_ready``
+     - in, out
+     - 1
+     - south
+     - configuration request handshake
+   * - ``cfg_req_write``, ``cfg_req_addr``, ``cfg_req_wdata``
+     - in
+     - 1, 10, 32
+     - south
+     - a whole-word write or a read of word ``cfg_req_addr``
+   * - ``cfg_rsp_valid``, ``cfg_rsp_data``, ``cfg_rsp_error``
+     - out
+     - 1, 32, 1
+     - south
+     - one-cycle response; the top always takes it
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - 1
+     - south
+     - clock, reset, scan enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 6
+     - south
+     - scan chains 0 to 5
+
+The top starts with 8 credits for each partition. A credit is used when the
+top sends an MSI and comes back as a ``msi_credit`` pulse once that MSI's
+pending bit has been written. The partition's MSI queue holds 8 MSIs.
+
+Interrupt files
+---------------
+
+Each hart has a supervisor file (file 0) and ``GUEST_FILES`` guest files. Each
+file has 1024 pending bits, 1024 enable bits, a delivery bit, a 10-bit
+threshold and a top identity. Identity 0 is never pending. The top identity is
+the lowest identity that is both pending and enabled, or 0 when there is none.
+The line ``irq[4h+f]`` is high when the top identity is not 0, the file is not
+busy, delivery is 1, and the threshold is 0 or above the top identity. Lines
+of files above ``GUEST_FILES`` are always low.
+
+A file is busy from the cycle its request is taken until its top identity has
+been reloaded, for a claim and for a set or clear of a pending or enable word.
+A request to a busy file waits at the port (``hart_req_ready`` stays low), so a
+claim that follows an indirect write always sees its effect.
+
+.. list-table:: Hart operations
+   :header-rows: 1
+
+   * - op
+     - effect
+     - response
+   * - 0 claim
+     - takes the top identity and clears its pending bit; with top identity 0,
+       nothing changes
+     - data: the identity, or 0
+   * - 1 read
+     - none
+     - data: the register selected by ``hart_req_sel``
+   * - 2 set bits
+     - register OR ``hart_req_wdata``
+     - data 0
+   * - 3 clear bits
+     - register AND NOT ``hart_req_wdata``
+     - data 0
+
+A set or clear is applied inside the bank's read-modify-write, so an MSI that
+sets another bit of the same word between the hart's read and its write is
+never lost. A set or clear of a read-only register, a select outside the
+table, or a file above ``GUEST_FILES`` gets ``hart_rsp_error`` = 1, data 0, and
+changes nothing. Responses come in the order of the requests.
+
+.. list-table:: Indirect registers (``hart_req_sel``)
+   :header-rows: 1
+
+   * - select
+     - name
+     - access
+     - contents
+   * - 0x00
+     - DELIVERY
+     - RW
+     - [0] delivery on, reset 0
+   * - 0x01
+     - THRESHOLD
+     - RW
+     - [9:0] threshold, reset 0
+   * - 0x02
+     - TOPID
+     - RO
+     - [9:0] top identity, without claiming it
+   * - 0x40 + k
+     - PENDING[k]
+     - RW
+     - pending bits of identities 32k to 32k+31, k = 0 to 31; bit 0 of word 0
+       reads 0 and cannot be set
+   * - 0x60 + k
+     - ENABLE[k]
+     - RW
+     - enable bits of identities 32k to 32k+31
+
+Configuration map
+-----------------
+
+The control port reaches these registers through CLUSTER[p]. The word address
+``a`` is ``{2'b00, hart[3:0], file[1:0], reg[1:0]}`` for per-file registers and
+``{2'b01, hart[3:0], reg[3:0]}`` for per-hart registers.
+
+.. list-table:: Configuration registers
+   :header-rows: 1
+
+   * - reg
+     - name
+     - access
+     - contents
+   * - per-file 0
+     - DELIVERY
+     - RW
+     - the same register as the hart's DELIVERY
+   * - per-file 1
+     - THRESHOLD
+     - RW
+     - the same register as the hart's THRESHOLD
+   * - per-file 2
+     - TOPID
+     - RO
+     - the top identity
+   * - per-file 3
+     - 
+     - error
+     - reserved
+   * - per-hart 0 to 15
+     - 
+     - error
+     - reserved for per-hart moderation; the final revision defines
+       HOLDOFF (0) and COUNT_THRESHOLD (1) here
+
+Every other word, a write to TOPID, and a file above ``GUEST_FILES`` get
+``cfg_rsp_error`` = 1 and data 0, and change nothing.
+
+Requests that meet
+------------------
+
+.. list-table:: Outcomes where requests meet on one resource
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - hart and control writes of one DELIVERY or THRESHOLD in one cycle
+     - both are applied, the control write last, so its value stays
+   * - MSI, claim and indirect set or clear on one row
+     - each is applied whole, in the order in which the bank takes them.
+       Between an MSI and a hart request that reach the bank together the
+       order is free; from one source the order is kept
+   * - MSI for the identity that a claim takes
+     - an MSI that reaches the bank before the claim's clear merges with the
+       pending bit and is answered by that claim; one that reaches it after
+       sets the bit again and is delivered again
+   * - second claim of a file while its first is in flight
+     - waits until the top identity has been reloaded, so no identity is
+       returned twice
+   * - table write against translation
+     - ordered by the cycle of the table read, as above
+   * - notice push against pop in one cycle
+     - both happen; a pop of an empty queue returns 0 even if a push comes in
+       the same cycle
+   * - MSI for a full notice queue
+     - waits in the route stage; ingress stalls until a pop
+   * - each reset
+     - as in the reset table above
+
+Throughput
+----------
+
+Each partition sustains one MSI and one claim every four cycles, whatever the
+identities, including the case in which every MSI and claim falls in one bank
+and every claim empties its row. ``cluster_cycles_per_msi`` and
+``cluster_cycles_per_claim`` are measured on one partition fed only with MSIs
+for it and claims to it at full rate: the cycles from the first to the last
+credit-limited MSI handshake at the top, and from the first to the last claim
+response, each divided by the count less one. ``ingress_cycles_per_msi`` is
+measured with MSIs spread over all four partitions and ``msi_bready`` held
+high: the cycles from the first to the last AW handshake divided by the count
+less one. ``claim_to_top_cycles`` is counted from the rising edge at which a
+claim's request handshake completes to the first rising edge at which the
+file's line is seen high again, with a second identity pending and enabled; it
+is at most 10.
