@@ -30,10 +30,11 @@ three cycles after the port rises.
    * - ``rst_n``
      - ``clk``: the top's core logic and all four partitions
      - Clears every pipeline, queue, credit counter, error counter, the
-       doorbell address and every per-file register. After release a clearing
-       sweep writes every row of all 18 SRAMs to zero, which takes 2048 cycles
-       (the MSI table sets the length). Until the sweep ends, ``msi_awready``
-       and every ``req_ready`` stay low. A control request that was in flight
+       doorbell address and every per-file register. After release each
+       level sweeps its own SRAMs, writing every row to zero: 2048 cycles at
+       the top (the MSI table sets the length) and 256 cycles in each
+       partition. ``msi_awready`` stays low until the top's sweep ends, and
+       each ``req_ready`` until its partition's sweep ends. A control request that was in flight
        when the reset was asserted is answered with SLVERR. A control request
        that needs the core side waits while the core side is in reset or
        sweeping, and then completes normally. ``ctl_clk`` and ``clk_div_phase``

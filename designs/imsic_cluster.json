@@ -1,0 +1,72 @@
+{
+  "top": "imsic_cluster",
+  "files": [
+    "rtl/imsic_pkg.sv",
+    "rtl/imsic_clock_gate.sv",
+    "rtl/imsic_reset_sync.sv",
+    "rtl/imsic_sram_256x128.sv",
+    "rtl/imsic_find_first.sv",
+    "rtl/imsic_bank.sv",
+    "rtl/imsic_file_state.sv",
+    "rtl/imsic_sched.sv",
+    "rtl/imsic_hart_port.sv",
+    "rtl/imsic_cfg_port.sv",
+    "rtl/imsic_cluster_ingress.sv",
+    "rtl/imsic_cluster.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [],
+  "bench": {
+    "top": "imsic_tb",
+    "files": [
+      "rtl/imsic_sram_2048x39.sv",
+      "rtl/imsic_sram_256x32.sv",
+      "rtl/imsic_clk_div.sv",
+      "rtl/imsic_ingress.sv",
+      "rtl/imsic_translate.sv",
+      "rtl/imsic_router.sv",
+      "rtl/imsic_notice_queue.sv",
+      "rtl/imsic_ctl_slave.sv",
+      "rtl/imsic_top.sv",
+      "model/imsic_model.sv",
+      "tb/imsic_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=smoke"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_cluster0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/imsic_model.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/imsic_cluster/config.mk",
+    "sdc": [
+      "constraints/imsic_cluster.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
