@@ -5,7 +5,6 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${OUT:-$root/build/fourstate}
-kit=$FLOW_HOME/platforms/asap7/verilog
 mkdir -p "$out"
 
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('$root/designs/imsic_top.json'))['files']))")
@@ -13,12 +12,12 @@ rtl=$(python3 -c "import json; print(' '.join(json.load(open('$root/designs/imsi
 cd "$root"
 iverilog -g2012 -o "$out/fourstate.vvp" -s imsic_fourstate_tb \
   tests/models/icg_asap7_lvt.v \
-  "$kit/fakeram_256x128.v" "$kit/fakeram7_2048x39.v" "$kit/fakeram7_256x32.v" \
+  tests/models/fakeram_models.v \
   $rtl tests/fourstate/imsic_fourstate_tb.sv 2>&1 | tee "$out/compile.log"
 
 run() {
   vvp -n "$out/fourstate.vvp" "$@" > "$out/run$*.log" 2>&1 || true
-  tail -n 1 "$out/run$*.log"
+  grep -E '^FOURSTATE (PASS|FAIL)' "$out/run$*.log" | tail -n 1
 }
 
 verdict=$(run)

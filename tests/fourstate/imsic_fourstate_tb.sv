@@ -166,7 +166,7 @@ module imsic_fourstate_tb;
 
     // Check from a few cycles after release through the clearing sweep
     repeat (8) @(posedge clk);
-    for (cycle = 0; cycle < 2400; cycle = cycle + 1) begin
+    for (cycle = 0; cycle < 2400 && unknown_cycles < 5; cycle = cycle + 1) begin
       @(negedge clk);
       if (control_unknown()) begin
         unknown_cycles = unknown_cycles + 1;
