@@ -12,6 +12,28 @@ package imsic_pkg;
   parameter int MSI_CREDITS = 8;
   parameter int NOTICE_DEPTH = 32;
 
+  // Interrupt-file slots of a partition, indexed {hart, file}
+  parameter int SLOTS = HARTS * FILES;
+
+  // Bank operation, from the scheduler into a bank's read stage
+  typedef struct packed {
+    logic        sweep;
+    logic        write_pending;
+    logic        write_enable;
+    logic        set;
+    logic        single;
+    logic [6:0]  index;
+    logic [1:0]  word;
+    logic [31:0] mask;
+    logic        read_back;
+    logic        read_enable;
+    logic        from_msi;
+    logic        hold_busy;
+    logic [3:0]  hart;
+    logic [1:0]  file;
+    logic [2:0]  row;
+  } bank_op_t;
+
   // Hart request operations
   typedef enum logic [1:0] {
     OP_CLAIM = 2'd0,
