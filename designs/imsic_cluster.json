@@ -47,7 +47,14 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=translate",
+      "+test=notice,tables",
+      "+test=files",
+      "+test=race",
+      "+test=ctl_reset,core_reset",
+      "+test=latency",
+      "+test=workload",
+      "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_cluster0"

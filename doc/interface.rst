@@ -156,7 +156,7 @@ An MSI is a single-beat 32-bit AXI4 write to the doorbell address. The write
 data is the event number, and ``msi_awuser`` is the device index. The top can
 accept one MSI in every cycle. ``msi_awready`` and ``msi_wready`` are high
 together for a write whose AW and first W beat are both present, so AW and W
-are taken in the same cycle. A W beat may arrive before its AW and then waits.
+are taken in the same cycle.
 
 A write is malformed when any of these holds: ``awaddr`` is not the doorbell
 address (DOORBELL_HI and DOORBELL_LO), ``awlen`` is not 0, ``awsize`` is not 2,
@@ -169,7 +169,10 @@ nothing.
 Write responses come in the order of the writes, with ``bid`` equal to
 ``awid``. ``bresp`` is OKAY when the MSI was routed to its partition or pushed
 into the notice queue, and SLVERR when it was malformed or rejected by
-translation. ``msi_awready`` falls while the response queue (8 entries) is full.
+translation. At most 8 writes can be outstanding between their AW handshake
+and their B handshake, and ``msi_awready`` is low while 8 are. With
+``msi_bready`` held high this never limits the rate. A W beat that arrives
+before its AW is taken into the ingress register and waits there for it.
 
 Translation
 -----------
@@ -260,8 +263,9 @@ Control port
 
 The AXI4-Lite slave handles one request at a time. When a read and a write are
 both waiting, the one that did not go last goes first, so the order between
-the two channels is free. A write with ``wstrb`` other than 4'hF, and any
-access outside the map, gets SLVERR, changes nothing and reads 0. The address
+the two channels is free. A write with ``wstrb`` other than 4'hF, a write to a
+read-only register, and any access outside the map get SLVERR, change nothing
+and read 0. The address
 is a byte address and bits 1:0 are ignored.
 
 .. list-table:: Control-port map
@@ -320,7 +324,9 @@ is a byte address and bits 1:0 are ignored.
      - RW
      - word ``a`` (0 to 1023) of the configuration map of partition p
 
-STATUS, ID, DOORBELL and the counters are answered at once. Table and
+STATUS, ID, DOORBELL and the counters are answered at once. While the core
+side is in reset, a write of DOORBELL or a counter is answered OKAY and has no
+effect. Table and
 partition accesses wait for the sweep to end and, for table writes, for the
 idle ingress cycle described above. The staging register is shared by all MSI
 entries; a write of MSI_HI[i] uses whatever MSI_LO write came last.

@@ -318,7 +318,8 @@ module imsic_translate
   assign device_write = ready ? (device_grant && ctl_write) : 1'b1;
   assign device_other_addr = ready ? ctl_addr[9:2] : sweep_index[7:0];
   assign device_addr = fire ? fire_device : device_other_addr;
-  assign device_wdata = ready ? ctl_wdata : 32'd0;
+  // Reserved fields are stored as zero, so they read back as zero
+  assign device_wdata = ready ? {ctl_wdata[31:30], 7'd0, ctl_wdata[22:0]} : 32'd0;
 
   imsic_sram_256x32 u_device_table (
     .clk    (clk),
@@ -334,7 +335,7 @@ module imsic_translate
   assign msi_write = !ready || (msi_grant && ctl_write);
   assign msi_other_addr = ready ? ctl_addr[13:3] : sweep_index;
   assign msi_addr = s1_valid ? index_sum[10:0] : msi_other_addr;
-  assign msi_wdata = ready ? {ctl_wdata[6:0], staging} : 39'd0;
+  assign msi_wdata = ready ? {ctl_wdata[6:5], 7'd0, staging[29:0]} : 39'd0;
 
   imsic_sram_2048x39 u_msi_table (
     .clk    (clk),
