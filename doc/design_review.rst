@@ -27,7 +27,7 @@ First review
      - serious
      - Row summaries in flops give the next identity without a second read.
        The bank is ``row[0]`` XOR ``file[0]``.
-     - Bench run with every MSI and claim in one bank and every claim
+     - ``+test=workload``: every MSI and claim in one bank and every claim
        emptying its row, ``cluster_cycles_per_msi`` and
        ``cluster_cycles_per_claim`` at most 4
    * - R2
@@ -37,7 +37,7 @@ First review
      - serious
      - Every write reloads its row's summary by find-first over the new row,
        and the top identity follows the summaries.
-     - Bench: indirect clear of the top identity's enable bit and pending bit,
+     - ``+test=files``: indirect clear of the top identity's enable bit and pending bit,
        after which the line moves to the next identity or drops and the next
        claim returns the next identity
    * - R3
@@ -48,8 +48,8 @@ First review
      - Summaries follow the macro contents in pipeline order, with forwarding
        on one row. A file is busy, with its line masked, while its claim is in
        flight.
-     - Bench: MSI for the top identity in each cycle from two before to four
-       after its claim. No identity is returned twice, and an MSI after the
+     - ``+test=race``: MSI for the top identity in each cycle from eleven
+       before to six after its claim. No identity is returned twice, and an MSI after the
        clear is delivered again.
    * - R4
      - A write with ``awlen`` = 1 was paired with its first W beat only. The
@@ -58,7 +58,7 @@ First review
      - serious
      - A burst is taken in whole against ``awlen`` and answered with one
        SLVERR after its last beat.
-     - Bench: a two-beat write, then W ahead of AW, then a good MSI that must
+     - ``+test=translate``: a two-beat write, then W ahead of AW, then a good MSI that must
        deliver its own identity
    * - R5
      - The divider's toggle register was reset by ``rst_n``. A core reset
@@ -66,9 +66,10 @@ First review
        850 MHz, and its phase moved after release.
      - serious
      - The toggle register is reset only while both resets are asserted.
-     - Bench: core reset alone in mid-traffic, with ``ctl_clk`` keeping its
-       period and ``clk_div_phase`` its phase. The four-state run shows no
-       unknown control output after reset.
+     - ``+test=ctl_reset,core_reset``: core reset alone in mid-traffic, with
+       ``clk_div_phase`` checked in every cycle of every run. The four-state
+       run (``scripts/fourstate.sh``) shows no unknown control output after
+       reset.
    * - R6
      - A core reset during a partition register read left RVALID low for
        good. A control reset during a notice pop lost the notice. A late
@@ -78,8 +79,9 @@ First review
        answers each with SLVERR, and after a control reset the slave takes no
        request until the count is zero. A pop takes effect at its R
        handshake.
-     - Bench: each reset alone with a configuration read and a notice pop in
-       flight, then an access in the first cycle after the reset ends
+     - ``+test=ctl_reset,core_reset``: each reset alone with a configuration
+       read and a notice pop in flight, then an access in the first cycle
+       after the reset ends
    * - R7
      - Taking 52% with the macros counted gave a 126 x 136 um partition, but
        the requirements' step from 52% to 56% for 8% more cells only holds for
@@ -88,38 +90,39 @@ First review
      - Utilization is measured as cell area over core area less macro
        footprints by the project's script. The outline was re-estimated at
        about 122 x 108 um.
-     - Floorplan check script in CI, and the placed run that fixes the
-       outline at RTL freeze
+     - ``scripts/check_floorplan.py`` in CI, and the placed run that fixes
+       the outline at RTL freeze
    * - R8
      - A claim held valid across the first edge of an active reset completed
        its handshake into a register being cleared, and no response came.
      - minor
      - Ready outputs are forced low by the synchronized reset after the pin
        register.
-     - Bench: a request held valid across the start of each reset is not
-       accepted
+     - ``+test=ctl_reset,core_reset``, and in every run a check that no ready
+       output is high during a reset: a request held valid across the start
+       of each reset is not accepted
    * - R9
      - An MSI-table entry with identity 0, or an all-ones write to enable
        word 0, made find-first return 0, which hid the rest of row 0.
      - minor
      - Translation rejects identity 0, and bit 0 of row 0 is held at zero.
-     - Bench: an entry with identity 0 gets SLVERR, and an all-ones enable
-       word 0 leaves the line low
+     - ``+test=translate``: an entry with identity 0 gets SLVERR.
+       ``+test=files``: an all-ones enable word 0 leaves the line low
    * - R10
      - A device window with base 2000 and size 100, hit with event 60, gave
        index 12, which is another device's entry.
      - minor
      - The index is a 12-bit sum, and a carry or an index above 2047 is
        rejected.
-     - Bench: that case gets SLVERR
+     - ``+test=translate``: that case gets SLVERR
    * - R11
      - Bulk table writes, one entry every four core cycles, cut ingress to
        three MSIs in four cycles.
      - minor
      - A table write waits up to 16 cycles for an idle ingress cycle before
        it takes one.
-     - Bench: table writes during a full-rate MSI stream, against the bound
-       in the Interface document
+     - ``+test=notice,tables``: table writes during a full-rate MSI stream,
+       each within its bound and taking at most one ingress cycle
    * - R12
      - With the top's registers balanced to the partitions' insertion delay
        (400 ps or more), south-edge outputs with 640 ps budgets seemed to be
@@ -128,8 +131,9 @@ First review
      - None needed. Port budgets count from the mean clock arrival at the
        level's registers, not from the clock port, and the balance between
        levels stays.
-     - Flat timing script, which reports the south-edge outputs and the
-       balance between levels
+     - The flat timing script across both levels, which reports the
+       south-edge outputs and the balance between levels. Not written yet:
+       it needs the routed databases of both levels.
 
 Second review
 -------------
@@ -154,9 +158,10 @@ A second review of the plan found four more cases.
      - STATUS has a DRAINED bit. In the guest-switch procedure the resident
        bits are cleared first, DRAINED is polled while notices are popped,
        and the file is saved only once DRAINED is 1.
-     - Bench: MSI-table write with MSIs in flight to the guest and the notice
-       queue full. DRAINED rises only after every earlier MSI has landed, and
-       the file saved then holds all of them.
+     - ``+test=notice,tables``: the notice queue is full, a non-resident MSI
+       waits in the route stage and a resident one follows it. Its entry is
+       then made non-resident. DRAINED stays 0 until that MSI has set its
+       pending bit, which happens only after a notice is popped.
    * - S2
      - The hart clears the enable bit of the top identity by an indirect
        write and claims in the next cycle. The claim read the top identity
@@ -164,7 +169,7 @@ A second review of the plan found four more cases.
      - serious
      - A set or clear of a pending or enable word makes the file busy until
        its top identity has been reloaded, so the claim waits.
-     - Bench: claim in the first cycle after an indirect clear of the top
+     - ``+test=files``: claim in the first cycle after an indirect clear of the top
        identity's enable bit, which must return the next identity
    * - S3
      - The hart read a pending word, cleared one bit and wrote the whole word
@@ -172,7 +177,7 @@ A second review of the plan found four more cases.
      - serious
      - The hart operations are claim, read, set bits and clear bits, with
        ``req_wdata`` as a mask applied inside the bank's read-modify-write.
-     - Bench: clear bits on a pending word with an MSI for another bit of the
+     - ``+test=race``: clear bits on a pending word with an MSI for another bit of the
        word in each cycle around it. The MSI's bit survives.
    * - S4
      - The pending count of the moderation rules was undefined. Counting

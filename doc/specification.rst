@@ -55,7 +55,11 @@ macros keep their size and a quarter of their rows is unused. All cell counts
 are estimates, so we take the count at the first synthesis and set
 ``GUEST_FILES`` within its range to come nearest 24,000 cells per partition.
 
-.. first-synthesis count goes here
+The first synthesis of the partition with ``GUEST_FILES`` = 3 gave 25,784
+cells in the flow's own synthesis, against the planned 24,000. With 2 it
+would be about a fifth smaller (19,974 against 25,139 in a generic
+synthesis), so ``GUEST_FILES`` stays at 3, the nearer of the two and the top
+of its range.
 
 .. list-table:: Units of the top
    :header-rows: 1
