@@ -313,15 +313,17 @@ module imsic_router
       .gated_clk   (cfg_rsp_gate_clk[p])
     );
 
-    logic [31:0] stored_data;
+    // No partition register is wider than 10 bits, and the partition
+    // answers bits 31:10 with zero, so only bits 9:0 are stored.
+    logic [9:0]  stored_data;
     logic        stored_error;
 
     always_ff @(posedge cfg_rsp_gate_clk[p]) begin
-      stored_data <= cfg_rsp_data[p];
+      stored_data <= cfg_rsp_data[p][9:0];
       stored_error <= cfg_rsp_error[p];
     end
 
-    assign rsp_data_q[p] = stored_data;
+    assign rsp_data_q[p] = {22'd0, stored_data};
     assign rsp_error_q[p] = stored_error;
   end
 

@@ -106,7 +106,7 @@ module imsic_translate
 
   logic        staging_gate_clk;
   logic        staging_gate_enable;
-  logic [31:0] staging;
+  logic [29:0] staging;
   logic        rsp_gate_clk;
 
   // core-side state after reset
@@ -307,9 +307,9 @@ module imsic_translate
 
   always_ff @(posedge staging_gate_clk) begin
     if (!rst_n) begin
-      staging <= 32'd0;
+      staging <= 30'd0;
     end else begin
-      staging <= ctl_wdata;
+      staging <= ctl_wdata[29:0];
     end
   end
 
@@ -335,7 +335,7 @@ module imsic_translate
   assign msi_write = !ready || (msi_grant && ctl_write);
   assign msi_other_addr = ready ? ctl_addr[13:3] : sweep_index;
   assign msi_addr = s1_valid ? index_sum[10:0] : msi_other_addr;
-  assign msi_wdata = ready ? {ctl_wdata[6:5], 7'd0, staging[29:0]} : 39'd0;
+  assign msi_wdata = ready ? {ctl_wdata[6:5], 7'd0, staging} : 39'd0;
 
   imsic_sram_2048x39 u_msi_table (
     .clk    (clk),

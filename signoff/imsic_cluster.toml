@@ -44,6 +44,11 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to scan flops and stitched into six chains after global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["cfg_rsp_data[10]", "cfg_rsp_data[11]", "cfg_rsp_data[12]", "cfg_rsp_data[13]", "cfg_rsp_data[14]", "cfg_rsp_data[15]", "cfg_rsp_data[16]", "cfg_rsp_data[17]", "cfg_rsp_data[18]", "cfg_rsp_data[19]", "cfg_rsp_data[20]", "cfg_rsp_data[21]", "cfg_rsp_data[22]", "cfg_rsp_data[23]", "cfg_rsp_data[24]", "cfg_rsp_data[25]", "cfg_rsp_data[26]", "cfg_rsp_data[27]", "cfg_rsp_data[28]", "cfg_rsp_data[29]", "cfg_rsp_data[30]", "cfg_rsp_data[31]"]
+reason = "no configuration register of the partition is wider than 10 bits, so the upper bits of a response are always zero"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

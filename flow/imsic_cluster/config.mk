@@ -1,0 +1,43 @@
+# imsic_cluster synthesis settings for ORFS
+
+export DESIGN_NAME     = imsic_cluster
+export DESIGN_NICKNAME = imsic_cluster
+export PLATFORM        = asap7
+
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell jq -r '.files[]' $(PROJECT_ROOT)/designs/imsic_cluster.json))
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/imsic_cluster.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Synthesis at the slow corner in LVT only. SLVT comes in later, cell by cell,
+# from repair_timing, so its share stays under the specification's 35%.
+export CORNER       = WC
+export ASAP7_USE_VT = LVT
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# The stock adder map (FAx1, HAxp5) is slow at this clock, and yosys's own
+# abc pass would only be redone by the flow's.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+
+# Floorplan
+# The width holds the four macros and two 27 um bank channels. The height
+# follows from the utilization target, with placement and repair adding about
+# 4% to the synthesized cells (scan flops included).
+export DIE_WIDTH          = 122.04
+export CORE_UTILIZATION   = 52
+export PLACED_AREA_GROWTH = 1.04
+export MACRO_HALO_X       = 1.08
+export MACRO_HALO_Y       = 0.54
+export MACRO_LEFS         = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export MACRO_LIBS         = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Scan
+export SCAN_CHAINS = 6
+
+# Placement and repair
+export MAX_ROUTING_LAYER = M6
+export PLACE_DENSITY     = 0.60
+export SLVT_MAX_PERCENT  = 35

@@ -1,0 +1,57 @@
+# imsic_top synthesis settings for ORFS
+
+export DESIGN_NAME     = imsic_top
+export DESIGN_NICKNAME = imsic_top
+export PLATFORM        = asap7
+
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell jq -r '.files[]' $(PROJECT_ROOT)/designs/imsic_top.json))
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/imsic_top.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# The partitions are hardened once and placed as blocks, so synthesis keeps
+# imsic_cluster as a black box.
+export SYNTH_BLACKBOXES = imsic_cluster
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/imsic_top/synth_canonicalize.tcl
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+# The partition's macros are listed as well, because its RTL is parsed
+# before it is set aside.
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Same synthesis recipe as the partition
+export CORNER       = WC
+export ASAP7_USE_VT = LVT
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+
+# Floorplan
+# The partitions' row sets the width, and the MSI table with the partitions
+# above it sets the height. The tables stand 10 um above the core's foot,
+# with 20 um of translation logic between them.
+export DIE_WIDTH         = 525
+export DIE_HEIGHT        = 328
+export PARTITION_CHANNEL = 10
+export TABLE_LIFT        = 10
+export TABLE_GAP         = 20
+export MACRO_HALO_X      = 1.08
+export MACRO_HALO_Y      = 0.54
+export PARTITION_VIEWS   = $(PROJECT_ROOT)/build/imsic_cluster/$(REVISION)
+export MACRO_LEFS        = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
+                           $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                           $(PARTITION_VIEWS)/imsic_cluster.lef
+export MACRO_LIBS        = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
+                           $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                           $(PARTITION_VIEWS)/imsic_cluster_slow.lib
+
+# Scan
+export SCAN_CHAINS = 4
+
+# Placement and repair
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY     = 0.60
+export SLVT_MAX_PERCENT  = 35

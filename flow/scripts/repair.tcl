@@ -1,0 +1,45 @@
+# Electrical and setup repair after placement, LVT first, then SLVT within its share
+
+source $::env(FLOW_SCRIPTS)/load.tcl
+read_stage 5_2_stitch
+
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+# Slew, capacitance and fanout
+repair_design -max_utilization 80
+
+# Setup in LVT
+# Repair aims 20 ps above zero, because legalization took back 8 to 9 ps
+# of it on the partition.
+set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 80
+report_stage_timing 5_3_repair_lvt
+
+# Setup with SLVT
+unset_dont_use $slvt_cells
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 80
+
+# SLVT share
+set block [ord::get_db_block]
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isEndCap] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set share [expr {100.0 * $slvt / $cells}]
+puts [format "repair: %d of %d cells in SLVT (%.1f%%)" $slvt $cells $share]
+if {$share > $::env(SLVT_MAX_PERCENT)} {
+  error [format "SLVT share %.1f%% is above %s%%" $share $::env(SLVT_MAX_PERCENT)]
+}
+
+report_stage_timing 5_3_repair
+write_stage 5_3_repair
