@@ -24,7 +24,9 @@ the floorplan is built around, arrives at 611.7 ps and has 479 ps of slack.
 The first early sign-off of the top failed on 88 unconstrained endpoints, the
 top's copies of bits 31:10 of each partition's configuration response, which
 the partition ties to zero. The router now stores only bits 9:0, because no
-partition register is wider.
+partition register is wider. P5 is P4 again with that change: 8,770 cells at
+synthesis, +103.3 ps after detailed placement, and 1,854 um2 of cells placed
+(the area of P3 and P4 is the synthesized figure).
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +43,10 @@ partition register is wider.
      - +117.6 ps
      - +107.5 ps
      - +108.8 ps
+   * - P5
+     - +106.2 ps
+     - +101.0 ps
+     - +103.3 ps
 
 Not checked in these runs: hold, the fast corner, shift-mode timing, the
 clock tree, the balance between the top's tree and the partitions' insertion

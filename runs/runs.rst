@@ -61,3 +61,13 @@ which no run has reached yet. Area is standard-cell area without the macros.
      - not run
      - 1,278
      - :doc:`p3_top_first_place`
+   * - P5
+     - ``imsic_top``
+     - detailed placement
+     - +103.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,854
+     - :doc:`p3_top_first_place`
