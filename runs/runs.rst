@@ -30,7 +30,7 @@ which no run has reached yet. Area is standard-cell area without the macros.
      - not run
      - not run
      - 4,030
-     - :doc:`p1_cluster_first_place`
+     - ``p1_cluster_first_place.rst``
    * - P2
      - ``imsic_cluster``
      - detailed placement
@@ -40,7 +40,7 @@ which no run has reached yet. Area is standard-cell area without the macros.
      - not run
      - not run
      - 4,030
-     - :doc:`p1_cluster_first_place`
+     - ``p1_cluster_first_place.rst``
    * - P3
      - ``imsic_top``
      - detailed placement
@@ -50,7 +50,7 @@ which no run has reached yet. Area is standard-cell area without the macros.
      - not run
      - not run
      - 1,278
-     - :doc:`p3_top_first_place`
+     - ``p3_top_first_place.rst``
    * - P4
      - ``imsic_top``
      - detailed placement
@@ -60,7 +60,7 @@ which no run has reached yet. Area is standard-cell area without the macros.
      - not run
      - not run
      - 1,278
-     - :doc:`p3_top_first_place`
+     - ``p3_top_first_place.rst``
    * - P5
      - ``imsic_top``
      - detailed placement
@@ -70,4 +70,4 @@ which no run has reached yet. Area is standard-cell area without the macros.
      - not run
      - not run
      - 1,854
-     - :doc:`p3_top_first_place`
+     - ``p3_top_first_place.rst``
