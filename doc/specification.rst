@@ -247,7 +247,9 @@ queue is full, the MSI waits in the route stage and ingress stalls behind it.
      - hart line register
 
 The line register is loaded at edge 9, so an MSI that meets no other traffic
-reaches its line in 9 of the 11 cycles allowed. The two cycles left are margin
+reaches its line in 9 of the 11 cycles allowed. The Interface document counts
+to the first edge at which the line is seen high, one edge later, which gives
+the 10 cycles that the testbench measures. The two cycles left are margin
 inside the bound, which would absorb a macro output register or a repeater
 stage if placement forced one. The bound itself cannot move, because it is
 part of the hypervisor's interrupt-latency contract. Latency is measured as
@@ -341,9 +343,10 @@ is free.
      - hart line register
 
 Only the claimed row is read, because the next identity comes from the
-summaries in flops. With a second identity pending and enabled, the line is
-high again after 4 of the 10 cycles allowed, measured as defined in the
-Interface document, section "Throughput".
+summaries in flops. With a second identity pending and enabled, the line
+register is loaded again at edge 4, and the line is seen high at edge 5, which
+is the measure of the Interface document (section "Throughput") and 5 of the
+10 cycles allowed.
 
 Throughput
 ~~~~~~~~~~
