@@ -1,0 +1,267 @@
+# Flat timing of imsic_top with its partitions as netlists, one mode and corner a session.
+# Run by scripts/flat_timing.sh, which sets the FLAT_* variables.
+
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set out $::env(FLAT_OUT)
+set platform $::env(PLATFORM_DIR)
+set parasitics $::env(FLAT_PARASITICS)
+set clocks $::env(FLAT_CLOCKS)
+set balance_limit 30
+file mkdir $out
+
+if {$corner ni {SS FF}} {
+  error "FLAT_CORNER must be SS or FF, not $corner"
+}
+if {$parasitics ni {extracted estimated none} || $clocks ni {propagated ideal}} {
+  error "FLAT_PARASITICS must be extracted, estimated or none, and FLAT_CLOCKS propagated or ideal"
+}
+
+# Libraries of the corner
+# The fakeram views are typical-only and serve every corner.
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    set files [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+    if {[llength $files] != 1} {
+      error "expected one $group $vt $corner library, found [llength $files]"
+    }
+    read_liberty [lindex $files 0]
+  }
+}
+foreach macro {fakeram_256x128 fakeram7_2048x39 fakeram7_256x32} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# Netlists
+# The partition's own netlist stands under each instance, so no Liberty of
+# imsic_cluster is read.
+read_verilog $::env(FLAT_PARTITION_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design imsic_top
+set partitions [get_cells -filter "ref_name == imsic_cluster" *]
+if {[llength $partitions] != 4} {
+  error "expected 4 imsic_cluster instances, found [llength $partitions]"
+}
+foreach partition $partitions {
+  if {![get_property $partition is_hierarchical]} {
+    error "[get_full_name $partition] is a leaf cell, not the partition's netlist"
+  }
+}
+
+# Constraints
+# The top's SDC is read flat. The partition's macros need the derate that
+# the partition's own SDC gives them, because the top's names only its own.
+set ::env(SDC_MODE) $mode
+if {$clocks eq "propagated"} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(FLAT_SDC)
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
+# Parasitics
+# SPEF comes after the SDC, because a load set after it is timed wrongly
+# until the SPEF is read again.
+if {$parasitics ne "none"} {
+  foreach name {FLAT_TOP_SPEF FLAT_PARTITION_SPEF} {
+    if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+      error "$name is not a readable file"
+    }
+  }
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach partition $partitions {
+    read_spef -path [get_full_name $partition] $::env(FLAT_PARTITION_SPEF)
+  }
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  set file [open $out/annotation.rpt w]
+  puts $file $text
+  close $file
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially} $text -> count names partial]} {
+    error "cannot read the parasitic annotation report"
+  }
+
+  # A driver without loads, such as an unused input port, needs none
+  set missing {}
+  foreach name $names {
+    if {[string first / $name] >= 0} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    if {$net eq ""} {
+      continue
+    }
+    set loads 0
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
+        incr loads
+      }
+    }
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {$loads > 0} {
+      lappend missing $name
+    }
+  }
+  if {[llength $names] != $count || $partial > 0} {
+    error "parasitics: $count drivers unannotated and $partial partially, see $out/annotation.rpt"
+  }
+  if {[llength $missing] > 0} {
+    # The placement estimate leaves out nets that join ports without a wire
+    # of their own, so those are noted there and fail only when extracted.
+    if {$parasitics eq "extracted"} {
+      error "parasitics: [llength $missing] loaded drivers unannotated, such as [lindex $missing 0]"
+    }
+    set estimate_gaps $missing
+  }
+}
+
+# Whole design
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $out/hold.rpt
+
+proc worst {args} {
+  set ends [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+set figures {}
+dict set figures setup [worst -path_delay max]
+dict set figures hold [worst -path_delay min]
+
+# Across the boundary, into and out of the partitions
+set into {}
+set out_of {}
+foreach partition $partitions {
+  foreach pin [get_pins [get_full_name $partition]/*] {
+    set direction [get_property $pin direction]
+    if {[get_full_name $pin] ne "[get_full_name $partition]/clk" && $direction eq "input"} {
+      lappend into $pin
+    } elseif {$direction eq "output"} {
+      lappend out_of $pin
+    }
+  }
+}
+foreach {name pins} [list into $into out_of $out_of] {
+  dict set figures ${name}_setup [worst -path_delay max -through $pins]
+  dict set figures ${name}_hold [worst -path_delay min -through $pins]
+  report_checks -path_delay min_max -through $pins -group_path_count 5 -format full_clock_expanded \
+    -digits 1 > $out/boundary_$name.rpt
+}
+
+# South-edge outputs: every output but the cluster ports
+set south [get_ports -filter "direction == output" *]
+set south [lsearch -all -inline -not -glob [lmap port $south {get_full_name $port}] cluster*]
+set south [get_ports $south]
+dict set figures south_setup [worst -path_delay max -to $south]
+dict set figures south_hold [worst -path_delay min -to $south]
+report_checks -path_delay min_max -to $south -group_path_count 10 -format full_clock_expanded \
+  -digits 1 > $out/south_outputs.rpt
+
+# Clock arrival at the flops of each level
+# Each flop counts with the midpoint of its early and late arrival of the
+# rising clock edge, minus the edge's own time.
+set failures {}
+set notes {}
+set groups {}
+set unclocked {}
+foreach pin [all_registers -clock_pins -edge_triggered -clock [get_clocks clk]] {
+  if {![regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set group [expr {[regexp {^(u_cluster\d+)/} $name -> instance] ? $instance : "top"}]
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]
+      || abs($early) > 1e6 || abs($late) > 1e6} {
+    lappend unclocked $name
+    continue
+  }
+  dict lappend groups $group [expr {($early + $late) / 2.0}]
+}
+set file [open $out/clock_arrival.rpt w]
+puts $file [format "%-12s %6s %9s %9s %9s" group flops mean_ps min_ps max_ps]
+set summaries {}
+foreach group [lsort [dict keys $groups]] {
+  set values [dict get $groups $group]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set row [list [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  dict set summaries $group $row
+  puts $file [format "%-12s %6d %9.1f %9.1f %9.1f" $group {*}$row]
+}
+close $file
+if {![dict exists $summaries top] || [dict size $summaries] != 5} {
+  error "clock arrivals found for [dict keys $summaries], not the top and four partitions"
+}
+
+if {[llength $unclocked] > 0} {
+  lappend failures "[llength $unclocked] flops without a clock arrival, such as [lindex $unclocked 0]"
+}
+
+# Balance: the partitions' mean arrivals against the top's
+# Skew is the spread within a level, insertion delay the mean.
+if {$clocks eq "propagated"} {
+  set top_mean [lindex [dict get $summaries top] 1]
+  set balance 0.0
+  set partition_means {}
+  set partition_skew 0.0
+  dict for {group row} $summaries {
+    set balance [expr {max($balance, abs([lindex $row 1] - $top_mean))}]
+    if {$group ne "top"} {
+      lappend partition_means [lindex $row 1]
+      set partition_skew [expr {max($partition_skew, [lindex $row 3] - [lindex $row 2])}]
+    }
+  }
+  dict set figures balance $balance
+  dict set figures top_latency $top_mean
+  dict set figures top_skew [expr {[lindex [dict get $summaries top] 3] - [lindex [dict get $summaries top] 2]}]
+  dict set figures partition_latency [expr {[tcl::mathop::+ {*}$partition_means] / 4.0}]
+  dict set figures partition_skew $partition_skew
+  if {$balance > $balance_limit} {
+    lappend failures "partition and top flops [format %.1f $balance] ps apart, limit $balance_limit"
+  }
+} else {
+  lappend notes "ideal clocks, so clock balance, skew and insertion delay are not measured"
+}
+
+# Verdict of the session
+dict for {name value} $figures {
+  if {![string match *setup $name] && ![string match *hold $name]} {
+    continue
+  }
+  if {$value eq ""} {
+    lappend failures "no path for $name"
+  } elseif {$value < 0} {
+    lappend failures "$name slack [format %.1f $value] ps"
+  }
+}
+if {$parasitics ne "extracted"} {
+  lappend notes "parasitics $parasitics"
+}
+if {[info exists estimate_gaps]} {
+  lappend notes "[llength $estimate_gaps] loaded drivers without estimated parasitics, such as [lindex $estimate_gaps 0]"
+}
+
+set line "flat_timing: $mode $corner"
+dict for {name value} $figures {
+  append line " $name=[expr {$value eq "" ? "none" : [format %.1f $value]}]"
+}
+set file [open $out/summary.txt w]
+puts $file $line
+foreach note $notes {
+  puts $file "note: $note"
+}
+foreach failure $failures {
+  puts $file "fail: $failure"
+}
+close $file
+puts $line
+puts "flat_timing: $mode $corner [expr {[llength $failures] ? "FAIL" : "PASS"}]"
