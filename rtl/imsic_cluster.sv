@@ -100,6 +100,12 @@ module imsic_cluster
   logic [5:0]              write_slot;
   logic                    write_delivery;
   logic [9:0]              write_threshold;
+  logic                    staged_write;
+  logic [5:0]              staged_slot;
+  logic                    staged_delivery;
+  logic [9:0]              staged_threshold;
+  logic                    staged_hit;
+  logic                    staged_clk;
 
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
@@ -239,14 +245,39 @@ module imsic_cluster
   end
 
   // Shared register read and write port, the hart first
-  assign register_slot = hart_register_use ? hart_slot : cfg_slot;
-  assign register_top = slot_top[register_slot];
-  assign register_delivery = slot_delivery[register_slot];
-  assign register_threshold = slot_threshold[register_slot];
-
   assign write_slot = hart_register_write ? hart_slot : cfg_slot;
-  assign write_delivery = reset_n && (hart_register_write ? hart_write_delivery : cfg_write_delivery);
-  assign write_threshold = reset_n ? (hart_register_write ? hart_write_threshold : cfg_write_threshold) : 10'd0;
+  assign write_delivery = hart_register_write ? hart_write_delivery : cfg_write_delivery;
+  assign write_threshold = hart_register_write ? hart_write_threshold : cfg_write_threshold;
+
+  // A write reaches the 64 files one cycle after the port decides it,
+  // because the files are spread over the partition. A read of the same
+  // register in that cycle takes the staged value.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      staged_write <= 1'b0;
+    end else begin
+      staged_write <= hart_register_write || cfg_register_write;
+    end
+  end
+
+  imsic_clock_gate u_staged_gate (
+    .clk         (clk),
+    .enable      (hart_register_write || cfg_register_write),
+    .test_enable (scan_en),
+    .gated_clk   (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    staged_slot <= write_slot;
+    staged_delivery <= write_delivery;
+    staged_threshold <= write_threshold;
+  end
+
+  assign register_slot = hart_register_use ? hart_slot : cfg_slot;
+  assign staged_hit = staged_write && staged_slot == register_slot;
+  assign register_top = slot_top[register_slot];
+  assign register_delivery = staged_hit ? staged_delivery : slot_delivery[register_slot];
+  assign register_threshold = staged_hit ? staged_threshold : slot_threshold[register_slot];
 
   // Interrupt files
   for (genvar hart = 0; hart < HARTS; hart++) begin : g_hart
@@ -265,7 +296,7 @@ module imsic_cluster
         end
 
         assign top_load = (changed_valid[0] && changed_slot[0] == 6'(SLOT)) || (changed_valid[1] && changed_slot[1] == 6'(SLOT));
-        assign register_load = !reset_n || ((hart_register_write || cfg_register_write) && write_slot == 6'(SLOT));
+        assign register_load = !reset_n || (staged_write && staged_slot == 6'(SLOT));
 
         imsic_file_state #(
           .PARITY (1'(file % 2))
@@ -277,8 +308,8 @@ module imsic_cluster
           .bank_index    (summary_index),
           .top_load      (top_load),
           .register_load (register_load),
-          .delivery_in   (write_delivery),
-          .threshold_in  (write_threshold),
+          .delivery_in   (reset_n && staged_delivery),
+          .threshold_in  (reset_n ? staged_threshold : 10'd0),
           .busy          (busy[SLOT]),
           .top_id        (slot_top[SLOT]),
           .delivery      (slot_delivery[SLOT]),
