@@ -12,6 +12,12 @@ module imsic_tb;
   localparam real INGRESS_BOUND = 1.0;
   localparam real CLUSTER_BOUND = 4.0;
 
+  // The line register is loaded at edge 9 of the MSI pipeline, so no MSI can
+  // be seen on its line before edge 10, however quiet its file
+  localparam int MSI_TO_IRQ_FLOOR = 10;
+
+  localparam int ROW_COUNT = 8;
+
   // Run control
   real    period_ns;
   string  test_name;
@@ -165,6 +171,8 @@ module imsic_tb;
   logic        p_rsp_error [CLUSTERS];
   logic [63:0] s_irq [CLUSTERS];
   logic [63:0] p_irq [CLUSTERS];
+  logic [63:0] pp_irq [CLUSTERS];
+  bit          pulse_check_on;
   longint      rise_cycle [CLUSTERS][FILES];
   longint      fall_cycle [CLUSTERS][FILES];
 
@@ -1011,6 +1019,17 @@ module imsic_tb;
       end
     end
 
+    // A line high for a single cycle means a busy file was not masked
+    if (pulse_check_on) begin
+      for (int c = 0; c < CLUSTERS; c++) begin
+        for (int f = 0; f < FILES; f++) begin
+          if (p_irq[c][f] && !s_irq[c][f] && !pp_irq[c][f]) begin
+            fail_once($sformatf("pulse %0d %0d", c, f), $sformatf("cluster %0d irq[%0d] high for one cycle", c, f));
+          end
+        end
+      end
+    end
+
     for (int c = 0; c < CLUSTERS; c++) begin
       for (int f = 0; f < FILES; f++) begin
         if (s_irq[c][f] && !p_irq[c][f]) rise_cycle[c][f] = cycle;
@@ -1047,6 +1066,7 @@ module imsic_tb;
     for (int c = 0; c < CLUSTERS; c++) begin
       p_rsp_data[c] = s_rsp_data[c];
       p_rsp_error[c] = s_rsp_error[c];
+      pp_irq[c] = p_irq[c];
       p_irq[c] = s_irq[c];
     end
 
@@ -1133,6 +1153,7 @@ module imsic_tb;
       p_rsp_error[c] = 1'b0;
       s_irq[c] = '0;
       p_irq[c] = '0;
+      pp_irq[c] = '0;
       for (int f = 0; f < FILES; f++) begin
         rise_cycle[c][f] = -1;
         fall_cycle[c][f] = -1;
@@ -1207,6 +1228,7 @@ module imsic_tb;
     both_reset_end = 0;
     core_ready_seen = 1'b0;
     line_check_on = 1'b1;
+    pulse_check_on = 1'b0;
     notice_hold = 0;
     notice_quiet = 0;
     notice_intent = 0;
@@ -1822,6 +1844,15 @@ module imsic_tb;
     if (msi_b_cycle[tag] <= msi_w_cycle[tag]) fail("long burst answered before its last beat");
     check_reg(ADDR_FORM_COUNT);
 
+    // Bursts of five to nine beats, each followed by a good write
+    for (int len = 4; len <= 8; len++) begin
+      tag = msi_push(DOORBELL, 1, 32'd20, 0, len);
+      void'(msi(1, len));
+    end
+    wait_quiet();
+    if (msi_b_cycle[tag] <= msi_w_cycle[tag]) fail("nine-beat burst answered before its last beat");
+    check_reg(ADDR_FORM_COUNT);
+
     // The response queue fills and stops ingress
     b_ready_mode = 2;
     for (int i = 0; i < 12; i++) void'(msi(1, i));
@@ -2275,19 +2306,161 @@ module imsic_tb;
     drain_file(c, hart, file);
   endtask
 
+  // ---------------------------------------------------------------------
+  // Every file of every cluster, one row at a time
+
+  // Both identities of row r lie in word 4r+1 for an even row and 4r+2 for an
+  // odd one, so a row takes one enable and one pending write. Between them they
+  // set and clear index bits 4:0, and bits 6:5 take both values over the rows.
+  function automatic int row_word(int row);
+    return 4 * row + 1 + row % 2;
+  endfunction
+
+  function automatic int row_identity(int row, int which);
+    return 32 * row_word(row) + (which == 0 ? 1 : 30);
+  endfunction
+
+  function automatic int every_identity(int c, int f);
+    return row_identity((f + c) % ROW_COUNT, (f / ROW_COUNT + c) % 2);
+  endfunction
+
+  // One request to every file of a cluster in slot order, so none meets a busy file
+  function automatic void file_pass(int c, int op, int sel = 0, logic [31:0] wdata = '0);
+    for (int f = 0; f < FILES; f++) void'(hart_push(c, op, f / FILES_PER_HART, f % FILES_PER_HART, sel, wdata));
+  endfunction
+
+  task automatic wait_hart_idle(int c);
+    while (req_queue[c].size() != 0 || rsp_expect[c].size() != 0) tick();
+    tick(HART_SETTLE);
+  endtask
+
+  task automatic cfg_topids(int c);
+    for (int k = 0; k < 4; k++) begin
+      int f;
+      f = (c * 21 + k * 37) % FILES;
+      check_reg(cluster_address(c, cfg_file_word(f / FILES_PER_HART, f % FILES_PER_HART, 2)));
+    end
+  endtask
+
+  task automatic rows_cluster(int c);
+    for (int f = 0; f < FILES; f++) begin
+      if (model.clusters[c].files[f].top != 0) drain_file(c, f / FILES_PER_HART, f % FILES_PER_HART);
+      if (model.clusters[c].files[f].threshold != 0) void'(hart_push(c, OP_CLEAR, f / FILES_PER_HART, f % FILES_PER_HART, SEL_THRESHOLD, 32'h3FF));
+    end
+    file_pass(c, OP_SET, SEL_DELIVERY, 32'h1);
+
+    // Both identities of a row with every other row empty, then two claims,
+    // the second of which finds the high identity alone in its file
+    for (int row = 0; row < ROW_COUNT; row++) begin
+      file_pass(c, OP_SET, SEL_ENABLE + row_word(row), 32'h4000_0002);
+      file_pass(c, OP_SET, SEL_PENDING + row_word(row), 32'h4000_0002);
+      file_pass(c, OP_CLAIM);
+      file_pass(c, OP_CLAIM);
+    end
+    file_pass(c, OP_CLAIM);
+    wait_hart_idle(c);
+  endtask
+
+  // Requests to one file are a pass apart and each leaves it busy until its
+  // top identity is reloaded, so no line may rise for a single cycle meanwhile
+  task automatic every_row();
+    pulse_check_on = 1'b1;
+    fork
+      rows_cluster(0);
+      rows_cluster(1);
+      rows_cluster(2);
+      rows_cluster(3);
+    join
+    pulse_check_on = 1'b0;
+  endtask
+
+  task automatic every_file_table();
+    set_doorbell(DOORBELL);
+    program_device(1, 512, CLUSTERS * FILES, 1);
+    for (int n = 0; n < CLUSTERS * FILES; n++) begin
+      map_route(512 + n, n % CLUSTERS, n / CLUSTERS / FILES_PER_HART, n / CLUSTERS % FILES_PER_HART,
+                every_identity(n % CLUSTERS, n / CLUSTERS));
+    end
+  endtask
+
+  // Empty file, delivery on, threshold 0 and the identity enabled
+  task automatic ready_for_msi(int c);
+    for (int f = 0; f < FILES; f++) begin
+      int hart, file, identity;
+      interrupt_file state;
+      hart = f / FILES_PER_HART;
+      file = f % FILES_PER_HART;
+      identity = every_identity(c, f);
+      state = model.clusters[c].files[f];
+      if (state.top != 0) drain_file(c, hart, file);
+      if (state.is_pending(identity)) void'(hart_push(c, OP_CLEAR, hart, file, SEL_PENDING + identity / 32, 32'h1 << (identity % 32)));
+      if (!state.is_enabled(identity)) void'(hart_push(c, OP_SET, hart, file, SEL_ENABLE + identity / 32, 32'h1 << (identity % 32)));
+      if (!state.delivery) void'(hart_push(c, OP_SET, hart, file, SEL_DELIVERY, 32'h1));
+      if (state.threshold != 0) void'(hart_push(c, OP_CLEAR, hart, file, SEL_THRESHOLD, 32'h3FF));
+    end
+  endtask
+
+  // One MSI to every file with its line timed
+  task automatic every_file();
+    int tags [CLUSTERS * FILES];
+    int fastest, slowest;
+    longint base;
+
+    fork
+      ready_for_msi(0);
+      ready_for_msi(1);
+      ready_for_msi(2);
+      ready_for_msi(3);
+    join
+    wait_quiet(8);
+
+    // Each partition takes one MSI every four cycles, so no MSI meets another
+    base = cycle + 4;
+    for (int n = 0; n < CLUSTERS * FILES; n++) tags[n] = msi(1, n, base + n);
+    wait_quiet();
+    fastest = 1000;
+    slowest = 0;
+    for (int n = 0; n < CLUSTERS * FILES; n++) begin
+      int c, f, latency;
+      c = n % CLUSTERS;
+      f = n / CLUSTERS;
+      latency = int'(rise_cycle[c][f] - msi_aw_cycle[tags[n]]);
+      if (latency < MSI_TO_IRQ_FLOOR || latency > MSI_TO_IRQ_BOUND) begin
+        fail($sformatf("cluster %0d hart %0d file %0d: line seen %0d cycles after its MSI", c, f / FILES_PER_HART, f % FILES_PER_HART, latency));
+      end
+      if (latency < fastest) fastest = latency;
+      if (latency > slowest) slowest = latency;
+    end
+    $display("bench: one MSI to each of %0d files, seen on its line after %0d to %0d cycles", CLUSTERS * FILES, fastest, slowest);
+
+    // TOPID through the configuration map, with a different identity in each file
+    for (int c = 0; c < CLUSTERS; c++) cfg_topids(c);
+    for (int c = 0; c < CLUSTERS; c++) file_pass(c, OP_CLAIM);
+    wait_quiet(8);
+  endtask
+
+  // The MSI table for every file is written while the hart ports work
   task automatic test_files();
     fork
-      files_cluster(0);
-      files_cluster(1);
-      files_cluster(2);
-      files_cluster(3);
+      every_file_table();
+      begin
+        every_row();
+        fork
+          files_cluster(0);
+          files_cluster(1);
+          files_cluster(2);
+          files_cluster(3);
+        join
+        for (int c = 0; c < CLUSTERS; c++) begin
+          audit_file(c, 15, 3);
+          audit_file(c, c, 1);
+        end
+        wait_quiet(8);
+      end
     join
     wait_quiet();
+    every_file();
     delivery_meet();
-    for (int c = 0; c < CLUSTERS; c++) begin
-      audit_file(c, 15, 3);
-      audit_file(c, c, 1);
-    end
   endtask
 
   // ---------------------------------------------------------------------
@@ -2396,6 +2569,52 @@ module imsic_tb;
     hart_do(c, OP_CLEAR, hart, c, SEL_PENDING + x / 32, 32'hFFFF_FFFF);
   endtask
 
+  // Claims and MSIs in one bank of one partition take turns, so the claims keep
+  // their rate while the MSI stream is limited by credits
+  task automatic bank_share_setup();
+    for (int p = 0; p < CLUSTERS; p++) begin
+      map_route(8 + 2 * p, p, 8, 1, 148);
+      map_route(9 + 2 * p, p, 8, 1, 20);
+      for (int n = 0; n < 8; n++) begin
+        for (int row = 0; row < 2; row++) begin
+          void'(hart_push(p, OP_SET, 12 + n / 2, (n % 2) * 2, SEL_PENDING + 4 * row, 32'hE0));
+          void'(hart_push(p, OP_SET, 12 + n / 2, (n % 2) * 2, SEL_ENABLE + 4 * row, 32'hE0));
+        end
+      end
+    end
+    wait_quiet(8);
+  endtask
+
+  task automatic bank_share(int p, int bank);
+    int msi_tags [$];
+    int claim_tags [$];
+    longint first, last;
+    int during;
+    real msi_rate;
+
+    for (int k = 0; k < 3; k++) begin
+      for (int n = 0; n < 8; n++) claim_tags.push_back(hart_push(p, OP_CLAIM, 12 + n / 2, (n % 2) * 2));
+    end
+    for (int i = 0; i < 17; i++) msi_tags.push_back(msi(1, 8 + 2 * p + bank));
+    wait_quiet(8);
+
+    // Ingress buffers the AW handshakes, so the rate is taken from the write
+    // responses, from the first MSI that waited for a credit to the last
+    first = msi_b_cycle[msi_tags[9]];
+    last = msi_b_cycle[msi_tags[16]];
+    msi_rate = real'(last - first) / 7.0;
+    during = 0;
+    foreach (claim_tags[i]) begin
+      if (rsp_cycle[claim_tags[i]] > first && rsp_cycle[claim_tags[i]] <= last) during++;
+    end
+    $display("bench: partition %0d bank %0d: %0.2f cycles per MSI, %0d claims answered in those %0d cycles",
+             p, bank, msi_rate, during, last - first);
+    if (msi_rate > CLUSTER_BOUND) fail($sformatf("partition %0d bank %0d: %0.2f cycles per MSI beside claims", p, bank, msi_rate));
+    if (real'(during) < real'(last - first) / CLUSTER_BOUND - 2.0) begin
+      fail($sformatf("partition %0d bank %0d: only %0d claims answered in %0d cycles of MSIs", p, bank, during, last - first));
+    end
+  endtask
+
   task automatic test_race();
     race_setup();
     fork
@@ -2415,6 +2634,16 @@ module imsic_tb;
         join
       end
     end
+    wait_quiet(8);
+    bank_share_setup();
+    for (int p = 0; p < CLUSTERS; p++) begin
+      bank_share(p, 0);
+      bank_share(p, 1);
+    end
+
+    // Every credit has come back, so a table write leaves DRAINED set
+    map_route(8, 0, 8, 1, 148);
+    check_reg(ADDR_STATUS);
   endtask
 
   // ---------------------------------------------------------------------
@@ -2518,7 +2747,9 @@ module imsic_tb;
     tick(2);
     status_tag = ctl_push(1'b0, ADDR_STATUS, '0, 4'hF, 1'b1);
     wait_tag = ctl_push(1'b0, cluster_address(1, cfg_file_word(14, 2, 1)));
-    tick(4);
+
+    // Long enough that the partition read starts while the core side is still in reset
+    tick(40);
     want_rst_n = 1'b1;
     ctl_wait(ctl_tag);
     if (ctl_resp[ctl_tag] !== RESP_SLVERR) fail("control request in flight at a core reset not answered with SLVERR");
@@ -2556,7 +2787,7 @@ module imsic_tb;
   // Control reset alone, in mid-traffic
 
   task automatic test_ctl_reset();
-    int pop_tag, hi_tag, held_tag, tag;
+    int pop_tag, hi_tag, read_tag, held_tag, tag;
     longint base, last_old, first_new, ready_cycle;
     logic [38:0] entry;
 
@@ -2597,6 +2828,44 @@ module imsic_tb;
     want_rst_ctl_n = 1'b1;
     ctl_wait(held_tag);
     if (ctl_hs_cycle[held_tag] <= ctl_release_cycle) fail("request held across a control reset taken during the reset");
+    while (last_ctl_edge == cycle) tick();
+    held_tag = ctl_push(1'b1, ADDR_DOORBELL_HI, 32'h0C7B_0001);
+    want_rst_ctl_n = 1'b0;
+    tick(8);
+    want_rst_ctl_n = 1'b1;
+    ctl_wait(held_tag);
+    if (ctl_hs_cycle[held_tag] <= ctl_release_cycle) fail("write held across a control reset taken during the reset");
+    check_reg(ADDR_DOORBELL_HI);
+
+    // A read taken while a write waits for bready is dropped by the reset, and
+    // so is a write taken while a read waits for rready
+    for (int round = 0; round < 2; round++) begin
+      int first_tag, second_tag;
+      if (round == 0) begin
+        check_reg(ADDR_ID);
+        ctl_bready_mode = 2;
+        first_tag = ctl_push(1'b1, ADDR_DOORBELL_LO, 32'h0C7B_0002, 4'hF, 1'b0, 0, 0, 0, 1'b1);
+        second_tag = ctl_push(1'b0, ADDR_DOORBELL_HI);
+      end else begin
+        write_reg(ADDR_DOORBELL_HI, 32'h0C7B_0003);
+        ctl_rready_mode = 2;
+        first_tag = ctl_push(1'b0, ADDR_DOORBELL_LO, '0, 4'hF, 1'b0, 0, 0, 0, 1'b1);
+        second_tag = ctl_push(1'b1, ADDR_DOORBELL_LO, 32'h0C7B_0004);
+      end
+      while (!ctl_resp_cycle.exists(first_tag) || !ctl_hs_cycle.exists(second_tag)) tick();
+      tick(6);
+      want_rst_ctl_n = 1'b0;
+      tick(6);
+      ctl_bready_mode = 0;
+      ctl_rready_mode = 0;
+      want_rst_ctl_n = 1'b1;
+      tick(2);
+      if (!ctl_dropped.exists(first_tag) || !ctl_dropped.exists(second_tag)) fail("requests taken before a control reset were not dropped");
+      tick(24);
+      check_reg(ADDR_DOORBELL_LO);
+      check_reg(ADDR_DOORBELL_HI);
+    end
+    set_doorbell(DOORBELL);
 
     // A table write delayed by full-rate ingress outlives a control reset
     map_target(20, 0, 9, 2, 77);
@@ -2607,14 +2876,21 @@ module imsic_tb;
     entry = msi_entry(1'b0, 1'b1, 0, 0, 9, 2, 77);
     write_reg(msi_lo_address(20), entry[31:0]);
     mark_alternative(2, 20, entry);
-    hi_tag = ctl_push(1'b1, msi_hi_address(20), {25'd0, entry[38:32]});
+
+    // A read taken with the write waits behind it and must not disturb the
+    // write that the core side finishes after the reset
+    check_reg(ADDR_ID);
+    hi_tag = ctl_push(1'b1, msi_hi_address(20), {25'd0, entry[38:32]}, 4'hF, 1'b0, 0, 0, 0, 1'b1);
+    read_tag = ctl_push(1'b0, msi_lo_address(21));
     while (!ctl_hs_cycle.exists(hi_tag)) tick();
+    if (!ctl_hs_cycle.exists(read_tag)) fail("read not taken together with the table write");
     tick(2);
     want_rst_ctl_n = 1'b0;
     tick(4);
     want_rst_ctl_n = 1'b1;
     tag = ctl_push(1'b0, ADDR_ID);
     ctl_wait(tag);
+    if (!ctl_dropped.exists(read_tag)) fail("read held at a control reset was not dropped");
     ready_cycle = ctl_hs_cycle[tag];
     wait_quiet();
     last_old = -1;
@@ -2798,6 +3074,7 @@ module imsic_tb;
       wait_msi(tag);
       latency = int'(seen - msi_aw_cycle[tag]);
       if (seen < 0) fail($sformatf("MSI %0d never raised its line", n));
+      else if (latency < MSI_TO_IRQ_FLOOR) fail($sformatf("MSI %0d raised its line after %0d cycles, ahead of the pipeline", n, latency));
       else if (latency > worst_msi) worst_msi = latency;
       tick(16);
       drain_file(c, hart, file);
