@@ -254,7 +254,8 @@ notices while it waits, and only then saves the file.
 
 MSI latency is counted from the rising edge at which the AW and W handshake of
 a single-beat MSI completes to the first rising edge at which the hart's line
-is seen high. It is at most 11 cycles when the MSI meets no other traffic, the
+is seen high. The line is sampled just before each edge, so a line
+register loaded at edge 9 is seen high at edge 10. It is at most 11 cycles when the MSI meets no other traffic, the
 file's line was low, the identity is enabled, delivery is on and the threshold
 is 0.
 

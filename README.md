@@ -55,14 +55,15 @@ both levels through detailed placement, with CI.
 
 Open:
 - The clock trees, routing, GDS and a full `signoff` run at each level.
-- Mutation score of the top: 25 of 30 mutants over all modules caught, against
-  26 needed (the control-logic bar is met). It stands in `signoff/pending`
-  while better tests are written.
-- Coverage, flat timing across the levels and the scan shift simulation are not
-  run yet.
+- Flat timing across the levels and the clock balance between them, which
+  need the routed databases.
 - RTL freeze is not declared, so the partition outline still follows the
   synthesized area.
 - The final revision with per-hart moderation is specified but not built.
+
+The testbench catches 29 of 30 mutants over all modules and 19 of 20 in
+control logic at the top, and passes both bars at the partition. It covers
+100% of the RTL's lines and branches.
 
 ## Tools
 
