@@ -12,7 +12,8 @@ export PROJECT_ROOT := $(CURDIR)
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
 
-STAGES := synth floorplan pdn scan global_place stitch repair place views check check_settings image ci
+STAGES := synth floorplan pdn scan global_place stitch repair place cts cts_repair grt fill drt eco final gds views \
+  check check_settings image routed_image ci
 
 cluster-%:
 	@$(MAKE) --no-print-directory LEVEL=imsic_cluster $*
@@ -20,8 +21,10 @@ cluster-%:
 top-%:
 	@$(MAKE) --no-print-directory LEVEL=imsic_top $*
 
-# The top is placed with the partition's placed views.
+# The top is placed with the routed partition's views, and its GDS takes
+# the partition's.
 $(addprefix top-,floorplan pdn scan global_place stitch repair place check image ci): cluster-views
+top-gds: cluster-gds cluster-views
 
 ifdef LEVEL
 
@@ -34,6 +37,8 @@ STAGE := flow/scripts/run_stage.sh
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 LOAD := flow/scripts/load.tcl $(SDC_FILE) flow/$(LEVEL)/config.mk $(MACRO_LIBS)
 RTL := $(shell jq -r '.files[]' designs/$(LEVEL).json)
+export MACRO_LEFS
+export GDS_INPUTS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(MACRO_GDS)
 
 .PHONY: $(STAGES)
 
@@ -80,11 +85,65 @@ place: repair
 	  $(OPENROAD) flow/scripts/detail_place.tcl
 	@cat $(RUN)/reports/5_4_detail_place.summary
 
-# Abstract and timing views of the placed partition, one corner a session
-views: place
+# Clock tree, then setup and hold repair at the slow and fast corners
+cts: place
+	@$(STAGE) $(RUN)/6_1_cts.stamp $(RUN)/logs/6_1_cts.log $(RUN)/5_4_detail_place.odb flow/scripts/cts.tcl \
+	  flow/scripts/partition_clock.tcl $(LOAD) $(PARTITION_LIBS) -- \
+	  $(OPENROAD) flow/scripts/cts.tcl
+	@cat $(RUN)/reports/6_1_cts.summary
+
+# REPAIR_SESSIONS lists the sessions of a repair and the corners loaded in
+# each, as SS,FF for both in one. With a generated clock, several corners in
+# one session give its fast latency up to the clock gate from the slow
+# corner, and hold repair then chases misses that are not there.
+REPAIR_SESSIONS ?= SS,FF
+cts_repair: cts
+	@$(STAGE) $(RUN)/6_2_cts_repair.stamp $(RUN)/logs/6_2_cts_repair.log $(RUN)/6_1_cts.odb \
+	  flow/scripts/cts_repair.tcl $(LOAD) -- \
+	  sh -c 'from=6_1_cts; for corners in $(REPAIR_SESSIONS); do \
+	    LIB_CORNERS="$$(echo $$corners | tr , " ")" REPAIR_FROM=$$from $(OPENROAD) flow/scripts/cts_repair.tcl || exit 1; \
+	    from=6_2_cts_repair; done'
+	@cat $(RUN)/reports/6_2_cts_repair.summary
+
+# Routing: global route with repair and antennas, fill, detailed route, and
+# an ECO round on the routed database
+grt: cts_repair
+	@LIB_CORNERS="SS FF" $(STAGE) $(RUN)/7_1_grt.stamp $(RUN)/logs/7_1_grt.log $(RUN)/6_2_cts_repair.odb \
+	  flow/scripts/global_route.tcl $(LOAD) -- \
+	  $(OPENROAD) flow/scripts/global_route.tcl
+	@cat $(RUN)/reports/7_1_grt.summary
+
+fill: grt
+	@$(STAGE) $(RUN)/7_2_fill.stamp $(RUN)/logs/7_2_fill.log $(RUN)/7_1_grt.odb flow/scripts/fill.tcl $(LOAD) -- \
+	  $(OPENROAD) flow/scripts/fill.tcl
+
+drt: fill
+	@$(STAGE) $(RUN)/7_3_drt.stamp $(RUN)/logs/7_3_drt.log $(RUN)/7_2_fill.odb flow/scripts/detail_route.tcl $(LOAD) -- \
+	  $(OPENROAD) flow/scripts/detail_route.tcl
+	@cat $(RUN)/reports/7_3_drt.summary
+
+eco: drt
+	@$(STAGE) $(RUN)/8_eco.stamp $(RUN)/logs/8_eco.log $(RUN)/7_3_drt.odb flow/scripts/eco.tcl $(LOAD) -- \
+	  sh -c 'from=7_3_drt; for corners in $(REPAIR_SESSIONS); do \
+	    LIB_CORNERS="$$(echo $$corners | tr , " ")" ECO_FROM=$$from $(OPENROAD) flow/scripts/eco.tcl || exit 1; \
+	    from=8_eco; done'
+	@cat $(RUN)/reports/8_eco.summary
+
+# Final database and DEF, parasitics and timing at every corner
+final: eco
+	@LIB_CORNERS="SS TT FF" $(STAGE) $(RUN)/final.stamp $(RUN)/logs/final.log $(RUN)/8_eco.odb flow/scripts/final.tcl $(LOAD) -- \
+	  $(OPENROAD) flow/scripts/final.tcl
+	@cat $(RUN)/reports/final.summary
+
+gds: final
+	@$(STAGE) $(RUN)/gds.stamp $(RUN)/logs/gds.log $(RUN)/final.def flow/scripts/gds.sh $(GDS_INPUTS) -- \
+	  flow/scripts/gds.sh
+
+# Abstract and timing views of the routed partition, one corner a session
+views: final
 	@for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner $(STAGE) $(RUN)/views_$$corner.stamp $(RUN)/logs/views_$$corner.log \
-	    $(RUN)/5_4_detail_place.odb flow/scripts/views.tcl $(LOAD) -- \
+	    $(RUN)/final.odb $(RUN)/final.spef flow/scripts/views.tcl $(LOAD) -- \
 	    $(OPENROAD) flow/scripts/views.tcl || exit 1; \
 	done
 
@@ -95,10 +154,14 @@ check: place
 check_settings:
 	@openroad -python -exit scripts/check_floorplan.py
 
-# Picture for runs/
+# Pictures for runs/
 image: place
 	@IMAGE_FILE=runs/$(LEVEL)_$(REVISION)_placed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/scripts/image.tcl > $(RUN)/logs/image.log 2>&1
+
+routed_image: final
+	@IMAGE_FILE=runs/$(LEVEL)_$(REVISION)_routed.png IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/scripts/image.tcl > $(RUN)/logs/routed_image.log 2>&1
 
 # Continuous integration: through global placement and scan stitching, then
 # the flow's own checks

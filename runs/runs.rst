@@ -3,10 +3,11 @@ Runs
 
 Every run of the flow that decided something, failed ones included. Timing is
 at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup uncertainty, the 10% derate on
-the typical-only SRAM views, scan flops and clock gates in, ideal clocks and
-placement parasitics, so every figure through an SRAM is an estimate. Hold,
-routing overflow and DRC are not measured before the clock tree and routing,
-which no run has reached yet. Area is standard-cell area without the macros.
+the typical-only SRAM views and scan flops and clock gates in, so every figure
+through an SRAM is an estimate. Placement runs use ideal clocks and placement
+parasitics, and the routing run uses the built clock tree and global-route
+parasitics. Hold, overflow and DRC are given only where a run reached them.
+Area is standard-cell area without the macros.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +72,13 @@ which no run has reached yet. Area is standard-cell area without the macros.
      - not run
      - 1,854
      - ``p3_top_first_place.rst``
+   * - P6
+     - ``imsic_cluster``
+     - global route (detailed route unfinished)
+     - −54.0
+     - −3.72
+     - +10.5 (FF)
+     - 0
+     - not run
+     - 4,063
+     - ``p6_cluster_first_route.rst``

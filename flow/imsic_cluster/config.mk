@@ -41,3 +41,11 @@ export SCAN_CHAINS = 6
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY     = 0.60
 export SLVT_MAX_PERCENT  = 35
+
+# Clock tree and routing
+# Runs repeat exactly only at a fixed thread count, so it is set here.
+export NUM_CORES = 8
+# Hold is repaired 20 ps above zero, because a partition's hold reads 4 to
+# 6 ps worse in flat timing than alone.
+export SETUP_MARGIN = 10
+export HOLD_MARGIN  = 20

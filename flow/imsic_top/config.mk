@@ -55,3 +55,16 @@ export SCAN_CHAINS = 4
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY     = 0.60
 export SLVT_MAX_PERCENT  = 35
+
+# Clock tree and routing
+# Runs repeat exactly only at a fixed thread count, so it is set here.
+export NUM_CORES = 4
+# The partitions' clock pins are fed early by their own insertion delay.
+# Hold is repaired 20 ps above zero, as in the partition.
+export PARTITIONS   = imsic_cluster
+export MACRO_GDS    = $(PARTITION_VIEWS)/final.gds
+export SETUP_MARGIN = 10
+export HOLD_MARGIN  = 20
+# ctl_clk is generated at a clock gate, so each repair session loads one corner.
+export REPAIR_SESSIONS = SS FF
+export SCAN_HOLD_SPLIT = 1

@@ -1,14 +1,20 @@
-# Picture of the placed level: cells, macros and keep-outs, without wires
+# Picture of the placed level (cells, macros and keep-outs) or of the routed
+# one with its wires
 
 source $::env(FLOW_SCRIPTS)/load.tcl
-read_db $run_dir/5_4_detail_place.odb
+set stage 5_4_detail_place
+if {[info exists ::env(IMAGE_STAGE)]} {
+  set stage $::env(IMAGE_STAGE)
+}
+read_db $run_dir/$stage.odb
+set ::routed [expr {$stage ne "5_4_detail_place"}]
 
 # The viewer leaves out cells smaller than about a pixel, so a level wider
 # than the picture is shown by its placement density instead.
 set width 600
 set die [[ord::get_db_block] getDieArea]
 set microns_per_pixel [expr {double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron] / $width}]
-set ::density [expr {$microns_per_pixel > 0.25}]
+set ::density [expr {$microns_per_pixel > 0.25 && !$::routed}]
 
 # The display controls take effect only in a GUI session, here a hidden one.
 gui::show {
@@ -17,6 +23,8 @@ gui::show {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Layers/*" visible $::routed
+  gui::set_display_controls "Nets/*" visible $::routed
   gui::set_display_controls "Heat Maps/Placement Density" visible $::density
   gui::fit
   save_image -width $::width $::env(IMAGE_FILE)

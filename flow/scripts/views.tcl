@@ -1,4 +1,4 @@
-# Abstract LEF and one corner's Liberty of the placed partition
+# Abstract LEF and one corner's Liberty of the routed partition
 
 set corner $::env(VIEW_CORNER)
 set ::env(LIB_CORNER) [dict get {slow SS typical TT fast FF} $corner]
@@ -7,8 +7,11 @@ set ::env(LIB_CORNER) [dict get {slow SS typical TT fast FF} $corner]
 set ::env(SDC_NO_DRIVERS) 1
 
 source $::env(FLOW_SCRIPTS)/load.tcl
-read_stage 5_4_detail_place
-estimate_parasitics -placement
+read_db $run_dir/final.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef $run_dir/final.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $run_dir/${design}_$corner.lib
 if {$corner eq "slow"} {

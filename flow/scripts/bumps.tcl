@@ -1,0 +1,40 @@
+# Bump feed points of the top's grid, printed as the sign-off [power] sources
+#
+# Each rail has its bumps on a 50 um square grid, VSS's shifted half a pitch
+# in x from VDD's. A bump lands on the M9 strap of its rail nearest to it,
+# at the point level with its centre.
+
+read_db $::env(RUN_DIR)/3_pdn.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set pitch 50.0
+
+# The M9 straps run north to south.
+foreach {rail shift} {VDD 0.0 VSS 25.0} {
+  set straps {}
+  foreach swire [[$block findNet $rail] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      }
+    }
+  }
+  if {![llength $straps]} {
+    error "no M9 straps on $rail"
+  }
+  set points {}
+  for {set x [expr {$pitch / 2}]} {$x < [$die xMax] / double($dbu)} {set x [expr {$x + $pitch}]} {
+    set nearest [lindex [lsort -real -index 0 [lmap strap $straps {
+      list [expr {abs([lindex $strap 0] - $x)}] {*}$strap
+    }]] 0]
+    lassign $nearest distance strap_x y_min y_max
+    for {set y [expr {$pitch / 2 + $shift}]} {$y < $y_max} {set y [expr {$y + $pitch}]} {
+      if {$y > $y_min} {
+        lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
+      }
+    }
+  }
+  puts "sources.$rail = \[[join $points {, }]\]"
+}

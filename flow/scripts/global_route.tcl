@@ -1,0 +1,40 @@
+# Global route and antenna check
+
+source $::env(FLOW_SCRIPTS)/load.tcl
+read_db $run_dir/6_2_cts_repair.odb
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set max_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment M2-$max_layer 0.25
+
+# Overflow stops the stage here, ahead of detailed routing.
+set congestion $run_dir/reports/7_1_grt.congestion.rpt
+global_route -congestion_report_file $congestion -verbose
+
+# Setup and hold are only recorded here. Repair waits for extracted
+# parasitics in the ECO round, because one round on global-route
+# parasitics took 26 minutes at this size.
+estimate_parasitics -global_routing
+report_corner_timing 7_1_grt
+
+# Antennas
+# ASAP7's technology LEF has no antenna rules, and check_antennas then
+# spends minutes finding nothing, so it runs only where a layer has rules.
+set antenna_layers 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} {
+    incr antenna_layers
+  }
+}
+if {$antenna_layers == 0} {
+  puts "antennas: no layer has antenna rules"
+} elseif {[check_antennas -report_file $run_dir/reports/7_1_grt.antenna.rpt] > 0} {
+  repair_antennas -jumper_only
+  check_antennas -report_file $run_dir/reports/7_1_grt.antenna.rpt
+}
+
+write_stage 7_1_grt
