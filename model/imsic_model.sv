@@ -267,6 +267,22 @@ package imsic_model_pkg;
       endcase
     endfunction
 
+    // A hart request and a control request on one file's registers, in the
+    // order in which the partition serves them. The hart goes first when it is
+    // taken no later than the control request, so a control write keeps its value.
+    function void meet(bit hart_first, int op, int hart, int file, int sel, bit [31:0] mask,
+                       bit write, logic [9:0] word, bit [31:0] wdata,
+                       output bit [31:0] hart_data, output bit hart_error,
+                       output bit [31:0] cfg_data, output bit cfg_error);
+      if (hart_first) begin
+        hart_error = hart_access(op, hart, file, sel, mask, hart_data);
+        cfg_error = cfg_access(write, word, wdata, cfg_data);
+      end else begin
+        cfg_error = cfg_access(write, word, wdata, cfg_data);
+        hart_error = hart_access(op, hart, file, sel, mask, hart_data);
+      end
+    endfunction
+
     function bit [63:0] lines();
       bit [63:0] value;
       foreach (files[i]) value[i] = files[i].line();

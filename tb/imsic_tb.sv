@@ -1426,6 +1426,12 @@ module imsic_tb;
     return 1'b1;
   endfunction
 
+  // Traffic of one cluster's hart port alone, so other ports can stay busy
+  task automatic wait_cluster(int c, int extra);
+    while (req_queue[c].size() != 0 || rsp_expect[c].size() != 0) tick();
+    tick(extra);
+  endtask
+
   task automatic wait_quiet(int extra = MSI_SETTLE + 8);
     longint start;
     start = cycle;
@@ -1448,8 +1454,9 @@ module imsic_tb;
     write_reg(device_address(device), device_entry(base, size, mode));
   endtask
 
+  // The control master keeps the order of its queue, so only the second write is awaited
   task automatic program_entry(int index, logic [38:0] entry);
-    write_reg(msi_lo_address(index), entry[31:0]);
+    void'(ctl_push(1'b1, msi_lo_address(index), entry[31:0]));
     write_reg(msi_hi_address(index), {25'd0, entry[38:32]});
   endtask
 
@@ -1514,11 +1521,12 @@ module imsic_tb;
 
   // Both resets, then the sweep. A write, a hart request and a status read
   // are held valid across the release, so each is taken in the first cycle
-  // in which its ready is high.
-  task automatic startup();
+  // in which its ready is high. The partitions end their sweep long before
+  // the top, and hart-port work can go on while the top still sweeps.
+  int startup_msi_tag, startup_status_tag;
+
+  task automatic startup_partitions();
     int msi_tag, hart_tag, status_tag;
-    logic [31:0] status;
-    longint start;
 
     want_rst_n = 1'b0;
     want_rst_ctl_n = 1'b0;
@@ -1531,6 +1539,22 @@ module imsic_tb;
     want_rst_ctl_n = 1'b1;
     tick();
 
+    hart_wait(hart_tag);
+    if (req_cycle[hart_tag] <= core_release_cycle + PARTITION_SWEEP_CYCLES
+        || req_cycle[hart_tag] > core_release_cycle + PARTITION_SWEEP_CYCLES + 12) begin
+      fail($sformatf("first hart request taken %0d cycles after reset release", req_cycle[hart_tag] - core_release_cycle));
+    end
+    startup_msi_tag = msi_tag;
+    startup_status_tag = status_tag;
+  endtask
+
+  task automatic startup_top();
+    int msi_tag, status_tag;
+    logic [31:0] status;
+    longint start;
+
+    msi_tag = startup_msi_tag;
+    status_tag = startup_status_tag;
     ctl_wait(status_tag);
     if (ctl_data[status_tag][0] !== 1'b0) fail("STATUS.READY set during the sweep");
 
@@ -1538,11 +1562,6 @@ module imsic_tb;
     if (msi_aw_cycle[msi_tag] <= core_release_cycle + SWEEP_CYCLES
         || msi_aw_cycle[msi_tag] > core_release_cycle + SWEEP_CYCLES + 12) begin
       fail($sformatf("first write taken %0d cycles after reset release", msi_aw_cycle[msi_tag] - core_release_cycle));
-    end
-    hart_wait(hart_tag);
-    if (req_cycle[hart_tag] <= core_release_cycle + PARTITION_SWEEP_CYCLES
-        || req_cycle[hart_tag] > core_release_cycle + PARTITION_SWEEP_CYCLES + 12) begin
-      fail($sformatf("first hart request taken %0d cycles after reset release", req_cycle[hart_tag] - core_release_cycle));
     end
 
     start = cycle;
@@ -1557,6 +1576,47 @@ module imsic_tb;
     end
     model.ready = 1'b1;
     core_ready_seen = 1'b1;
+  endtask
+
+  // Hart-port work of the first test that needs neither tables nor the
+  // control port, run during the top's sweep. Translation has nothing to do
+  // before its tables are written, so its run takes the find-first and
+  // file-register checks instead.
+  string overlapped;
+
+  task automatic sweep_overlap(string name);
+    overlapped = name;
+    case (name)
+      "translate": file_structure();
+      "files": every_row(0, ROW_COUNT / 2 - 1);
+      "latency": claim_latency();
+      "workload": workload_files();
+      default: overlapped = "";
+    endcase
+  endtask
+
+  function automatic string first_test();
+    int comma;
+    comma = 0;
+    while (comma < test_name.len() && test_name[comma] != ",") comma++;
+    return test_name.substr(0, comma - 1);
+  endfunction
+
+  // The overlapping work runs as a process of its own
+  event partitions_up;
+  bit   overlap_done;
+
+  initial begin
+    @(partitions_up);
+    sweep_overlap(first_test());
+    overlap_done = 1'b1;
+  end
+
+  task automatic startup();
+    startup_partitions();
+    ->partitions_up;
+    startup_top();
+    while (!overlap_done) tick();
     wait_quiet(8);
     check_reg(ADDR_STATUS);
     check_reg(ADDR_ID);
@@ -1736,6 +1796,7 @@ module imsic_tb;
     logic [3:0] strobes [6] = '{4'h0, 4'h1, 4'h7, 4'h8, 4'hE, 4'hB};
     longint now;
 
+    if (overlapped != "translate") file_structure();
     register_map_checks();
     set_doorbell(DOORBELL);
     program_device(1, 0, 64, 1);
@@ -2081,6 +2142,9 @@ module imsic_tb;
       void'(hart_push(c, OP_READ, hart, file, SEL_THRESHOLD));
       void'(hart_push(c, OP_CLEAR, hart, file, SEL_DELIVERY, 32'hFFFF_FFFE));
       void'(hart_push(c, OP_READ, hart, file, SEL_DELIVERY));
+      void'(hart_push(c, OP_CLEAR, hart, file, SEL_DELIVERY, 32'h0000_0001));
+      void'(hart_push(c, OP_SET, hart, file, SEL_DELIVERY, 32'hFFFF_FFFE));
+      void'(hart_push(c, OP_READ, hart, file, SEL_DELIVERY));
       void'(hart_push(c, OP_READ, hart, file, SEL_TOPID));
       void'(hart_push(c, OP_SET, hart, file, SEL_TOPID, 32'h1));
       void'(hart_push(c, OP_CLEAR, hart, file, SEL_TOPID, 32'h1));
@@ -2089,7 +2153,7 @@ module imsic_tb;
       void'(hart_push(c, OP_CLEAR, hart, file, SEL_THRESHOLD, 32'hFFFF_FFFF));
       void'(hart_push(c, OP_CLAIM, hart, file, sel_errors[i % 8]));
     end
-    wait_quiet(8);
+    wait_cluster(c, 8);
 
     // Every pending and enable word of a few files
     for (int n = 0; n < (c == 0 ? 2 : 1); n++) begin
@@ -2114,7 +2178,7 @@ module imsic_tb;
         void'(hart_push(c, OP_CLEAR, hart, file, SEL_ENABLE + k, 32'hFFFF_FFFF));
       end
       audit_file(c, hart, file);
-      wait_quiet(8);
+      wait_cluster(c, 8);
     end
 
     // Claims come out lowest first and skip disabled identities
@@ -2130,7 +2194,7 @@ module imsic_tb;
     rsp_ready_mode[c] = 1;
     for (int i = 0; i < 10; i++) void'(hart_push(c, OP_CLAIM, hart, file));
     void'(hart_push(c, OP_READ, hart, file, SEL_PENDING + 600 / 32));
-    wait_quiet(8);
+    wait_cluster(c, 8);
     rsp_ready_mode[c] = 0;
 
     // Line rule against threshold and delivery
@@ -2144,7 +2208,7 @@ module imsic_tb;
       void'(hart_push(c, OP_CLEAR, hart, file, SEL_THRESHOLD, 32'h3FF));
       void'(hart_push(c, OP_SET, hart, file, SEL_THRESHOLD, 32'(thresholds[i])));
       void'(hart_push(c, OP_READ, hart, file, SEL_TOPID));
-      wait_quiet(HART_SETTLE + 6);
+      wait_cluster(c, HART_SETTLE + 6);
     end
     hart_do(c, OP_CLEAR, hart, file, SEL_DELIVERY, 32'h1);
     tick(HART_SETTLE + 6);
@@ -2158,10 +2222,10 @@ module imsic_tb;
     void'(hart_push(c, OP_SET, hart, file, SEL_DELIVERY, 32'h1));
     void'(hart_push(c, OP_SET, hart, file, SEL_PENDING + 0, (32'h1 << 5) | (32'h1 << 9)));
     void'(hart_push(c, OP_SET, hart, file, SEL_ENABLE + 0, (32'h1 << 5) | (32'h1 << 9)));
-    wait_quiet(HART_SETTLE + 6);
+    wait_cluster(c, HART_SETTLE + 6);
     void'(hart_push(c, OP_CLEAR, hart, file, SEL_ENABLE + 0, 32'h1 << 5));
     void'(hart_push(c, OP_READ, hart, file, SEL_TOPID));
-    wait_quiet(HART_SETTLE + 6);
+    wait_cluster(c, HART_SETTLE + 6);
     void'(hart_push(c, OP_CLAIM, hart, file));
     void'(hart_push(c, OP_READ, hart, file, SEL_PENDING + 0));
     void'(hart_push(c, OP_CLAIM, hart, file));
@@ -2170,19 +2234,19 @@ module imsic_tb;
     void'(hart_push(c, OP_SET, hart, file, SEL_PENDING + 300 / 32, 32'h1 << (300 % 32)));
     void'(hart_push(c, OP_SET, hart, file, SEL_ENABLE + 0, 32'h1 << 5));
     void'(hart_push(c, OP_SET, hart, file, SEL_ENABLE + 300 / 32, 32'h1 << (300 % 32)));
-    wait_quiet(HART_SETTLE + 6);
+    wait_cluster(c, HART_SETTLE + 6);
     void'(hart_push(c, OP_CLEAR, hart, file, SEL_PENDING + 0, 32'h1 << 5));
-    wait_quiet(HART_SETTLE + 6);
+    wait_cluster(c, HART_SETTLE + 6);
     void'(hart_push(c, OP_CLAIM, hart, file));
     void'(hart_push(c, OP_CLAIM, hart, file));
     void'(hart_push(c, OP_SET, hart, file, SEL_PENDING + 0, 32'h1 << 5));
-    wait_quiet(HART_SETTLE + 6);
+    wait_cluster(c, HART_SETTLE + 6);
     void'(hart_push(c, OP_CLEAR, hart, file, SEL_ENABLE + 0, 32'h1 << 5));
-    wait_quiet(HART_SETTLE + 6);
+    wait_cluster(c, HART_SETTLE + 6);
     void'(hart_push(c, OP_CLAIM, hart, file));
     void'(hart_push(c, OP_READ, hart, file, SEL_PENDING + 0));
     void'(hart_push(c, OP_CLEAR, hart, file, SEL_PENDING + 0, 32'hFFFF_FFFF));
-    wait_quiet(HART_SETTLE + 6);
+    wait_cluster(c, HART_SETTLE + 6);
 
     // Identity 0 is never pending and never the top
     hart = (c * 9 + 6) % HARTS;
@@ -2190,16 +2254,16 @@ module imsic_tb;
     void'(hart_push(c, OP_SET, hart, file, SEL_DELIVERY, 32'h1));
     void'(hart_push(c, OP_SET, hart, file, SEL_ENABLE + 0, 32'hFFFF_FFFF));
     void'(hart_push(c, OP_READ, hart, file, SEL_TOPID));
-    wait_quiet(HART_SETTLE + 6);
+    wait_cluster(c, HART_SETTLE + 6);
     void'(hart_push(c, OP_SET, hart, file, SEL_PENDING + 0, 32'h0000_0001));
     void'(hart_push(c, OP_READ, hart, file, SEL_PENDING + 0));
     void'(hart_push(c, OP_READ, hart, file, SEL_ENABLE + 0));
-    wait_quiet(HART_SETTLE + 6);
+    wait_cluster(c, HART_SETTLE + 6);
     void'(hart_push(c, OP_SET, hart, file, SEL_PENDING + 0, 32'hFFFF_FFFF));
     void'(hart_push(c, OP_READ, hart, file, SEL_PENDING + 0));
     void'(hart_push(c, OP_CLAIM, hart, file));
     void'(hart_push(c, OP_CLAIM, hart, file));
-    wait_quiet(HART_SETTLE + 6);
+    wait_cluster(c, HART_SETTLE + 6);
     void'(hart_push(c, OP_CLEAR, hart, file, SEL_PENDING + 0, 32'hFFFF_FFFF));
     void'(hart_push(c, OP_CLEAR, hart, file, SEL_ENABLE + 0, 32'hFFFF_FFFF));
 
@@ -2209,7 +2273,7 @@ module imsic_tb;
     void'(hart_push(c, OP_SET, hart, file, SEL_DELIVERY, 32'h1));
     void'(hart_push(c, OP_SET, hart, file, SEL_PENDING + 1, 32'h3 << 8));
     void'(hart_push(c, OP_SET, hart, file, SEL_ENABLE + 1, 32'h3 << 8));
-    wait_quiet(HART_SETTLE + 6);
+    wait_cluster(c, HART_SETTLE + 6);
     void'(hart_push(c, OP_CLEAR, hart, file, SEL_ENABLE + 1, 32'h1 << 8));
     void'(hart_push(c, OP_CLAIM, hart, file));
     void'(hart_push(c, OP_READ, hart, file, SEL_PENDING + 1));
@@ -2219,7 +2283,7 @@ module imsic_tb;
     void'(hart_push(c, OP_CLAIM, hart, file));
     void'(hart_push(c, OP_CLAIM, hart, file));
     void'(hart_push(c, OP_READ, hart, file, SEL_TOPID));
-    wait_quiet(HART_SETTLE + 6);
+    wait_cluster(c, HART_SETTLE + 6);
 
     // Configuration map and hart port reach the same registers
     hart = (c * 13 + 8) % HARTS;
@@ -2242,6 +2306,9 @@ module imsic_tb;
     drain_file(c, hart, file);
     check_reg(cluster_address(c, cfg_file_word(hart, file, 2)));
   endtask
+
+  // Control handshake to partition, less hart handshake to partition, in cycles
+  int meet_delta;
 
   // Hart and control writes of one DELIVERY register meeting in one cycle
   task automatic delivery_meet();
@@ -2273,6 +2340,7 @@ module imsic_tb;
     tick(20);
     ctl_path = int'(rise_cycle[c][f] - ctl_hs_cycle[ctl_tag]);
     delta = ctl_path - hart_path;
+    meet_delta = delta;
     $display("bench: DELIVERY write reaches the line %0d cycles after a hart handshake, %0d after a control handshake",
              hart_path, ctl_path);
     if (hart_path <= 0 || ctl_path <= 0) fail("delivery latency calibration failed");
@@ -2303,6 +2371,104 @@ module imsic_tb;
       delay_file(c, f, HART_SETTLE);
     end
     if (!(covered[0] && covered[1] && covered[2])) fail("the DELIVERY meeting sweep missed the same-cycle case");
+    drain_file(c, hart, file);
+  endtask
+
+  // One control request and one hart request on the registers of one file,
+  // the hart's taken at a chosen offset from the control handshake. The
+  // partition serves the hart first when it is taken no later than the control
+  // request, and a set or clear that follows a control write within a cycle
+  // must see the written value, as must a read.
+  typedef struct {
+    bit          write;
+    int          register;
+    logic [31:0] wdata;
+    int          op;
+    int          sel;
+    logic [31:0] mask;
+    logic [9:0]  threshold;
+    bit          delivery;
+  } meet_case_t;
+
+  task automatic register_meet_one(int c, int hart, int file, meet_case_t m, int offset, output int actual);
+    int f, ctl_tag, hart_tag;
+    bit hart_first, hart_error, cfg_error;
+    bit [31:0] hart_data, cfg_data;
+    logic [9:0] word;
+    longint predicted;
+
+    f = hart * FILES_PER_HART + file;
+    word = cfg_file_word(hart, file, m.register);
+
+    // Starting values
+    void'(hart_push(c, OP_CLEAR, hart, file, SEL_THRESHOLD, 32'h3FF ^ 32'(m.threshold)));
+    void'(hart_push(c, OP_SET, hart, file, SEL_THRESHOLD, 32'(m.threshold)));
+    hart_do(c, m.delivery ? OP_SET : OP_CLEAR, hart, file, SEL_DELIVERY, 32'h1);
+
+    delay_file(c, f, 400);
+    predicted = cycle + 6;
+    while ((predicted - last_ctl_edge) % 2 != 0) predicted++;
+    ctl_tag = ctl_push(m.write, cluster_address(c, word), m.wdata, 4'hF, 1'b1, predicted);
+    hart_tag = hart_push(c, m.op, hart, file, m.sel, m.mask, 1'b1, predicted + 2 + offset - 1);
+    ctl_wait(ctl_tag);
+    hart_wait(hart_tag);
+    actual = int'(req_cycle[hart_tag] - ctl_hs_cycle[ctl_tag]);
+    hart_first = actual <= meet_delta;
+
+    model.clusters[c].meet(hart_first, m.op, hart, file, m.sel, m.mask, m.write, word, m.wdata,
+                           hart_data, hart_error, cfg_data, cfg_error);
+    if (rsp_value[hart_tag] !== hart_data || rsp_err[hart_tag] !== hart_error) begin
+      fail($sformatf("hart op %0d sel %0h taken %0d cycles after a control %s of register %0d (the same partition cycle at %0d): data %0h, expected %0h",
+                     m.op, m.sel, actual, m.write ? "write" : "read", m.register, meet_delta, rsp_value[hart_tag], hart_data));
+    end
+    if (ctl_resp[ctl_tag] !== (cfg_error ? RESP_SLVERR : RESP_OKAY) || (!m.write && ctl_data[ctl_tag] !== cfg_data)) begin
+      fail($sformatf("control %s of register %0d with hart op %0d sel %0h taken %0d cycles after it (the same partition cycle at %0d): data %0h, expected %0h",
+                     m.write ? "write" : "read", m.register, m.op, m.sel, actual, meet_delta, ctl_data[ctl_tag], cfg_data));
+    end
+
+    // Both ports read the result back, and the line follows it
+    file_quiet[c][f] = cycle + 4;
+    void'(ctl_push(1'b0, cluster_address(c, cfg_file_word(hart, file, 1))));
+    void'(hart_push(c, OP_READ, hart, file, SEL_THRESHOLD));
+    void'(hart_push(c, OP_READ, hart, file, SEL_DELIVERY));
+    wait_quiet(0);
+  endtask
+
+  task automatic register_meet();
+    int c, hart, file, actual;
+    int covered;
+    meet_case_t cases [5];
+
+    c = 0;
+    hart = 6;
+    file = 1;
+    hart_do(c, OP_SET, hart, file, SEL_PENDING + 300 / 32, 32'h1 << (300 % 32));
+    hart_do(c, OP_SET, hart, file, SEL_ENABLE + 300 / 32, 32'h1 << (300 % 32));
+
+    // Control write and hart set or clear of THRESHOLD, so that the stale
+    // start value of the set or clear gives another line for identity 300
+    cases[0] = '{write: 1'b1, register: 1, wdata: 32'h30A, op: OP_SET, sel: SEL_THRESHOLD, mask: 32'h041, threshold: 10'h0F0, delivery: 1'b1};
+    cases[1] = '{write: 1'b1, register: 1, wdata: 32'h12C, op: OP_CLEAR, sel: SEL_THRESHOLD, mask: 32'h004, threshold: 10'h3FF, delivery: 1'b1};
+
+    // Control read of THRESHOLD around a hart set of it
+    cases[2] = '{write: 1'b0, register: 1, wdata: 32'h0, op: OP_SET, sel: SEL_THRESHOLD, mask: 32'h2A0, threshold: 10'h005, delivery: 1'b1};
+
+    // Hart read of THRESHOLD around a control write of it
+    cases[3] = '{write: 1'b1, register: 1, wdata: 32'h1E7, op: OP_READ, sel: SEL_THRESHOLD, mask: 32'h0, threshold: 10'h018, delivery: 1'b1};
+
+    // Each write carries the other register along, so a control write of
+    // DELIVERY next to a hart set of THRESHOLD must lose neither
+    cases[4] = '{write: 1'b1, register: 0, wdata: 32'h1, op: OP_SET, sel: SEL_THRESHOLD, mask: 32'h0C3, threshold: 10'h100, delivery: 1'b0};
+
+    foreach (cases[k]) begin
+      covered = 0;
+      for (int offset = meet_delta - 2; offset <= meet_delta + 3; offset++) begin
+        register_meet_one(c, hart, file, cases[k], offset, actual);
+        if (actual == meet_delta) covered |= 1;
+        if (actual == meet_delta + 1) covered |= 2;
+      end
+      if (covered != 3) fail($sformatf("register meeting case %0d missed the same or the next cycle", k));
+    end
     drain_file(c, hart, file);
   endtask
 
@@ -2342,34 +2508,85 @@ module imsic_tb;
     end
   endtask
 
-  task automatic rows_cluster(int c);
-    for (int f = 0; f < FILES; f++) begin
-      if (model.clusters[c].files[f].top != 0) drain_file(c, f / FILES_PER_HART, f % FILES_PER_HART);
-      if (model.clusters[c].files[f].threshold != 0) void'(hart_push(c, OP_CLEAR, f / FILES_PER_HART, f % FILES_PER_HART, SEL_THRESHOLD, 32'h3FF));
+  task automatic rows_cluster(int c, int first_row, int last_row);
+    if (first_row == 0) begin
+      for (int f = 0; f < FILES; f++) begin
+        if (model.clusters[c].files[f].top != 0) drain_file(c, f / FILES_PER_HART, f % FILES_PER_HART);
+        if (model.clusters[c].files[f].threshold != 0) void'(hart_push(c, OP_CLEAR, f / FILES_PER_HART, f % FILES_PER_HART, SEL_THRESHOLD, 32'h3FF));
+      end
+      file_pass(c, OP_SET, SEL_DELIVERY, 32'h1);
     end
-    file_pass(c, OP_SET, SEL_DELIVERY, 32'h1);
 
     // Both identities of a row with every other row empty, then two claims,
     // the second of which finds the high identity alone in its file
-    for (int row = 0; row < ROW_COUNT; row++) begin
+    for (int row = first_row; row <= last_row; row++) begin
       file_pass(c, OP_SET, SEL_ENABLE + row_word(row), 32'h4000_0002);
       file_pass(c, OP_SET, SEL_PENDING + row_word(row), 32'h4000_0002);
       file_pass(c, OP_CLAIM);
       file_pass(c, OP_CLAIM);
     end
-    file_pass(c, OP_CLAIM);
+    if (last_row == ROW_COUNT - 1) file_pass(c, OP_CLAIM);
     wait_hart_idle(c);
+  endtask
+
+  // One identity at a time at every bit position of a row in each bank, with
+  // the rest of the file empty. Two files share each row, so that requests
+  // alternate between files and none waits for a busy one.
+  task automatic find_first_rows(int c);
+    int harts [4];
+    int first_word [4];
+    for (int n = 0; n < 4; n++) begin
+      harts[n] = (c * 5 + 3 + 4 * n) % HARTS;
+      first_word[n] = (n < 2 ? 4 : 8) + 2 * (n % 2);
+      void'(hart_push(c, OP_SET, harts[n], 0, SEL_ENABLE + first_word[n], 32'hFFFF_FFFF));
+      void'(hart_push(c, OP_SET, harts[n], 0, SEL_ENABLE + first_word[n] + 1, 32'hFFFF_FFFF));
+    end
+    for (int b = 0; b < 64; b++) begin
+      for (int n = 0; n < 4; n++) void'(hart_push(c, OP_SET, harts[n], 0, SEL_PENDING + first_word[n] + b / 32, 32'h1 << (b % 32)));
+      for (int n = 0; n < 4; n++) void'(hart_push(c, OP_CLAIM, harts[n], 0));
+    end
+    for (int n = 0; n < 4; n++) begin
+      void'(hart_push(c, OP_CLEAR, harts[n], 0, SEL_ENABLE + first_word[n], 32'hFFFF_FFFF));
+      void'(hart_push(c, OP_CLEAR, harts[n], 0, SEL_ENABLE + first_word[n] + 1, 32'hFFFF_FFFF));
+    end
+  endtask
+
+  // Every file keeps its own DELIVERY and THRESHOLD while the others are written
+  task automatic file_registers(int c);
+    for (int f = 0; f < FILES; f++) begin
+      void'(hart_push(c, OP_SET, f / FILES_PER_HART, f % FILES_PER_HART, SEL_THRESHOLD, 32'(16 * f + c + 1)));
+      if (f % 3 == c % 3) void'(hart_push(c, OP_CLEAR, f / FILES_PER_HART, f % FILES_PER_HART, SEL_DELIVERY, 32'h1));
+    end
+    file_pass(c, OP_READ, SEL_THRESHOLD);
+    file_pass(c, OP_READ, SEL_DELIVERY);
+  endtask
+
+  task automatic file_structure_cluster(int c);
+    find_first_rows(c);
+    file_registers(c);
+    wait_hart_idle(c);
+  endtask
+
+  task automatic file_structure();
+    pulse_check_on = 1'b1;
+    fork
+      file_structure_cluster(0);
+      file_structure_cluster(1);
+      file_structure_cluster(2);
+      file_structure_cluster(3);
+    join
+    pulse_check_on = 1'b0;
   endtask
 
   // Requests to one file are a pass apart and each leaves it busy until its
   // top identity is reloaded, so no line may rise for a single cycle meanwhile
-  task automatic every_row();
+  task automatic every_row(int first_row, int last_row);
     pulse_check_on = 1'b1;
     fork
-      rows_cluster(0);
-      rows_cluster(1);
-      rows_cluster(2);
-      rows_cluster(3);
+      rows_cluster(0, first_row, last_row);
+      rows_cluster(1, first_row, last_row);
+      rows_cluster(2, first_row, last_row);
+      rows_cluster(3, first_row, last_row);
     join
     pulse_check_on = 1'b0;
   endtask
@@ -2444,7 +2661,7 @@ module imsic_tb;
     fork
       every_file_table();
       begin
-        every_row();
+        every_row(overlapped == "files" ? ROW_COUNT / 2 : 0, ROW_COUNT - 1);
         fork
           files_cluster(0);
           files_cluster(1);
@@ -2461,6 +2678,7 @@ module imsic_tb;
     wait_quiet();
     every_file();
     delivery_meet();
+    register_meet();
   endtask
 
   // ---------------------------------------------------------------------
@@ -2503,15 +2721,15 @@ module imsic_tb;
     void'(hart_push(c, OP_SET, hart, c, SEL_ENABLE + y / 32, 32'h1 << (y % 32)));
     void'(hart_push(c, OP_SET, hart, c, SEL_PENDING + x / 32, 32'h1 << (x % 32)));
     hart_do(c, OP_SET, hart, c, SEL_PENDING + y / 32, 32'h1 << (y % 32));
-    tick(HART_SETTLE + 4);
 
+    // The earliest MSI goes out in the next cycle, once the file has settled
     delay_file(c, f, 1000);
-    t0 = cycle + 20 + c;
+    t0 = cycle + 13 + c;
     claim_tag = hart_push(c, OP_CLAIM, hart, c, 0, '0, 1'b1, t0 - 1);
     msi_tag = msi(1, c, t0 + offset - 1);
     hart_wait(claim_tag);
     wait_msi(msi_tag);
-    tick(24);
+    tick(MSI_TO_IRQ_FLOOR);
     actual = int'(msi_aw_cycle[msi_tag] - req_cycle[claim_tag]);
     if (rsp_value[claim_tag] !== 32'(x)) fail($sformatf("cluster %0d: claim returned %0d, expected %0d", c, rsp_value[claim_tag], x));
     hart_read(c, hart, c, SEL_PENDING + x / 32, data);
@@ -2553,8 +2771,7 @@ module imsic_tb;
     void'(hart_push(c, OP_CLEAR, hart, c, SEL_PENDING + x / 32, 32'hFFFF_FFFF));
     void'(hart_push(c, OP_SET, hart, c, SEL_PENDING + x / 32, 32'h1 << (x % 32)));
     hart_do(c, OP_READ, hart, c, SEL_TOPID);
-    tick(HART_SETTLE);
-    t0 = cycle + 20 + c;
+    t0 = cycle + 12 + c;
     case (kind)
       0: op_tag = hart_push(c, OP_CLEAR, hart, c, SEL_PENDING + x / 32, 32'h1 << (x % 32), 1'b0, t0 - 1);
       1: op_tag = hart_push(c, OP_SET, hart, c, SEL_PENDING + x / 32, 32'h1 << (other % 32), 1'b0, t0 - 1);
@@ -2563,7 +2780,7 @@ module imsic_tb;
     msi_tag = msi(1, 4 + c, t0 + offset - 1);
     hart_wait(op_tag);
     wait_msi(msi_tag);
-    tick(20);
+    tick(MSI_TO_IRQ_FLOOR);
     void'(hart_push(c, OP_READ, hart, c, SEL_PENDING + x / 32));
     void'(hart_push(c, OP_READ, hart, c, SEL_TOPID));
     hart_do(c, OP_CLEAR, hart, c, SEL_PENDING + x / 32, 32'hFFFF_FFFF);
@@ -2615,6 +2832,41 @@ module imsic_tb;
     end
   endtask
 
+  // Hart requests take every other turn of the bank that a burst of MSIs
+  // needs, so each partition's MSI queue holds more than half its entries and
+  // its pointers wrap. Eight MSI-table entries per partition set a pending bit
+  // each, so a lost or repeated queue entry shows in the pending words.
+  task automatic queue_depth();
+    int identity;
+    for (int p = 0; p < CLUSTERS; p++) begin
+      for (int k = 0; k < 8; k++) begin
+        identity = 130 + 13 * k;
+        map_route(16 + 8 * p + k, p, 9, 1, identity);
+        void'(hart_push(p, OP_SET, 9, 1, SEL_ENABLE + identity / 32, 32'h1 << (identity % 32)));
+      end
+      void'(hart_push(p, OP_SET, 9, 1, SEL_DELIVERY, 32'h1));
+    end
+    wait_quiet(8);
+
+    // One partition at a time, because MSIs spread over all four would arrive
+    // no faster than one bank drains them
+    for (int p = 0; p < CLUSTERS; p++) begin
+      for (int n = 0; n < 48; n++) void'(hart_push(p, OP_CLEAR, 12 + n % 4, (n / 4) % 2 * 2, SEL_PENDING + 0, 32'h1 << (n % 32)));
+      for (int i = 0; i < 24; i++) void'(msi(1, 16 + 8 * p + i % 8));
+      wait_quiet(0);
+    end
+    tick(MSI_SETTLE);
+    for (int p = 0; p < CLUSTERS; p++) begin
+      for (int k = 4; k < 7; k++) void'(hart_push(p, OP_READ, 9, 1, SEL_PENDING + k));
+    end
+    fork
+      drain_file(0, 9, 1);
+      drain_file(1, 9, 1);
+      drain_file(2, 9, 1);
+      drain_file(3, 9, 1);
+    join
+  endtask
+
   task automatic test_race();
     race_setup();
     fork
@@ -2640,6 +2892,8 @@ module imsic_tb;
       bank_share(p, 0);
       bank_share(p, 1);
     end
+
+    queue_depth();
 
     // Every credit has come back, so a table write leaves DRAINED set
     map_route(8, 0, 8, 1, 148);
@@ -3047,8 +3301,50 @@ module imsic_tb;
   // ---------------------------------------------------------------------
   // Latency
 
+  // A claim with a second identity waiting, on the hart ports alone
+  int worst_claim;
+
+  task automatic claim_latency();
+    int tag, c, hart, file, f, identity, second, latency;
+    worst_claim = 0;
+    for (int n = 0; n < 24; n++) begin
+      c = (n + 1) % 4;
+      hart = (n * 5 + 3) % 16;
+      file = (n / 2) % 4;
+      f = hart * FILES_PER_HART + file;
+      identity = 128 * (n % 8) + 2 + n;
+      case (n % 4)
+        0: second = identity + 1;
+        1: second = (identity + 256) % 1024;
+        2: second = (identity + 128) % 1024;
+        default: second = 1023;
+      endcase
+      if (second <= identity) second = 1023;
+      void'(hart_push(c, OP_SET, hart, file, SEL_PENDING + identity / 32, 32'h1 << (identity % 32)));
+      void'(hart_push(c, OP_SET, hart, file, SEL_PENDING + second / 32, 32'h1 << (second % 32)));
+      void'(hart_push(c, OP_SET, hart, file, SEL_ENABLE + identity / 32, 32'h1 << (identity % 32)));
+      void'(hart_push(c, OP_SET, hart, file, SEL_ENABLE + second / 32, 32'h1 << (second % 32)));
+      void'(hart_push(c, OP_SET, hart, file, SEL_DELIVERY, 32'h1));
+      wait_hart_idle(c);
+      if (s_irq[c][f] !== 1'b1) fail("line low before the claim");
+      tag = hart_push(c, OP_CLAIM, hart, file);
+      hart_wait(tag);
+      tick(CLAIM_TO_TOP_BOUND);
+      if (fall_cycle[c][f] <= req_cycle[tag] || fall_cycle[c][f] > req_cycle[tag] + 3) begin
+        fail($sformatf("line did not drop for the claim (fell at %0d, claim at %0d)", fall_cycle[c][f], req_cycle[tag]));
+      end else if (rise_cycle[c][f] <= fall_cycle[c][f]) begin
+        fail("line did not return after the claim");
+      end else begin
+        latency = int'(rise_cycle[c][f] - req_cycle[tag]);
+        if (latency > worst_claim) worst_claim = latency;
+      end
+      void'(hart_push(c, OP_READ, hart, file, SEL_TOPID));
+      drain_file(c, hart, file);
+    end
+  endtask
+
   task automatic test_latency();
-    int worst_msi, worst_claim, tag, c, hart, file, f, identity, second, latency;
+    int worst_msi, tag, c, hart, file, f, identity, latency;
     longint seen;
 
     set_doorbell(DOORBELL);
@@ -3076,48 +3372,10 @@ module imsic_tb;
       if (seen < 0) fail($sformatf("MSI %0d never raised its line", n));
       else if (latency < MSI_TO_IRQ_FLOOR) fail($sformatf("MSI %0d raised its line after %0d cycles, ahead of the pipeline", n, latency));
       else if (latency > worst_msi) worst_msi = latency;
-      tick(16);
       drain_file(c, hart, file);
-      tick(HART_SETTLE);
     end
 
-    // A claim with a second identity waiting
-    worst_claim = 0;
-    for (int n = 0; n < 24; n++) begin
-      c = (n + 1) % 4;
-      hart = (n * 5 + 3) % 16;
-      file = (n / 2) % 4;
-      f = hart * FILES_PER_HART + file;
-      identity = 128 * (n % 8) + 2 + n;
-      case (n % 4)
-        0: second = identity + 1;
-        1: second = (identity + 256) % 1024;
-        2: second = (identity + 128) % 1024;
-        default: second = 1023;
-      endcase
-      if (second <= identity) second = 1023;
-      void'(hart_push(c, OP_SET, hart, file, SEL_PENDING + identity / 32, 32'h1 << (identity % 32)));
-      void'(hart_push(c, OP_SET, hart, file, SEL_PENDING + second / 32, 32'h1 << (second % 32)));
-      void'(hart_push(c, OP_SET, hart, file, SEL_ENABLE + identity / 32, 32'h1 << (identity % 32)));
-      void'(hart_push(c, OP_SET, hart, file, SEL_ENABLE + second / 32, 32'h1 << (second % 32)));
-      void'(hart_push(c, OP_SET, hart, file, SEL_DELIVERY, 32'h1));
-      wait_quiet(HART_SETTLE + 4);
-      if (s_irq[c][f] !== 1'b1) fail("line low before the claim");
-      tag = hart_push(c, OP_CLAIM, hart, file);
-      hart_wait(tag);
-      tick(20);
-      if (fall_cycle[c][f] <= req_cycle[tag] || fall_cycle[c][f] > req_cycle[tag] + 3) begin
-        fail($sformatf("line did not drop for the claim (fell at %0d, claim at %0d)", fall_cycle[c][f], req_cycle[tag]));
-      end else if (rise_cycle[c][f] <= fall_cycle[c][f]) begin
-        fail("line did not return after the claim");
-      end else begin
-        latency = int'(rise_cycle[c][f] - req_cycle[tag]);
-        if (latency > worst_claim) worst_claim = latency;
-      end
-      void'(hart_push(c, OP_READ, hart, file, SEL_TOPID));
-      drain_file(c, hart, file);
-      tick(HART_SETTLE);
-    end
+    if (overlapped != "latency") claim_latency();
 
     figure_int("msi_to_irq_cycles", worst_msi, MSI_TO_IRQ_BOUND);
     figure_int("claim_to_top_cycles", worst_claim, CLAIM_TO_TOP_BOUND);
@@ -3276,6 +3534,24 @@ module imsic_tb;
     $display("bench: partition %0d in one bank: %0.3f cycles per MSI, %0.3f per claim", p, msi_rate, claim_rate);
   endtask
 
+  // Claim targets in files 0 and 2, and MSI targets in files 1 and 3
+  task automatic workload_files();
+    for (int part = 0; part < CLUSTERS; part++) begin
+      for (int n = 0; n < 32; n++) begin
+        for (int r = 0; r < 4; r++) begin
+          int identity;
+          identity = 256 * r + 1 + (n * 3 + part) % 100;
+          void'(hart_push(part, OP_SET, n / 2, (n % 2) * 2, SEL_PENDING + identity / 32, 32'h1 << (identity % 32)));
+          void'(hart_push(part, OP_SET, n / 2, (n % 2) * 2, SEL_ENABLE + identity / 32, 32'hFFFF_FFFF));
+        end
+        void'(hart_push(part, OP_SET, n / 2, (n % 2) * 2, SEL_DELIVERY, 32'h1));
+        void'(hart_push(part, OP_SET, n / 2, 1 + (n % 2) * 2, SEL_ENABLE + 4 * (1 + 2 * ((n / 2) % 4)), 32'hFFFF_FFFF));
+        void'(hart_push(part, OP_SET, n / 2, 1 + (n % 2) * 2, SEL_DELIVERY, 32'h1));
+      end
+    end
+    for (int part = 0; part < CLUSTERS; part++) wait_hart_idle(part);
+  endtask
+
   task automatic test_workload();
     real msi_rate, claim_rate, worst_msi, worst_claim, ingress;
     int tags [$];
@@ -3291,19 +3567,7 @@ module imsic_tb;
         map_route(p * 16 + k, p, k, (k % 2) ? 3 : 1, 128 * (1 + 2 * (k % 4)) + 3 + k * 5);
       end
     end
-    for (int part = 0; part < CLUSTERS; part++) begin
-            for (int n = 0; n < 32; n++) begin
-              for (int r = 0; r < 4; r++) begin
-                int identity;
-                identity = 256 * r + 1 + (n * 3 + part) % 100;
-                void'(hart_push(part, OP_SET, n / 2, (n % 2) * 2, SEL_PENDING + identity / 32, 32'h1 << (identity % 32)));
-                void'(hart_push(part, OP_SET, n / 2, (n % 2) * 2, SEL_ENABLE + identity / 32, 32'hFFFF_FFFF));
-              end
-              void'(hart_push(part, OP_SET, n / 2, (n % 2) * 2, SEL_DELIVERY, 32'h1));
-              void'(hart_push(part, OP_SET, n / 2, 1 + (n % 2) * 2, SEL_ENABLE + 4 * (1 + 2 * ((n / 2) % 4)), 32'hFFFF_FFFF));
-              void'(hart_push(part, OP_SET, n / 2, 1 + (n % 2) * 2, SEL_DELIVERY, 32'h1));
-            end
-    end
+    if (overlapped != "workload") workload_files();
     wait_quiet(8);
 
     worst_msi = 0.0;
