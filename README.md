@@ -22,48 +22,57 @@ them, and the file state above.
 
 ## Status
 
-The figures below come from commit `b173588` and the runs named in the table.
-Both levels are placed at full size. Nothing is routed yet, so the design is
-**not signed off**: `signoff` has been run only for its function and early
-checks.
+The figures below come from commit `da37b62` and the runs named in the
+table. Both levels are placed at full size, and the partition has reached
+global routing. Nothing is routed to the end, so the design is **not signed
+off**: `signoff` has been run only for its function and early checks, which
+pass at both levels.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1176 ps | partition +16.4 ps, top +103.3 ps worst setup slack after detailed placement (ideal clocks, estimate) | P2, P5 |
+| core clock, SS 0.63 V 100 C | 1176 ps | partition +19.6 ps after placement, +7.9 ps after the clock tree, −54.0 ps at global route; top +103.3 ps after placement (estimates) | P6, P5 |
+| hold at FF, 8 ps uncertainty | met | partition +18.5 ps after the clock tree, +10.5 ps at global route | P6 |
 | MSI to hart line | at most 11 cycles | 10 | bench `+test=latency` |
 | claim to next top identity | at most 10 cycles | 5 | bench `+test=latency` |
 | ingress | 1 MSI a cycle | 1.000 cycles per MSI | bench `+test=workload` |
 | partition, one MSI and one claim | every 4 cycles | 4.000 per MSI, 3.969 per claim (one-bank case) | bench `+test=workload` |
-| partition cells | about 24,000 | 25,784 at synthesis, 24,504 placed (`GUEST_FILES` = 3) | P2 |
+| partition cells | about 24,000 | 25,916 at synthesis (`GUEST_FILES` = 3) | P6 |
 | top's own cells | about 15,000 | 8,770 at synthesis | P5 |
-| SRAMs | 18 | 18 (4 x 4 partition macros, 2 top tables) | P2, P5 |
-| partition utilization | 52% at RTL freeze | 51.85% (cells over core less macros) | P2 |
+| SRAMs | 18 | 18 (4 x 4 partition macros, 2 top tables) | P5, P6 |
+| partition utilization | 52% at RTL freeze | 51.84% (cells over core less macros) | P6 |
 | top outline | about 1.6:1, partitions along the north edge | 524.99 x 328.05 um (1.60:1) | P5 |
 | channels between partitions | at most 10 um | 9.72 um | P5 |
-| SLVT share | at most 35% of cells | 0% | P2, P5 |
-| scan chains | 6 per partition, 4 at the top | 6 and 4, stitched by placement | P2, P5 |
-| hold at FF, 8 ps uncertainty | met | not run | |
+| SLVT share | at most 35% of cells | 0% placed, 0.5% after the clock tree | P5, P6 |
+| scan chains | 6 per partition, 4 at the top | 6 and 4, stitched by placement; shift simulated through all 28 | P5, P6 |
+| routing overflow | none | 0 on every layer of the partition | P6 |
 | static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| DRC, LVS | clean | not run | |
 
 ## Closed and open
 
 Closed: the specification, interface and review table (`doc/`), the RTL of
 both levels at full size, the self-checking testbench and reference model,
-the four-state reset check, the constraints by level and mode, and the flow of
-both levels through detailed placement, with CI.
+the four-state reset check, the constraints by level and mode, the flow of
+both levels through detailed placement, and CI.
 
 Open:
-- The clock trees, routing, GDS and a full `signoff` run at each level.
-- Flat timing across the levels and the clock balance between them, which
-  need the routed databases.
+- Routing of the partition to a clean detailed route. Its global route misses
+  setup by 54.0 ps behind a hold buffer that repair put on a shared net, and
+  the first detailed route did not finish (P6).
+- The ECO, final, GDS and views stages, which are written but have not run,
+  the top's clock tree and routing, and a full `signoff` run at each level.
+- Flat timing across the levels and the clock balance between them. The
+  script runs on the placed databases only, where it reports func hold of
+  −8.0 ps at SS and −9.9 ps at FF with ideal clocks, and flops behind clock
+  gates left untimed in `shift` because the gates' test enable is held at 1.
 - RTL freeze is not declared, so the partition outline still follows the
   synthesized area.
 - The final revision with per-hart moderation is specified but not built.
 
-The testbench catches 29 of 30 mutants over all modules and 19 of 20 in
-control logic at the top, and passes both bars at the partition. It covers
-100% of the RTL's lines and branches.
+The testbench catches the mutants at both levels above the bars (29 of 30
+over all modules and 19 of 20 in control logic at the top with the default
+draw) and covers 100% of the RTL's lines and branches at the top. Two top
+mutants survive that change nothing at the top's ports.
 
 ## Tools
 
@@ -77,8 +86,11 @@ read_slang, Verilator, Icarus Verilog, KLayout, Python 3 and jq.
     scripts/ci.sh            # the test command: function checks, mutants, four-state
                              # check, partition flow and checks, early sign-off
     make cluster-place       # partition from RTL through detailed placement
-    make top-place           # top, with the partition's views
+    make cluster-gds         # on through the clock tree, routing, ECO and GDS
+    make cluster-views       # LEF and Liberty of the routed partition
+    make top-place           # top, with the views of the routed partition
     make cluster-check       # floorplan and scan targets of the placed partition
+    scripts/scan_shift.py --level imsic_cluster --odb build/imsic_cluster/base/5_4_detail_place.odb
 
 `build/` holds every result and is not committed. The layout of the
 repository:
