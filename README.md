@@ -69,10 +69,14 @@ Open:
   synthesized area.
 - The final revision with per-hart moderation is specified but not built.
 
-The testbench catches the mutants at both levels above the bars (29 of 30
-over all modules and 19 of 20 in control logic at the top with the default
-draw) and covers 100% of the RTL's lines and branches at the top. Two top
-mutants survive that change nothing at the top's ports.
+The testbench catches the mutants at both levels above the bars (at the top
+29 of 30 over all modules and 19 of 20 in control logic, at the partition 30
+of 30 and 18 of 20, with the default draw) and covers 100% of the RTL's lines
+and branches. The four survivors change nothing that a port can show: a
+ready that the top never uses while a request is stalled, top-identity
+reloads that write the value already held, and a sweep condition on hart
+requests that cannot wait during the sweep. Its eight runs take about 32 s
+together.
 
 ## Tools
 
