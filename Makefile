@@ -13,7 +13,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
 
 STAGES := synth floorplan pdn scan global_place stitch repair place cts cts_repair grt fill drt eco final gds views \
-  check check_settings image routed_image ci
+  check check_settings figures image routed_image ci
 
 cluster-%:
 	@$(MAKE) --no-print-directory LEVEL=imsic_cluster $*
@@ -26,12 +26,23 @@ top-%:
 $(addprefix top-,floorplan pdn scan global_place stitch repair place check image ci): cluster-views
 top-gds: cluster-gds cluster-views
 
+# Both levels to GDS, top-gds bringing the partition's GDS and views, then
+# signoff at each level and the own checks on the final layouts
+SIGNOFF_JOBS ?= 8
+export SIGNOFF_JOBS
+.PHONY: signoff
+signoff: top-gds
+	@scripts/signoff_all.sh
+
 ifdef LEVEL
 
 include flow/$(LEVEL)/config.mk
 
 export RUN_DIR := build/$(LEVEL)/$(REVISION)
 export SDC_FILE := $(PROJECT_ROOT)/constraints/$(LEVEL).sdc
+# Every stage times the functional clocks with scan_en free (the SDC's flow
+# mode); stages that judge a mode of their own set SDC_MODE themselves.
+export SDC_MODE := flow
 RUN := $(RUN_DIR)
 STAGE := flow/scripts/run_stage.sh
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
@@ -153,6 +164,11 @@ check: place
 # The same check on any database of this level, named by CHECK_ODB
 check_settings:
 	@openroad -python -exit scripts/check_floorplan.py
+
+# Figures of the final layout that signoff does not judge, with the top's
+# clock figures from the flat timing run; nothing is built for them
+figures:
+	@openroad -python -exit scripts/figures.py
 
 # Pictures for runs/
 image: place

@@ -4,12 +4,16 @@ set mode func
 if {[info exists ::env(SDC_MODE)]} {
   set mode $::env(SDC_MODE)
 }
-if {$mode ni {func shift}} {
-  error "SDC_MODE must be func or shift, not $mode"
+if {$mode ni {func shift flow}} {
+  error "SDC_MODE must be func, shift or flow, not $mode"
 }
+# The implementation flow times the functional clocks with scan_en left
+# free, so that repair buffers scan_en and fixes hold on the shift paths and
+# through the clock gates' test enables; sign-off's modes hold it constant.
+set timing_mode [expr {$mode eq "shift" ? "shift" : "func"}]
 
 # Clock
-if {$mode eq "func"} {
+if {$timing_mode eq "func"} {
   create_clock -name clk -period 1176 [get_ports clk]
 } else {
   create_clock -name clk -period 10000 [get_ports clk]
@@ -20,7 +24,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Mode
 # scan_en selects the scan path of every flop and opens every clock gate,
 # so it is held at 0 in functional timing and at 1 in shift timing.
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+if {$mode ne "flow"} {
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
 
 # Derates
 set_timing_derate -early 0.95

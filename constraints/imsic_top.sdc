@@ -4,12 +4,16 @@ set mode func
 if {[info exists ::env(SDC_MODE)]} {
   set mode $::env(SDC_MODE)
 }
-if {$mode ni {func shift}} {
-  error "SDC_MODE must be func or shift, not $mode"
+if {$mode ni {func shift flow}} {
+  error "SDC_MODE must be func, shift or flow, not $mode"
 }
+# The implementation flow times the functional clocks with scan_en left
+# free, so that repair buffers scan_en and fixes hold on the shift paths and
+# through the clock gates' test enables; sign-off's modes hold it constant.
+set timing_mode [expr {$mode eq "shift" ? "shift" : "func"}]
 
 # Core clock
-if {$mode eq "func"} {
+if {$timing_mode eq "func"} {
   create_clock -name clk -period 1176 [get_ports clk]
 } else {
   create_clock -name clk -period 10000 [get_ports clk]
@@ -20,7 +24,7 @@ if {$mode eq "func"} {
 # is defined on the gate's output with the core edges it passes. In shift the
 # gate's test enable holds it open and ctl_clk follows clk.
 set divider_gate [get_pins u_clk_div.u_gate.u_icg/GCLK]
-if {$mode eq "func"} {
+if {$timing_mode eq "func"} {
   create_generated_clock -name ctl_clk -source [get_ports clk] -edges {1 2 5} $divider_gate
 } else {
   create_generated_clock -name ctl_clk -source [get_ports clk] -divide_by 1 $divider_gate
@@ -32,7 +36,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Mode
 # scan_en selects the scan path of every flop and opens every clock gate,
 # so it is held at 0 in functional timing and at 1 in shift timing.
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+if {$mode ne "flow"} {
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+} else {
+  # Left free in the flow, scan_en is still static in both modes, and its
+  # wire into a partition's scan-enable tree cannot meet a core cycle.
+  set_false_path -from [get_ports scan_en]
+}
 
 # Derates
 set_timing_derate -early 0.95
@@ -56,14 +66,14 @@ set other_outputs [get_ports {clk_div_phase hyp_irq scan_out[*]}]
 # The cluster ports drive the adjacent hart clusters, which load them less
 # than the fabric does, except in shift where every port sees the tester's load.
 set_load 10 [concat $msi_outputs $ctl_outputs $other_outputs]
-set_load [expr {$mode eq "func" ? 4 : 10}] $cluster_outputs
+set_load [expr {$timing_mode eq "func" ? 4 : 10}] $cluster_outputs
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
 # Port budgets
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ctl_outside [at_mean_arrival ctl_clk]
-if {$mode eq "func"} {
+if {$timing_mode eq "func"} {
   set msi_budget 640
   set cluster_budget 470
   set ctl_budget 1060

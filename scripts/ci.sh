@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# The project's test command: function at both levels, the four-state check,
-# the partition flow through global placement, early sign-off of every level
-# and the floorplan check. Prints one line per step and a closing tally.
+# The project's test command: function and coverage at both levels, the
+# four-state check, the partition flow through global placement, early
+# sign-off of every level and the floorplan check. Prints one line per step
+# and a closing tally.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -39,8 +40,8 @@ run_signoff() {
 }
 
 step lock signoff lock
-step top_function run_signoff top_function signoff/imsic_top.toml --only lock,design,bench --out "$out/top_function"
-step cluster_function run_signoff cluster_function signoff/imsic_cluster.toml --only lock,design,bench --out "$out/cluster_function"
+step top_function run_signoff top_function signoff/imsic_top.toml --only lock,design,bench,coverage --out "$out/top_function"
+step cluster_function run_signoff cluster_function signoff/imsic_cluster.toml --only lock,design,bench,coverage --out "$out/cluster_function"
 step top_mutants run_signoff top_mutants signoff/imsic_top.toml --only mutants -j 8 --out "$out/top_mutants"
 step cluster_mutants run_signoff cluster_mutants signoff/imsic_cluster.toml --only mutants -j 8 --out "$out/cluster_mutants"
 step fourstate scripts/fourstate.sh --self-test

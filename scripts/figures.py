@@ -1,5 +1,5 @@
-# Targets of a level that sign-off does not measure, run by: openroad -python -exit scripts/figures.py
-# with DESIGN_NAME, REVISION and the level's flow settings in the environment, as for check_floorplan.py.
+# Targets of a level that sign-off does not measure, run by make cluster-figures or top-figures,
+# which give it DESIGN_NAME, REVISION and the level's flow settings, as for check_floorplan.py.
 
 import os
 import re
@@ -89,7 +89,7 @@ row("slvt_share_pct", f"{share:.1f}", f"<= {SLVT_MAX_PCT:.0f}", share <= SLVT_MA
 rows.append(("cells (L / SL / R)", f"{counts['L']} / {counts['SL']} / {counts['R']}", "", ""))
 
 # Clock figures of both levels, at the top, from the flat timing run
-for corner in ("SS", "FF") if design == "imsic_top" else ():
+for corner in ("SS", "TT", "FF") if design == "imsic_top" else ():
     summary = f"{flat_dir}/func_{corner}/summary.txt"
     arrivals = f"{flat_dir}/func_{corner}/clock_arrival.rpt"
     if not os.path.exists(summary) or not os.path.exists(arrivals):

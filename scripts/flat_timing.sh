@@ -39,7 +39,9 @@ if [ "$placed" = 1 ]; then
     [ -f "$odb" ] || cannot_run "no database $odb"
     libs=$platform/lib/NLDM/fakeram_256x128.lib
     if [ "$level" = imsic_top ]; then
-      libs="$platform/lib/NLDM/fakeram7_2048x39.lib $platform/lib/NLDM/fakeram7_256x32.lib build/imsic_cluster/$revision/imsic_cluster_slow.lib"
+      partition_lib=${FLAT_PARTITION_LIB:-build/imsic_cluster/$revision/imsic_cluster_slow.lib}
+      [ -f "$partition_lib" ] || cannot_run "no partition view $partition_lib"
+      libs="$platform/lib/NLDM/fakeram7_2048x39.lib $platform/lib/NLDM/fakeram7_256x32.lib $partition_lib"
     fi
     netlist[$level]=$out/$level.v
     spef[$level]=$out/$level.spef
@@ -76,9 +78,10 @@ for level in imsic_top imsic_cluster; do
 done
 
 # One session for each mode and corner, FLAT_JOBS at a time
+corners="SS TT FF"
 parallel=${FLAT_JOBS:-4}
 for mode in func shift; do
-  for corner in SS FF; do
+  for corner in $corners; do
     session=$out/${mode}_$corner
     mkdir -p "$session"
     if [ "$placed" = 1 ]; then
@@ -103,7 +106,7 @@ wait
 # Verdict
 failures=()
 for mode in func shift; do
-  for corner in SS FF; do
+  for corner in $corners; do
     session=$out/${mode}_$corner
     result=$(grep -E "^flat_timing: $mode $corner (PASS|FAIL)$" "$session/sta.log")
     grep -E "^flat_timing: $mode $corner [a-z]" "$session/sta.log"
@@ -127,4 +130,4 @@ if [ "$placed" = 1 ]; then
   echo "FLAT PARTIAL placed databases, not signed off: $notes"
   exit 0
 fi
-echo "FLAT PASS func and shift at SS and FF, extracted parasitics, propagated clocks"
+echo "FLAT PASS func and shift at SS, TT and FF, extracted parasitics, propagated clocks"

@@ -10,8 +10,8 @@ set clocks $::env(FLAT_CLOCKS)
 set balance_limit 30
 file mkdir $out
 
-if {$corner ni {SS FF}} {
-  error "FLAT_CORNER must be SS or FF, not $corner"
+if {$corner ni {SS TT FF}} {
+  error "FLAT_CORNER must be SS, TT or FF, not $corner"
 }
 if {$parasitics ni {extracted estimated none} || $clocks ni {propagated ideal}} {
   error "FLAT_PARASITICS must be extracted, estimated or none, and FLAT_CLOCKS propagated or ideal"
@@ -56,6 +56,24 @@ if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(FLAT_SDC)
+
+# Shift
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so the
+# SDC's case analysis on scan_en moves to the scan flops' SE pins, and the
+# clock gates' SE pins are left free.
+if {$mode eq "shift"} {
+  set scan_en [get_ports scan_en]
+  if {[sta::pin_case_logic_value [sta::get_port_pin $scan_en]] ne "1"} {
+    error "the SDC does not hold scan_en at 1 in shift"
+  }
+  unset_case_analysis $scan_en
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+  if {[llength $scan_flops] == 0} {
+    error "no scan flops to hold in shift"
+  }
+  set_case_analysis 1 [lmap flop $scan_flops {get_pins [get_full_name $flop]/SE}]
+}
+
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 if {$clocks eq "propagated"} {
@@ -204,6 +222,48 @@ if {![dict exists $summaries top] || [dict size $summaries] != 5} {
 
 if {[llength $unclocked] > 0} {
   lappend failures "[llength $unclocked] flops without a clock arrival, such as [lindex $unclocked 0]"
+}
+
+# Every register clocked
+# check_setup -no_clock counts a clock pin that sees only the falling edge,
+# as behind a clock gate that passes no rising one, as clocked. Such a flop
+# shows as an unconstrained endpoint and as a clock pin without its active
+# edge.
+with_output_to_variable text { check_setup -verbose -no_clock -unconstrained_endpoints }
+set file [open $out/unclocked.rpt w]
+puts $file $text
+close $file
+foreach line [split $text \n] {
+  if {[string trim $line] eq "" || [regexp {^\s} $line]} {
+    continue
+  }
+  if {![regexp {^Warning(?: \d+)?: There (?:is|are) (\d+) (.+)\.$} $line -> count what]} {
+    error "cannot read the check_setup line '$line'"
+  }
+  lappend failures "$count $what, see $out/unclocked.rpt"
+}
+
+set registers 0
+set without_edge {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[regexp {^(DFFH|DFFASRH|SDFH|fakeram)} $cell]} {
+    set arrival [get_property $pin arrival_max_rise]
+  } elseif {[regexp {^(DFFL|SDFL)} $cell]} {
+    set arrival [get_property $pin arrival_max_fall]
+  } else {
+    error "no active clock edge known for register cell $cell"
+  }
+  incr registers
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    lappend without_edge [get_full_name $pin]
+  }
+}
+if {$registers == 0} {
+  error "no edge-triggered registers found"
+}
+if {[llength $without_edge] > 0} {
+  lappend failures "[llength $without_edge] of $registers register clock pins without their active edge, such as [lindex $without_edge 0]"
 }
 
 # Balance: the partitions' mean arrivals against the top's

@@ -24,9 +24,11 @@ export SYNTH_ARGS     = -noabc
 
 # Floorplan
 # The width holds the four macros and two 27 um bank channels. The height
-# follows from the utilization target, with placement and repair adding about
-# 4% to the synthesized cells (scan flops included).
+# was derived from the utilization target, with placement and repair adding
+# about 4% to the synthesized cells (scan flops included), and is fixed at
+# the RTL freeze.
 export DIE_WIDTH          = 122.04
+export DIE_HEIGHT         = 112.32
 export CORE_UTILIZATION   = 52
 export PLACED_AREA_GROWTH = 1.04
 export MACRO_HALO_X       = 1.08
@@ -43,9 +45,16 @@ export PLACE_DENSITY     = 0.60
 export SLVT_MAX_PERCENT  = 35
 
 # Clock tree and routing
+# Global routing reserves more of M2 and M3 than of the layers above, so that
+# wires move up and detailed routing converges sooner.
+export GRT_LAYER_ADJUST = M2 0.6 M3 0.5 M4-M6 0.15
 # Runs repeat exactly only at a fixed thread count, so it is set here.
 export NUM_CORES = 8
 # Hold is repaired 20 ps above zero, because a partition's hold reads 4 to
 # 6 ps worse in flat timing than alone.
 export SETUP_MARGIN = 10
 export HOLD_MARGIN  = 20
+# A scan input short of hold gets a net of its own before hold repair, so
+# that the hold buffer does not delay the functional loads of its flop (the
+# first global route missed setup by 54 ps behind one with 40 loads).
+export SCAN_HOLD_SPLIT = 1

@@ -53,6 +53,14 @@ set placed_area [expr {$cell_area * $::env(PLACED_AREA_GROWTH)}]
 set core_area [expr {$placed_area / ($::env(CORE_UTILIZATION) / 100.0) + $macro_area}]
 set core_height [expr {ceil($core_area / $core_width / (2 * $row_height)) * 2 * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+
+# Since the RTL freeze the outline is fixed by DIE_HEIGHT, and the derived
+# height is only reported beside it.
+if {[info exists ::env(DIE_HEIGHT)]} {
+  puts [format "outline: derived die height %.3f um, fixed %.3f um" $die_height $::env(DIE_HEIGHT)]
+  set die_height $::env(DIE_HEIGHT)
+  set core_height [expr {$die_height - 2 * $margin_y}]
+}
 puts [format "outline: cells %.0f um2 (with scan flops), placed estimate %.0f um2, macros %.0f um2" \
   $cell_area $placed_area $macro_area]
 puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]

@@ -58,7 +58,7 @@ export SLVT_MAX_PERCENT  = 35
 
 # Clock tree and routing
 # Runs repeat exactly only at a fixed thread count, so it is set here.
-export NUM_CORES = 4
+export NUM_CORES = 8
 # The partitions' clock pins are fed early by their own insertion delay.
 # Hold is repaired 20 ps above zero, as in the partition.
 export PARTITIONS   = imsic_cluster

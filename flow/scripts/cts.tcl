@@ -42,59 +42,100 @@ puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
 # Clock gates
 # A gate drives its registers directly, sized by their number, because the
 # tree that the builder puts under a gate of eight registers doubles the
-# gate's lead on them and costs its enable path that much. Only gates of
-# many registers get a tree of their own.
+# gate's lead on them and costs its enable path that much. A gate of more
+# than 24 registers is split into clones, each amid its own registers,
+# because the builder does not balance a gate's own tree against the rest
+# (the first partition tree clocked such registers 100 ps late).
+proc split_sinks {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
+  set sorted [lsort -integer -index 0 [lmap iterm $iterms {list [lindex [$iterm getAvgXY] $axis] $iterm}]]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 1}]
+  set high [lmap pair [lrange $sorted $half end] {lindex $pair 1}]
+  return [concat [split_sinks $low $limit] [split_sinks $high $limit]]
+}
+
 set gate_sizes {6 1 12 2 18 3 24 4}
-set clock_nets [list clk]
-set built_gates {}
+set gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+
+# A gate that sources a generated clock (the ctl_clk divider) keeps all its
+# registers and gets a tree of its own, because the clock is defined on that
+# one gate's output and a clone's registers would be timed on clk.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach pin [get_property $clock sources] {
+    lappend clock_sources [sta::sta_to_db_pin $pin]
+  }
+}
+set clock_nets [list clk]
+set clones 0
+foreach inst $gates {
+  set net [[$inst findITerm GCLK] getNet]
+  if {[$inst findITerm GCLK] in $clock_sources} {
+    lappend clock_nets [$net getName]
     continue
   }
-  set net [[$inst findITerm GCLK] getNet]
-  set sinks [expr {[llength [$net getITerms]] - 1}]
-  set master {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set groups [split_sinks $sinks 24]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$index"]
+    foreach term {CLK ENA SE} {
+      [$clone findITerm $term] connect [[$inst findITerm $term] getNet]
+    }
+    set clone_net [odb::dbNet_create $block "[$net getName]_$index"]
+    [$clone findITerm GCLK] connect $clone_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $clone setPlacementStatus PLACED
+    lappend gates $clone
+    incr clones
+  }
+}
+puts "cts: $clones clock gate clones"
+
+foreach inst $gates {
+  set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+  set master [[$inst getMaster] getName]
   dict for {most size} $gate_sizes {
     if {$sinks <= $most} {
       set master ICGx${size}_ASAP7_75t_L
       break
     }
   }
-  if {$master eq ""} {
-    lappend clock_nets [$net getName]
-    lappend built_gates $inst
-  } elseif {$master ne [[$inst getMaster] getName]} {
+  if {$master ne [[$inst getMaster] getName]} {
     $inst swapMaster [[ord::get_db] findMaster $master]
   }
 }
-puts "cts: [llength $built_gates] clock gates get a tree of their own"
 
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-  -clk_nets [join $clock_nets " "] -sink_clustering_enable -repair_clock_nets
-
-# The builder does not balance the trees under those gates against the rest,
-# so each such gate takes its clock one buffer nearer the root.
-foreach inst $built_gates {
-  set clock_pin [$inst findITerm CLK]
-  set driver {}
-  foreach iterm [[$clock_pin getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    continue
-  }
-  set lower [$clock_pin getNet]
-  set upper [[$driver findITerm A] getNet]
-  $clock_pin disconnect
-  $clock_pin connect $upper
-  puts "cts: [$inst getName] clocked from [$upper getName]"
-  if {[llength [$lower getITerms]] == 1} {
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $lower
-  }
-}
+  -clk_nets $clock_nets -sink_clustering_enable -repair_clock_nets
 
 # Leaf nets of the ungated tree, reached from the clock port through
 # buffers and inverters only, each with the location of its driver
@@ -172,6 +213,7 @@ foreach entry $macro_pins {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
 if {[llength $partition_pins]} {
   source $::env(FLOW_SCRIPTS)/partition_clock.tcl
 }

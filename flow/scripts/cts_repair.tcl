@@ -18,6 +18,24 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# North feed-throughs
+# A net from a port straight down to the partition pin under it takes no
+# buffer: one would land in a channel 30 um away, and its wires would have to
+# cross the partition, where only M7 is open. The mark stays in the database.
+set kept 0
+foreach net [[ord::get_db_block] getNets] {
+  set iterms [$net getITerms]
+  if {[llength [$net getBTerms]] != 1 || [llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {[[$inst getMaster] isBlock] && [[[lindex $iterms 0] getBBox] yMax] >= [[$inst getBBox] yMax]} {
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+puts "cts_repair: $kept feed-through nets kept free of buffers"
+
 repair_design -max_utilization 80
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 80
 
@@ -35,7 +53,10 @@ if {[info exists ::env(SCAN_HOLD_SPLIT)]} {
     if {[llength [get_pins -of_objects $net -filter "direction == input"]] < 2} {
       continue
     }
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin]
+    # Without names of our own, insert_buffer crashes in the partition
+    # (signal 11 in makeNewInstName).
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+      -buffer_name scan_split_$split -net_name scan_split_net_$split
     incr split
   }
   puts "cts_repair: $split scan inputs given a net of their own"

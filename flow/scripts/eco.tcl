@@ -1,6 +1,7 @@
 # ECO round on the routed level: extracted timing at the corners of
-# LIB_CORNERS, and where it misses, repair with incremental routing. It
-# starts from the routed database or from ECO_FROM's.
+# LIB_CORNERS, setup mended by threshold voltage, and what still misses
+# repaired with incremental routing. It starts from the routed database or
+# from ECO_FROM's.
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 set eco_from 7_3_drt
@@ -15,19 +16,57 @@ set_propagated_clock [all_clocks]
 extract_routed_parasitics $run_dir/8_eco_before.spef
 report_corner_timing 8_eco_before
 
+# Setup by threshold voltage
+# repair_timing on the routed partition stopped in its rebuild of global
+# routes (RSZ-0074) and crashed without them, so setup is mended here by
+# moving the cells of the worst path to their SLVT twins. A twin has the
+# same footprint and pins, so no wire changes.
+set db [ord::get_db]
+set swapped 0
+for {set round 0} {$round < 400} {incr round} {
+  set worst [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  if {$worst eq "" || [sta::time_sta_ui [$worst slack]] >= $::env(SETUP_MARGIN) / 2.0} {
+    break
+  }
+  set changed 0
+  foreach point [get_property $worst points] {
+    set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+    if {$inst eq "NULL" || ![regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {_ASAP7_75t_SL} twin]} {
+      continue
+    }
+    set master [$db findMaster $twin]
+    if {$master ne "NULL"} {
+      $inst swapMaster $master
+      incr changed
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+  incr swapped $changed
+}
+puts "eco: $swapped cells moved to SLVT in $round rounds"
+check_slvt_share
+
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$setup >= 0 && $hold >= 0} {
-  puts "eco: setup $setup ps and hold $hold ps met, nothing to repair"
+  puts "eco: setup $setup ps and hold $hold ps met, no wire changes"
   write_stage 8_eco
-  file copy -force $run_dir/reports/8_eco_before.summary $run_dir/reports/8_eco.summary
-  return
+  extract_routed_parasitics $run_dir/8_eco.spef
+  report_corner_timing 8_eco
+  exit
 }
 
 set block [ord::get_db_block]
 set max_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment M2-$max_layer 0.25
+if {[info exists ::env(GRT_LAYER_ADJUST)]} {
+  foreach {layers value} $::env(GRT_LAYER_ADJUST) {
+    set_global_routing_layer_adjustment $layers $value
+  }
+}
 
 # Cells before the repair, to find the nets that it touched
 set before {}

@@ -13,7 +13,23 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 global_connect
 write_db $run_dir/final.odb
 write_def $run_dir/final.def
-write_verilog -remove_cells [find_physical_only_masters] $run_dir/final.v
+
+# Netlist without the cells that have no signal pin (taps, decaps, fillers)
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {$signals == 0} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $run_dir/final.v
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -9,7 +9,18 @@ set_propagated_clock [all_clocks]
 
 set max_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+# GRT_LAYER_ADJUST lists layer and capacity reduction pairs. Reserving more
+# of M2 and M3 than of the layers above moves wires upward, where the first
+# partition route left M4 to M6 at 12 to 27% use and crowded M2 and M3
+# (47 and 53%), and detailed routing took 33 minutes an iteration.
+set adjust {}
+if {[info exists ::env(GRT_LAYER_ADJUST)]} {
+  set adjust $::env(GRT_LAYER_ADJUST)
+}
 set_global_routing_layer_adjustment M2-$max_layer 0.25
+foreach {layers value} $adjust {
+  set_global_routing_layer_adjustment $layers $value
+}
 
 # Overflow stops the stage here, ahead of detailed routing.
 set congestion $run_dir/reports/7_1_grt.congestion.rpt

@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# Sign-off of both levels on their final layouts, then the project's own
+# checks of what signoff does not judge. Every step runs. FAIL, ERROR or no
+# verdict from signoff, or an own check that does not pass, fails the run;
+# OPEN does not, but its pending rows are printed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+revision=${REVISION:-base}
+jobs=${SIGNOFF_JOBS:-8}
+out=build/owncheck/signoff/$revision
+mkdir -p "$out"
+verdicts=()
+failed=0
+
+run_signoff() {
+  local level=$1
+  local log=$out/$level.signoff.log
+  echo "== signoff $level"
+  signoff run "signoff/$level.toml" -D "revision=$revision" -j "$jobs" 2>&1 | tee "$log"
+  local verdict
+  verdict=$(tail -n 1 "$log" | grep -E '^SIGNOFF ')
+  case "$verdict" in
+    "SIGNOFF PASS "*) ;;
+    "SIGNOFF OPEN "*)
+      for file in tb/pending signoff/pending; do
+        if [ -f "$file" ]; then
+          grep -Ev '^[[:space:]]*(#|$)' "$file" | sed "s|^|  pending in $file: |"
+        fi
+      done
+      ;;
+    *)
+      failed=1
+      ;;
+  esac
+  verdicts+=("signoff $level: ${verdict:-no verdict, see $log}")
+}
+
+# An own check passes only with exit 0 and a last verdict line of PASS
+run_own() {
+  local name=$1
+  shift
+  local log=$out/$name.log
+  echo "== $name"
+  "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  local verdict
+  verdict=$(grep -E '^(FLAT|SCAN|FOURSTATE|FIGURES) [A-Z]+' "$log" | tail -n 1)
+  if [ "$status" -ne 0 ] || [[ ! "$verdict" =~ ^[A-Z]+\ PASS ]]; then
+    failed=1
+  fi
+  verdicts+=("$name: ${verdict:-no verdict, see $log} (exit $status)")
+}
+
+# The partition first: the top's levels check reads the partition's run
+run_signoff imsic_cluster
+run_signoff imsic_top
+
+run_own flat_timing scripts/flat_timing.sh
+run_own scan_shift_imsic_cluster python3 scripts/scan_shift.py --level imsic_cluster --revision "$revision" \
+  --odb "build/imsic_cluster/$revision/final.odb"
+run_own scan_shift_imsic_top python3 scripts/scan_shift.py --level imsic_top --revision "$revision" \
+  --odb "build/imsic_top/$revision/final.odb" --partition-odb "build/imsic_cluster/$revision/final.odb"
+run_own fourstate scripts/fourstate.sh
+# The top's clock figures come from the flat timing run above
+run_own figures_imsic_cluster make --no-print-directory -s cluster-figures
+run_own figures_imsic_top make --no-print-directory -s top-figures
+
+echo "== sign-off of $revision"
+printf '%s\n' "${verdicts[@]}"
+if [ "$failed" -ne 0 ]; then
+  echo "sign-off of $revision not passed, logs in $out"
+  exit 1
+fi
+echo "sign-off of $revision passed"

@@ -63,8 +63,7 @@ Open:
   the top's clock tree and routing, and a full `signoff` run at each level.
 - Flat timing across the levels and the clock balance between them. The
   script runs on the placed databases only, where it reports func hold of
-  −8.0 ps at SS and −9.9 ps at FF with ideal clocks, and flops behind clock
-  gates left untimed in `shift` because the gates' test enable is held at 1.
+  −8.0 ps at SS and −9.9 ps at FF with ideal clocks.
 - RTL freeze is not declared, so the partition outline still follows the
   synthesized area.
 - The final revision with per-hart moderation is specified but not built.
@@ -87,13 +86,15 @@ read_slang, Verilator, Icarus Verilog, KLayout, Python 3 and jq.
 
 ## Use
 
-    scripts/ci.sh            # the test command: function checks, mutants, four-state
-                             # check, partition flow and checks, early sign-off
+    scripts/ci.sh            # the test command: function checks and coverage, mutants,
+                             # four-state check, partition flow and checks, early sign-off
     make cluster-place       # partition from RTL through detailed placement
     make cluster-gds         # on through the clock tree, routing, ECO and GDS
     make cluster-views       # LEF and Liberty of the routed partition
     make top-place           # top, with the views of the routed partition
     make cluster-check       # floorplan and scan targets of the placed partition
+    make signoff             # both levels to GDS, signoff at each, then flat timing,
+                             # scan shift, four-state check and figures on the final data
     scripts/scan_shift.py --level imsic_cluster --odb build/imsic_cluster/base/5_4_detail_place.odb
 
 `build/` holds every result and is not committed. The layout of the
