@@ -13,7 +13,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
 
 STAGES := synth floorplan pdn scan global_place stitch repair place cts cts_repair grt fill drt eco final gds views \
-  check check_settings figures image routed_image ci
+  check check_settings figures bumps image routed_image ci
 
 cluster-%:
 	@$(MAKE) --no-print-directory LEVEL=imsic_cluster $*
@@ -136,7 +136,9 @@ drt: fill
 eco: drt
 	@$(STAGE) $(RUN)/8_eco.stamp $(RUN)/logs/8_eco.log $(RUN)/7_3_drt.odb flow/scripts/eco.tcl $(LOAD) -- \
 	  sh -c 'from=7_3_drt; for corners in $(REPAIR_SESSIONS); do \
-	    LIB_CORNERS="$$(echo $$corners | tr , " ")" ECO_FROM=$$from $(OPENROAD) flow/scripts/eco.tcl || exit 1; \
+	    export LIB_CORNERS="$$(echo $$corners | tr , " ")" ECO_FROM=$$from; \
+	    $(OPENROAD) flow/scripts/eco.tcl || exit 1; \
+	    ECO_PHASE=apply $(OPENROAD) flow/scripts/eco.tcl || exit 1; \
 	    from=8_eco; done'
 	@cat $(RUN)/reports/8_eco.summary
 
@@ -169,6 +171,11 @@ check_settings:
 # clock figures from the flat timing run; nothing is built for them
 figures:
 	@openroad -python -exit scripts/figures.py
+
+# Bump feed points of the top's grid, as the [power] sources of its
+# sign-off configuration
+bumps: pdn
+	@$(OPENROAD) flow/scripts/bumps.tcl | grep '^sources'
 
 # Pictures for runs/
 image: place

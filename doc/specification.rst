@@ -497,9 +497,14 @@ channels.
 About 3,900 um\ :sup:`2` is what 24,000 cells are expected to take, so the
 outline is a first estimate and is fixed at RTL freeze from the placed
 utilization. The final revision adds about 8% of cells, which brings the same
-outline to about 56%. The partition cannot be narrower than its macro row,
-and its width also sets, through the top's aspect ratio, the height left for
-the MSI table.
+outline to about 56%.
+
+The outline is now fixed at 122.04 x 112.32 um, where placement gave 52.97%
+by this measure (4,151.64 um\ :sup:`2` of cells over 7,837.67 um\ :sup:`2`
+of core less macros) in run P7. The top's die is 524.99 x 328.05 um.
+
+The partition cannot be narrower than its macro row, and its width also
+sets, through the top's aspect ratio, the height left for the MSI table.
 
 The hart request, hart response and ``irq`` pins are on the north edge. The
 MSI, configuration, scan, reset and clock pins are on the south edge at the

@@ -49,6 +49,11 @@ what = "constant_output"
 names = ["cfg_rsp_data[10]", "cfg_rsp_data[11]", "cfg_rsp_data[12]", "cfg_rsp_data[13]", "cfg_rsp_data[14]", "cfg_rsp_data[15]", "cfg_rsp_data[16]", "cfg_rsp_data[17]", "cfg_rsp_data[18]", "cfg_rsp_data[19]", "cfg_rsp_data[20]", "cfg_rsp_data[21]", "cfg_rsp_data[22]", "cfg_rsp_data[23]", "cfg_rsp_data[24]", "cfg_rsp_data[25]", "cfg_rsp_data[26]", "cfg_rsp_data[27]", "cfg_rsp_data[28]", "cfg_rsp_data[29]", "cfg_rsp_data[30]", "cfg_rsp_data[31]"]
 reason = "no configuration register of the partition is wider than 10 bits, so the upper bits of a response are always zero"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_req_wdata[10]", "cfg_req_wdata[11]", "cfg_req_wdata[12]", "cfg_req_wdata[13]", "cfg_req_wdata[14]", "cfg_req_wdata[15]", "cfg_req_wdata[16]", "cfg_req_wdata[17]", "cfg_req_wdata[18]", "cfg_req_wdata[19]", "cfg_req_wdata[20]", "cfg_req_wdata[21]", "cfg_req_wdata[22]", "cfg_req_wdata[23]", "cfg_req_wdata[24]", "cfg_req_wdata[25]", "cfg_req_wdata[26]", "cfg_req_wdata[27]", "cfg_req_wdata[28]", "cfg_req_wdata[29]", "cfg_req_wdata[30]", "cfg_req_wdata[31]"]
+reason = "no configuration register of the partition is wider than 10 bits, so the upper bits of a write are never read"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

@@ -1,8 +1,9 @@
 # Bump feed points of the top's grid, printed as the sign-off [power] sources
 #
 # Each rail has its bumps on a 50 um square grid, VSS's shifted half a pitch
-# in x from VDD's. A bump lands on the M9 strap of its rail nearest to it,
-# at the point level with its centre.
+# in y from VDD's. A bump lands on the M9 strap of its rail nearest to it.
+# M9 is thin, so one point a bump overstates the drop: each bump feeds the
+# strap at five points along the 16 um of its pad.
 
 read_db $::env(RUN_DIR)/3_pdn.odb
 set block [ord::get_db_block]
@@ -31,8 +32,11 @@ foreach {rail shift} {VDD 0.0 VSS 25.0} {
     }]] 0]
     lassign $nearest distance strap_x y_min y_max
     for {set y [expr {$pitch / 2 + $shift}]} {$y < $y_max} {set y [expr {$y + $pitch}]} {
-      if {$y > $y_min} {
-        lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
+      foreach offset {-6.0 -3.0 0.0 3.0 6.0} {
+        set point_y [expr {$y + $offset}]
+        if {$point_y > $y_min && $point_y < $y_max} {
+          lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+        }
       }
     }
   }
