@@ -175,7 +175,7 @@ figures:
 # Bump feed points of the top's grid, as the [power] sources of its
 # sign-off configuration
 bumps: pdn
-	@$(OPENROAD) flow/scripts/bumps.tcl | grep '^sources'
+	@$(OPENROAD) flow/scripts/bumps.tcl | sed -n '/^sources/,/^]/p'
 
 # Pictures for runs/
 image: place

@@ -90,6 +90,54 @@ tried there first and stopped on the routed database (RSZ-0074, a net whose
 global route reached 2 of its 38 pins, and a crash with incremental routing
 left out).
 
+Sign-off
+--------
+
+The full ``signoff`` run on the GDS of this run passed 24 checks and failed
+four, with six not applicable::
+
+    SIGNOFF FAIL imsic_cluster-base (not signed off): 24 passed; failed: gatesim,
+    clocks, electrical, record
+
+Slack is met in ``func`` and ``shift`` at SS, TT and FF with extracted
+parasitics (setup +14.2 ps at SS, hold +2.8 ps at FF). Routing has no marker,
+the DRC deck found nothing it judges (on 36 of the die's 156 windows, with
+13,675 markers in 13 rules that stock blocks break too), LVS traced every
+pin, and the static drop is 0.43% against 1%. Power on the workload is
+29.5 mW, 25.7 mW of it in the four SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - gatesim
+     - every run from a random or all-ones start fails at cycle 1
+     - the line registers have no reset and show their power-up value until
+       the second edge of an asserted ``rst_n``
+   * - clocks
+     - port skew 78.6 ps at SS (limit 58.8), clock slew 141.2 ps at TT
+       (limit 60) on 189 pins
+     - the clock-gate clones drive up to 24 registers with no tree
+   * - electrical
+     - 9 ports without a buffer
+     - the ready outputs and ``rst_n`` are left out by port buffering, and
+       the scan outputs are stitched after it
+   * - record
+     - no row in ``runs/signoff.csv``
+     - the first run was not recorded
+
+A second run, with ``--record`` and the three misses in ``signoff/pending``,
+ended ``SIGNOFF OPEN`` with the same figures, and its figures are the
+partition's rows of ``runs/signoff.csv``.
+
+The first run of this layout failed routing (7,063 Min_Area markers and
+others) and LVS (three M2 shapes missing from the GDS), because the ECO wrote
+its database after extraction, which drops the router's patches. The ECO now
+extracts in one session and makes its swaps in another, on the database as
+read from disk, and both checks pass.
+
 Open after this run
 -------------------
 

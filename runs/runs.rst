@@ -5,9 +5,10 @@ Every run of the flow that decided something, failed ones included. Timing is
 at SS (0.63 V, 100 C) with 5% OCV, 35 ps setup uncertainty, the 10% derate on
 the typical-only SRAM views and scan flops and clock gates in, so every figure
 through an SRAM is an estimate. Placement runs use ideal clocks and placement
-parasitics, and the routing run uses the built clock tree and global-route
-parasitics. Hold, overflow and DRC are given only where a run reached them.
-Area is standard-cell area without the macros.
+parasitics, routing runs the built clock tree and global-route parasitics,
+and routed runs the sign-off command's extracted figures. Hold, overflow and
+DRC are given only where a run reached them. Area is standard-cell area
+without the macros.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +83,23 @@ Area is standard-cell area without the macros.
      - not run
      - 4,063
      - ``p6_cluster_first_route.rst``
+   * - P7
+     - ``imsic_cluster``
+     - GDS, full sign-off run
+     - +14.2
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0 (router and deck)
+     - 4,656
+     - ``p7_cluster_route.rst``
+   * - P8
+     - ``imsic_top``
+     - GDS, full sign-off run
+     - −49.8
+     - −0.05
+     - −15.3 (FF)
+     - 0
+     - 0 (router and deck)
+     - 1,773
+     - ``p8_top_route.rst``

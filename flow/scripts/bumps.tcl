@@ -40,5 +40,10 @@ foreach {rail shift} {VDD 0.0 VSS 25.0} {
       }
     }
   }
-  puts "sources.$rail = \[[join $points {, }]\]"
+  # One point a line, since the log splits very long lines
+  puts "sources.$rail = \["
+  foreach point $points {
+    puts "  $point,"
+  }
+  puts "\]"
 }

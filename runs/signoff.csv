@@ -1,0 +1,37 @@
+name,figure,value
+imsic_cluster-base,bench_claim_to_top_cycles,5
+imsic_cluster-base,bench_cluster_cycles_per_claim,3.969
+imsic_cluster-base,bench_cluster_cycles_per_msi,4
+imsic_cluster-base,bench_ingress_cycles_per_msi,1
+imsic_cluster-base,bench_msi_to_irq_cycles,10
+imsic_cluster-base,cell_area_um2,4656.25
+imsic_cluster-base,core_area_um2,13455.6
+imsic_cluster-base,die_area_um2,13707.5
+imsic_cluster-base,excepted_endpoints,8
+imsic_cluster-base,exceptions,3
+imsic_cluster-base,hold_slack_ns,0.002776
+imsic_cluster-base,max_delays_ns,0.5
+imsic_cluster-base,period_ns,1.176
+imsic_cluster-base,power_mw,29.536
+imsic_cluster-base,setup_slack_ns,0.014168
+imsic_cluster-base,synth_cells,25912
+imsic_cluster-base,timed_endpoints,26454
+imsic_cluster-base,wire_length_um,217268
+imsic_top-base,bench_claim_to_top_cycles,5
+imsic_top-base,bench_cluster_cycles_per_claim,3.969
+imsic_top-base,bench_cluster_cycles_per_msi,4
+imsic_top-base,bench_ingress_cycles_per_msi,1
+imsic_top-base,bench_msi_to_irq_cycles,10
+imsic_top-base,cell_area_um2,1772.88
+imsic_top-base,core_area_um2,171302
+imsic_top-base,die_area_um2,172222
+imsic_top-base,excepted_endpoints,40
+imsic_top-base,exceptions,3
+imsic_top-base,hold_slack_ns,-0.015304
+imsic_top-base,max_delays_ns,0.5
+imsic_top-base,period_ns,1.176
+imsic_top-base,power_mw,133.586
+imsic_top-base,setup_slack_ns,-0.049761
+imsic_top-base,synth_cells,8764
+imsic_top-base,timed_endpoints,11122
+imsic_top-base,wire_length_um,128564
