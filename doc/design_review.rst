@@ -131,9 +131,10 @@ First review
      - None needed. Port budgets count from the mean clock arrival at the
        level's registers, not from the clock port, and the balance between
        levels stays.
-     - The flat timing script across both levels, which reports the
-       south-edge outputs and the balance between levels. Not written yet:
-       it needs the routed databases of both levels.
+     - The flat timing script across both levels
+       (``scripts/flat_timing.sh``, in ``make signoff``), which reports the
+       south-edge outputs and the balance between levels on the final
+       netlists and extracted parasitics of both.
 
 Second review
 -------------
@@ -189,3 +190,31 @@ A second review of the plan found four more cases.
        counts arrivals of new enabled pending bits, saturating at 15, and a
        claim resets it.
      - The final revision's tests. Not built yet.
+
+Implementation findings
+-----------------------
+
+Faults that the first gate-level and layout runs showed, with the RTL change
+each called for. RTL freeze follows the last of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - I1
+     - The line register of each file has no reset, and the line only fell
+       at the second edge of an asserted ``rst_n`` (delivery is cleared at
+       the first). Gate-level simulation of both levels from random and
+       all-ones starts showed ``irq`` high at cycle 1 of the reset (run P7
+       and P8), where the RTL, which starts at zero, did not.
+     - minor
+     - The line is forced low by the synchronized reset after its register,
+       as the ready outputs are, so it is low from the first cycle of a
+       reset whatever the register powered up with.
+     - Sign-off's gate-level simulation of both levels from random starts,
+       and the bench's line check from cycle 1

@@ -53,7 +53,9 @@ The phase register of ``ctl_clk`` restarts only while both resets are asserted.
 Every ready output is forced low by its domain's synchronized reset after the
 output register, so no handshake completes on the first edge of an active
 reset. The first accepted transfer after a reset can come in the first cycle
-in which the ready output is high.
+in which the ready output is high. The interrupt lines ``irq`` are forced low
+the same way by the core side's synchronized reset, so they are low from the
+first cycle of a core reset.
 
 Top ports
 ---------

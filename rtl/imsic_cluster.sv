@@ -302,6 +302,7 @@ module imsic_cluster
           .PARITY (1'(file % 2))
         ) u_file (
           .clk           (clk),
+          .rst_n         (reset_n),
           .scan_en       (scan_en),
           .summary_load  (row_load),
           .bank_found    (summary_found),

@@ -3,13 +3,17 @@
 // loaded by one fixed bank, and the top identity is reloaded from the summaries
 // in the cycle after any of them changes. Summaries and top identity have no
 // reset because the clearing sweep loads every one of them, and the line stays
-// low meanwhile because delivery is reset.
+// low meanwhile because delivery is reset. The line register itself has no
+// reset: its output is forced low by the synchronized reset, as the ready
+// outputs are, so the line is low from the first cycle of an asserted reset
+// whatever the register powered up with.
 module imsic_file_state
   import imsic_pkg::*;
 #(
   parameter logic PARITY = 1'b0
 ) (
   input  logic                 clk,
+  input  logic                 rst_n,
   input  logic                 scan_en,
 
   input  logic [ROWS-1:0]      summary_load,
@@ -38,6 +42,7 @@ module imsic_file_state
   logic [9:0]            top_next;
   logic                  top_clk;
   logic                  register_clk;
+  logic                  line_q;
 
   // Row summaries
   for (genvar row = 0; row < ROWS; row++) begin : g_row
@@ -95,9 +100,11 @@ module imsic_file_state
     threshold <= threshold_in;
   end
 
-  // Line
+  // Line, forced low by the synchronized reset after its register
   always_ff @(posedge clk) begin
-    line <= (top_id != 10'd0) && !busy && delivery && (threshold == 10'd0 || top_id < threshold);
+    line_q <= (top_id != 10'd0) && !busy && delivery && (threshold == 10'd0 || top_id < threshold);
   end
+
+  assign line = line_q && rst_n;
 
 endmodule
