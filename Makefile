@@ -66,7 +66,7 @@ synth:
 	@grep -E "^ +[0-9]+ +[0-9.E+]+ cells$$|Chip area" $(RUN)/reports/synth_stat.txt
 
 floorplan: synth
-	@$(STAGE) $(RUN)/2_floorplan.stamp $(RUN)/logs/2_floorplan.log $(RUN)/1_2_yosys.v flow/$(LEVEL)/floorplan.tcl $(LOAD) $(MACRO_LEFS) -- \
+	@$(STAGE) $(RUN)/2_floorplan.stamp $(RUN)/logs/2_floorplan.log $(RUN)/1_2_yosys.v flow/$(LEVEL)/floorplan.tcl flow/scripts/pins.tcl flow/scripts/port_nets.tcl $(LOAD) $(MACRO_LEFS) -- \
 	  $(OPENROAD) flow/$(LEVEL)/floorplan.tcl
 
 pdn: floorplan
@@ -87,7 +87,7 @@ stitch: global_place
 	  $(OPENROAD) flow/scripts/stitch.tcl
 
 repair: stitch
-	@$(STAGE) $(RUN)/5_3_repair.stamp $(RUN)/logs/5_3_repair.log $(RUN)/5_2_stitch.odb flow/scripts/repair.tcl $(LOAD) -- \
+	@$(STAGE) $(RUN)/5_3_repair.stamp $(RUN)/logs/5_3_repair.log $(RUN)/5_2_stitch.odb flow/scripts/repair.tcl flow/scripts/port_nets.tcl $(LOAD) -- \
 	  $(OPENROAD) flow/scripts/repair.tcl
 	@cat $(RUN)/reports/5_3_repair.summary
 

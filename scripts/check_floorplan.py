@@ -241,8 +241,13 @@ if design == "imsic_top":
     tops = {inst.getBBox().yMax() for inst in partitions}
     if len(tops) != 1:
         fail("partitions do not stand in one row")
-    elif core.yMax() - max(tops) > round(1.0 * dbu):
-        fail("partitions do not stand on the north edge of the core")
+    else:
+        # Under the north edge, with the strip of port-buffer rows above them
+        strip = setting("PORT_STRIP")
+        if strip is not None and core.yMax() - max(tops) > round((float(strip) + 1.0) * dbu):
+            fail(f"partitions stand {um(core.yMax() - max(tops)):.2f} um under the core's north edge, "
+                 f"more than the {strip} um port strip")
+        figures["port_strip_um"] = um(core.yMax() - max(tops))
     for west, east in zip(west_to_east, west_to_east[1:]):
         channel = um(east.getBBox().xMin() - west.getBBox().xMax())
         if channel > target["channel_max_um"]:
@@ -267,14 +272,19 @@ if design == "imsic_top":
             fail("device table is not beside the MSI table's address pins")
 
     # Pins: cluster ports on the north edge, directly above the partition pin
-    # that each one drives or reads
+    # that each one drives or reads, through one port buffer once placed
     for pattern in (r"^msi_", r"^ctl_", r"^clk$", r"^rst_n$", r"^rst_ctl_n$", r"^scan_", r"^hyp_irq$", r"^clk_div_phase$"):
         expect_side(pattern, "south")
     north = expect_side(r"^cluster\d_", "north")
     for name in north:
         bterm = pins[name][2]
         net = bterm.getNet()
-        below = [iterm for iterm in (net.getITerms() if net else [])
+        nets = [net] if net else []
+        for iterm in (net.getITerms() if net else []):
+            if iterm.getInst().getMaster().getName().startswith("BUF"):
+                nets += [other.getNet() for other in iterm.getInst().getITerms()
+                         if other.getNet() and other.getNet() != net and other.getSigType() == "SIGNAL"]
+        below = [iterm for each in nets for iterm in each.getITerms()
                  if iterm.getInst().getMaster().getName() == "imsic_cluster"]
         if len(below) != 1:
             fail(f"pin {name} does not reach exactly one partition pin")

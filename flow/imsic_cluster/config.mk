@@ -57,4 +57,4 @@ export HOLD_MARGIN  = 20
 # A scan input short of hold gets a net of its own before hold repair, so
 # that the hold buffer does not delay the functional loads of its flop (the
 # first global route missed setup by 54 ps behind one with 40 loads).
-export SCAN_HOLD_SPLIT = 1
+export HOLD_SPLIT = scan

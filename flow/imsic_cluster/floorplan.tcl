@@ -15,6 +15,8 @@ read_verilog $run_dir/1_2_yosys.v
 link_design $design
 read_sdc $::env(SDC_FILE)
 remove_buffers
+source $::env(FLOW_SCRIPTS)/port_nets.tcl
+separate_port_nets
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -36,6 +36,9 @@ export SYNTH_ARGS     = -noabc
 export DIE_WIDTH         = 525
 export DIE_HEIGHT        = 328
 export PARTITION_CHANNEL = 10
+# Rows between the partitions and the north edge for the cluster ports'
+# buffers and the hold cells on their nets (697 ports, about 2% of the strip)
+export PORT_STRIP        = 5.4
 export TABLE_LIFT        = 10
 export TABLE_GAP         = 20
 export MACRO_HALO_X      = 1.08
@@ -67,4 +70,6 @@ export SETUP_MARGIN = 10
 export HOLD_MARGIN  = 20
 # ctl_clk is generated at a clock gate, so each repair session loads one corner.
 export REPAIR_SESSIONS = SS FF
-export SCAN_HOLD_SPLIT = 1
+# Loads short of hold get a net of their own before hold repair, so that
+# delay cells do not slow the other loads of a net (see cts_repair.tcl).
+export HOLD_SPLIT = all

@@ -15,6 +15,8 @@ read_verilog $run_dir/1_2_yosys.v
 link_design $design
 read_sdc $::env(SDC_FILE)
 remove_buffers
+source $::env(FLOW_SCRIPTS)/port_nets.tcl
+separate_port_nets
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -43,7 +45,7 @@ proc instances_of {master_name} {
 }
 
 # Partitions
-# In a row on the north edge, cluster 0 in the west. Origins stay on a grid
+# In a row under the north edge, cluster 0 in the west. Origins stay on a grid
 # of 0.432 um (sites and M5 tracks alike), so that every partition pin lies
 # on a top M5 track and the top's ports can stand right above them.
 set partitions [instances_of imsic_cluster]
@@ -53,7 +55,9 @@ set partition_height [expr {double([[[lindex $partitions 0] getMaster] getHeight
 set partition_pitch [expr {floor(($partition_width + $::env(PARTITION_CHANNEL)) / $grid) * $grid}]
 set row_width [expr {($partition_pitch * ([llength $partitions] - 1)) + $partition_width}]
 set x [expr {round(($die_width - $row_width) / 2 / $grid) * $grid}]
-set y [expr {floor(($die_height - $margin_y - $partition_height) / 0.048) * 0.048}]
+# A strip of rows between the partitions and the north edge holds the
+# buffers of the cluster ports above them, and the hold cells of their nets.
+set y [expr {floor(($die_height - $margin_y - $::env(PORT_STRIP) - $partition_height) / 0.048) * 0.048}]
 foreach inst $partitions {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
   set x [expr {$x + $partition_pitch}]

@@ -43,26 +43,43 @@ puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
 # A gate drives its registers directly, sized by their number, because the
 # tree that the builder puts under a gate of eight registers doubles the
 # gate's lead on them and costs its enable path that much. A gate of more
-# than 24 registers is split into clones, each amid its own registers,
-# because the builder does not balance a gate's own tree against the rest
-# (the first partition tree clocked such registers 100 ps late).
-proc split_sinks {iterms limit} {
-  if {[llength $iterms] <= $limit} {
+# than 12 registers, or whose registers spread more than 16 um either way,
+# is split into clones, each amid its own registers, because the builder
+# does not balance a gate's own tree against the rest (the first partition
+# tree clocked such registers 100 ps late). Clones of up to 24 registers
+# gave clock slews of 141 ps at TT (limit 60) and launched port registers
+# 79 ps after the mean (limit 58.8).
+proc split_sinks {iterms limit span} {
+  if {[llength $iterms] <= 1} {
     return [list $iterms]
   }
   set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
   set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
   set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $limit && $spread_x <= $span && $spread_y <= $span} {
+    return [list $iterms]
+  }
   set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
   set sorted [lsort -integer -index 0 [lmap iterm $iterms {list [lindex [$iterm getAvgXY] $axis] $iterm}]]
   set half [expr {[llength $sorted] / 2}]
   set low [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 1}]
   set high [lmap pair [lrange $sorted $half end] {lindex $pair 1}]
-  return [concat [split_sinks $low $limit] [split_sinks $high $limit]]
+  return [concat [split_sinks $low $limit $span] [split_sinks $high $limit $span]]
 }
 
-set gate_sizes {6 1 12 2 18 3 24 4}
+proc centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+set gate_sizes {3 1 6 2 9 3 12 4}
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -93,7 +110,15 @@ foreach inst $gates {
       lappend sinks $iterm
     }
   }
-  set groups [split_sinks $sinks 24]
+  set groups [split_sinks $sinks 12 [expr {16 * $dbu}]]
+  # The gate itself keeps the first group and moves amid it too: left where
+  # global placement put it, a hart-port gate stood 60 um from its registers
+  # and gave them 64 ps of clock slew at TT.
+  if {[llength [lindex $groups 0]] > 0} {
+    lassign [centroid [lindex $groups 0]] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
   set index 0
   foreach group [lrange $groups 1 end] {
     incr index
@@ -103,16 +128,12 @@ foreach inst $gates {
     }
     set clone_net [odb::dbNet_create $block "[$net getName]_$index"]
     [$clone findITerm GCLK] connect $clone_net
-    set sum_x 0
-    set sum_y 0
+    lassign [centroid $group] x y
     foreach iterm $group {
-      lassign [$iterm getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
       $iterm disconnect
       $iterm connect $clone_net
     }
-    $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $clone setLocation $x $y
     $clone setPlacementStatus PLACED
     lappend gates $clone
     incr clones
@@ -139,7 +160,7 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
 
 # Leaf nets of the ungated tree, reached from the clock port through
 # buffers and inverters only, each with the location of its driver
-proc ungated_leaves {root} {
+proc ungated_leaves {root {sink_pattern {^(DFF|SDF)}}} {
   set leaves {}
   set pending [list $root]
   while {[llength $pending]} {
@@ -158,7 +179,7 @@ proc ungated_leaves {root} {
             lappend pending [$out getNet]
           }
         }
-      } elseif {[regexp {^(DFF|SDF)} [$master getName]]} {
+      } elseif {[regexp $sink_pattern [$master getName]]} {
         incr registers
       }
     }
@@ -178,6 +199,51 @@ proc driver_location {net} {
   return {}
 }
 
+# Leaf nets whose registers or clock gates spread wide are split the way the
+# gates are: the builder's register tree (131 registers at the partition,
+# under 16 leaves) left leaf buffers 40 um from some of their registers, with
+# clock edges of 78 ps at TT, and at the top a leaf fed two clock gates 100 um
+# away (135 ps). Each further group gets a twin of the leaf buffer, fed from
+# the same net and placed amid the group, so the depth of the tree stays.
+set twins 0
+set tree_leaves {}
+foreach root $clock_nets {
+  lappend tree_leaves {*}[ungated_leaves [$block findNet $root] {^(DFF|SDF|ICG)}]
+}
+foreach leaf $tree_leaves {
+  set leaf_buffer {}
+  set sinks {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    } elseif {[regexp {^(DFF|SDF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$leaf_buffer eq "" || [llength $sinks] == 0} {
+    continue
+  }
+  set groups [split_sinks $sinks 12 [expr {16 * $dbu}]]
+  lassign [centroid [lindex $groups 0]] x y
+  $leaf_buffer setLocation $x $y
+  foreach group [lrange $groups 1 end] {
+    set twin [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_leaf_twin_$twins"]
+    [$twin findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    set twin_net [odb::dbNet_create $block "clknet_leaf_twin_$twins"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm Y] connect $twin_net
+    lassign [centroid $group] x y
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    incr twins
+  }
+}
+puts "cts: $twins leaf buffer twins for spread registers"
+
 set leaves {}
 foreach leaf [ungated_leaves [$block findNet clk]] {
   set location [driver_location $leaf]
@@ -187,8 +253,46 @@ foreach leaf [ungated_leaves [$block findNet clk]] {
 }
 puts "cts: [llength $leaves] ungated leaf nets"
 
-# Each SRAM clock pin joins the leaf net whose buffer is nearest to it.
+# Clock gates that the builder left on the clock port's net join the leaves
+# the way the SRAMs do below: at the top, the ctl_clk divider's gate and a
+# gate clone stayed there, 100 um from the port, and once the root was
+# delayed for the partitions their clock edges were 135 ps at TT.
+# The builder's own repair may have put wire buffers between the port and
+# them, which go once they drive nothing.
+set root_nets [list [$block findNet clk]]
+set wires {}
+for {set index 0} {$index < [llength $root_nets]} {incr index} {
+  set root_net [lindex $root_nets $index]
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match wire* [$inst getName]] && [string match BUF* $master]} {
+      lappend root_nets [[$inst findITerm Y] getNet]
+      lappend wires $inst
+    } elseif {[string match ICG* $master]} {
+      $iterm disconnect
+      lappend macro_pins [list $iterm $root_net]
+      puts "cts: [$inst getName] taken off the clock port's net"
+    }
+  }
+}
+foreach wire [lreverse $wires] {
+  set out [[$wire findITerm Y] getNet]
+  if {[llength [$out getITerms]] == 1} {
+    odb::dbInst_destroy $wire
+    odb::dbNet_destroy $out
+  }
+}
+
+# Each SRAM clock pin gets a twin of the leaf buffer nearest to it, fed from
+# the same net and placed at the pin, so that the SRAM is clocked with the
+# leaf's registers. Hung on the leaf net itself, an SRAM 48 um from the
+# buffer slowed the clock edges of the leaf's registers to 85 ps at TT.
 set partition_pins {}
+set macro_buffers 0
 foreach entry $macro_pins {
   lassign $entry iterm old_net
   if {[[[$iterm getInst] getMaster] getName] in $partitions} {
@@ -206,9 +310,23 @@ foreach entry $macro_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  set leaf_buffer {}
+  foreach leaf_iterm [$best getITerms] {
+    if {[$leaf_iterm isOutputSignal]} {
+      set leaf_buffer [$leaf_iterm getInst]
+    }
+  }
+  set twin [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_$macro_buffers"]
+  [$twin findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set twin_net [odb::dbNet_create $block "clknet_macro_$macro_buffers"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm Y] connect $twin_net
+  $iterm connect $twin_net
+  $twin setLocation $pin_x $pin_y
+  $twin setPlacementStatus PLACED
+  incr macro_buffers
+  puts [format "cts: %s/%s on a twin of %s, %.1f um from it" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$leaf_buffer getName] [expr {double($best_distance) / $dbu}]]
 }
 
 set_propagated_clock [all_clocks]

@@ -18,48 +18,63 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# North feed-throughs
-# A net from a port straight down to the partition pin under it takes no
-# buffer: one would land in a channel 30 um away, and its wires would have to
-# cross the partition, where only M7 is open. The mark stays in the database.
-set kept 0
-foreach net [[ord::get_db_block] getNets] {
-  set iterms [$net getITerms]
-  if {[llength [$net getBTerms]] != 1 || [llength $iterms] != 1} {
-    continue
-  }
-  set inst [[lindex $iterms 0] getInst]
-  if {[[$inst getMaster] isBlock] && [[[lindex $iterms 0] getBBox] yMax] >= [[$inst getBBox] yMax]} {
-    $net setDoNotTouch 1
-    incr kept
-  }
-}
-puts "cts_repair: $kept feed-through nets kept free of buffers"
-
 repair_design -max_utilization 80
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 80
 
-# Scan inputs short of hold
-# Hold repair buffers a flop's output net as a whole, so a scan input that
-# shares it with logic delays that logic too. With SCAN_HOLD_SPLIT, each such
-# scan input first gets a net of its own.
-if {[info exists ::env(SCAN_HOLD_SPLIT)]} {
+# Loads short of hold
+# Hold repair buffers a driver's net as a whole, so a load short of hold
+# delays every other load of its net too (at the top, delay cells on an MSI
+# input's net cost a setup path 50 ps at SS). HOLD_SPLIT = scan gives each
+# scan input short of hold a net of its own; HOLD_SPLIT = all gives the
+# loads short of hold on any net one new net between them, when the net has
+# other loads that are not.
+if {[info exists ::env(HOLD_SPLIT)]} {
   set split 0
-  foreach pin [get_pins -hierarchical */SI] {
-    if {[get_property $pin slack_min] >= $::env(HOLD_MARGIN)} {
-      continue
+  if {$::env(HOLD_SPLIT) eq "scan"} {
+    foreach pin [get_pins -hierarchical */SI] {
+      if {[get_property $pin slack_min] >= $::env(HOLD_MARGIN)} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      if {[llength [get_pins -of_objects $net -filter "direction == input"]] < 2} {
+        continue
+      }
+      # Without names of our own, insert_buffer crashes in the partition
+      # (signal 11 in makeNewInstName).
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+        -buffer_name hold_split_$split -net_name hold_split_net_$split
+      incr split
     }
-    set net [get_nets -of_objects $pin]
-    if {[llength [get_pins -of_objects $net -filter "direction == input"]] < 2} {
-      continue
+  } elseif {$::env(HOLD_SPLIT) eq "all"} {
+    set short {}
+    foreach iterm_net [[ord::get_db_block] getNets] {
+      if {[$iterm_net getSigType] ne "SIGNAL" || [$iterm_net isDoNotTouch]} {
+        continue
+      }
+      set loads [get_pins -quiet -of_objects [get_nets [$iterm_net getName]] -filter "direction == input"]
+      if {[llength $loads] < 2} {
+        continue
+      }
+      set low {}
+      foreach pin $loads {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "INF" && $slack < $::env(HOLD_MARGIN)} {
+          lappend low $pin
+        }
+      }
+      if {[llength $low] > 0 && [llength $low] < [llength $loads]} {
+        lappend short $low
+      }
     }
-    # Without names of our own, insert_buffer crashes in the partition
-    # (signal 11 in makeNewInstName).
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
-      -buffer_name scan_split_$split -net_name scan_split_net_$split
-    incr split
+    foreach low $short {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $low \
+        -buffer_name hold_split_$split -net_name hold_split_net_$split
+      incr split
+    }
+  } else {
+    error "HOLD_SPLIT is scan or all, not $::env(HOLD_SPLIT)"
   }
-  puts "cts_repair: $split scan inputs given a net of their own"
+  puts "cts_repair: $split loads or groups short of hold given a net of their own"
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20 -max_utilization 80
 check_slvt_share

@@ -6,6 +6,23 @@ read_stage 5_2_stitch
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
+# Port buffers
+# Every port that switches meets one buffer at its pin, so that what a port
+# drives or loads does not hang on the logic behind it. buffer_ports runs
+# after scan stitching, so that the scan outputs have theirs too, and a port
+# that it leaves out gets one of the same kind.
+source $::env(FLOW_SCRIPTS)/port_nets.tcl
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+set missing [unbuffered_ports]
+foreach name $missing {
+  buffer_port [[ord::get_db_block] findBTerm $name]
+}
+puts "repair: [llength $missing] ports buffered after buffer_ports: $missing"
+set missing [unbuffered_ports]
+if {[llength $missing]} {
+  error "ports without a buffer: $missing"
+}
+
 # Slew, capacitance and fanout
 repair_design -max_utilization 80
 
