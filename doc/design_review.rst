@@ -210,11 +210,33 @@ each called for. RTL freeze follows the last of them.
      - The line register of each file has no reset, and the line only fell
        at the second edge of an asserted ``rst_n`` (delivery is cleared at
        the first). Gate-level simulation of both levels from random and
-       all-ones starts showed ``irq`` high at cycle 1 of the reset (run P7
-       and P8), where the RTL, which starts at zero, did not.
+       all-ones starts showed ``irq`` high at cycle 1 (runs P7 and P8),
+       where the RTL, which starts at zero, did not.
      - minor
      - The line is forced low by the synchronized reset after its register,
-       as the ready outputs are, so it is low from the first cycle of a
-       reset whatever the register powered up with.
-     - Sign-off's gate-level simulation of both levels from random starts,
-       and the bench's line check from cycle 1
+       as the ready outputs are, so it is low from the first edge of a
+       reset whatever the register powered up with. That alone did not
+       clear the gate-level runs (P9): the bench judged the lines at the
+       first sample after ``rst_n`` fell, before any clock edge had passed
+       with it low, and there the gate-level runs still showed the lines'
+       power-up values (sign-off judges no output before reset has acted).
+       The bench now judges no output, and takes no handshake, before the
+       sample after the first edge taken with ``rst_n`` low, where it had
+       judged responses and lines from cycle 1 (the ready outputs only
+       from cycle 10).
+     - Sign-off's gate-level simulation of both levels from random starts
+       (all 16 partition runs pass with the bench and RTL of P9)
+   * - I2
+     - Both resets asserted together and released together, as the bench
+       does at start-up. The divider holds its phase, and so the gate of
+       ``ctl_clk``, closed while both are asserted, so the control slave's
+       registers, which all have synchronous resets, saw no edge in reset.
+       Gate-level runs from random starts showed control write and read
+       responses with nothing outstanding at cycle 24, once the bench no
+       longer stopped at cycle 1 (I1).
+     - serious
+     - While both resets are asserted the divider holds the gate open, so
+       ``ctl_clk`` follows every edge of ``clk`` and the control side takes
+       its reset; ``clk_div_phase`` stays 0 as before.
+     - Sign-off's gate-level simulation from random starts; the bench's
+       start-up releases both resets together

@@ -49,7 +49,9 @@ three cycles after the port rises.
        ``ctl_arready`` stay low until no such request is outstanding.
        ``ctl_clk`` and ``clk_div_phase`` keep their period and phase.
 
-The phase register of ``ctl_clk`` restarts only while both resets are asserted.
+The phase register of ``ctl_clk`` restarts only while both resets are
+asserted, and meanwhile ``ctl_clk`` follows every edge of ``clk`` so that the
+control side takes its reset; ``clk_div_phase`` is 0 then.
 Every ready output is forced low by its domain's synchronized reset after the
 output register, so no handshake completes on the first edge of an active
 reset. The first accepted transfer after a reset can come in the first cycle

@@ -179,7 +179,14 @@ The divider's toggle register is reset only while both resets are asserted.
 A reset of one domain alone therefore leaves ``ctl_clk`` and ``clk_div_phase``
 running in their old phase. Had the register been reset by ``rst_n``, a core
 reset would have stopped ``ctl_clk`` or run it at the core rate, and shifted
-its phase on release.
+its phase on release. While both resets are asserted the divider holds the
+gate open, so ``ctl_clk`` follows every edge of ``clk`` and the control side
+takes its synchronous reset even when both resets end together; with the gate
+closed instead, gate-level runs from random starts showed the control slave's
+responses at their power-up values after such a reset. ``clk_div_phase``
+stays 0 meanwhile. At the end of the reset every control register holds its
+reset value and its inputs are idle, so the one control edge that can follow
+a core cycle after release moves nothing that was not settled.
 
 Every ready output is forced low by its domain's synchronized reset after the
 pin register, so no handshake completes on the first edge of an active reset.
@@ -499,9 +506,13 @@ outline is a first estimate and is fixed at RTL freeze from the placed
 utilization. The final revision adds about 8% of cells, which brings the same
 outline to about 56%.
 
-The outline is now fixed at 122.04 x 112.32 um, where placement gave 52.97%
-by this measure (4,151.64 um\ :sup:`2` of cells over 7,837.67 um\ :sup:`2`
-of core less macros) in run P7. The top's die is 524.99 x 328.05 um.
+RTL freeze is declared with run P9, built from the RTL of the last change
+that the gate-level and layout runs called for (finding I1 of the design
+review). From there on the RTL of the base revision changes only by the
+final revision's patch. The outline is fixed at 122.04 x 112.32 um, where
+placement gave 52.86% by this measure in run P9 (4,142.89 um\ :sup:`2` of
+cells over 7,837.67 um\ :sup:`2` of core less macros; 52.97% in run P7 on
+the RTL before the change). The top's die is 524.99 x 328.05 um (run P10).
 
 The partition cannot be narrower than its macro row, and its width also
 sets, through the top's aspect ratio, the height left for the MSI table.
@@ -515,7 +526,10 @@ Top
 
 The partitions stand in a row along the north edge in cluster order, west to
 east, with plain channels of 10 um between them. Each partition's hart pins
-lie directly under its cluster ports on the top's north edge.
+lie directly under its cluster ports on the top's north edge. A strip of
+rows 5.4 um high between the partitions and the north edge holds the cluster
+ports' buffers and the hold cells of their nets, since every port that
+switches meets a buffer and the partitions leave no other room near them.
 
 .. list-table:: Top outline
    :header-rows: 1

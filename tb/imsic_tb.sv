@@ -211,6 +211,11 @@ module imsic_tb;
   int     notice_hold;
   longint notice_quiet;
   bit     line_check_on;
+  // Outputs are judged only once reset has acted at a clock edge: before
+  // that, a gate-level run's registers hold their power-up values. reset_seen
+  // is set by a sample taken while rst_n is low, reset_acted one sample later.
+  bit     reset_seen;
+  bit     reset_acted;
   longint line_checks;
 
   // Intent of random traffic, so MSIs and hart requests stay off each other's files
@@ -997,7 +1002,7 @@ module imsic_tb;
     end
 
     // Lines against the model once their file has settled
-    if (line_check_on) begin
+    if (line_check_on && reset_acted) begin
       for (int c = 0; c < CLUSTERS; c++) begin
         for (int f = 0; f < FILES; f++) begin
           if (file_hold[c][f] == 0 && cycle >= file_quiet[c][f]) begin
@@ -1039,15 +1044,19 @@ module imsic_tb;
   endfunction
 
   function automatic void edge_update();
-    check_edge();
-    msi_edge();
-    for (int c = 0; c < CLUSTERS; c++) hart_edge(c);
-    if (s_phase) begin
-      last_ctl_edge = cycle;
-      ctl_edge();
+    // Outputs are judged, and handshakes taken, only once reset has acted;
+    // the bench drives no request before then.
+    if (reset_acted) begin
+      check_edge();
+      msi_edge();
+      for (int c = 0; c < CLUSTERS; c++) hart_edge(c);
+      if (s_phase) begin
+        last_ctl_edge = cycle;
+        ctl_edge();
+      end
+      if (!p_phase) ctl_hold_check();
+      if (rd_active) rd_busy_seen = rd_busy_seen || msi_busy();
     end
-    if (!p_phase) ctl_hold_check();
-    if (rd_active) rd_busy_seen = rd_busy_seen || msi_busy();
 
     reset_edge();
     msi_drive();
@@ -1078,6 +1087,8 @@ module imsic_tb;
   endfunction
 
   function automatic void sample();
+    reset_acted = reset_seen;
+    if (!rst_n) reset_seen = 1'b1;
     s_phase = clk_div_phase;
     s_hyp = hyp_irq;
     s_rst_n = rst_n;
@@ -1228,6 +1239,8 @@ module imsic_tb;
     both_reset_end = 0;
     core_ready_seen = 1'b0;
     line_check_on = 1'b1;
+    reset_seen = 1'b0;
+    reset_acted = 1'b0;
     pulse_check_on = 1'b0;
     notice_hold = 0;
     notice_quiet = 0;

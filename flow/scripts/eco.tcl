@@ -12,6 +12,11 @@
 # and a second session (ECO_PHASE = apply) makes them on the routed database
 # as read from disk.
 
+# The swaps are chosen in the functional mode that sign-off times. The flow
+# mode times scan_en at the functional clock, which no sign-off mode does
+# (both hold it constant), and its paths led the partition's routed setup
+# by 96 ps, where a swap can no longer help: the loop would stop on them.
+set ::env(SDC_MODE) func
 source $::env(FLOW_SCRIPTS)/load.tcl
 set eco_from 7_3_drt
 if {[info exists ::env(ECO_FROM)]} {
