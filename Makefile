@@ -133,13 +133,20 @@ drt: fill
 	  $(OPENROAD) flow/scripts/detail_route.tcl
 	@cat $(RUN)/reports/7_3_drt.summary
 
+# At the top, repair rounds with incremental routing follow the swaps
+# (eco_round.tcl), setup and slew at SS, then hold at FF: the partition
+# pins' hold is met before routing and missed after it, and two MSI-input
+# paths are out of reach of swaps. The partition's stage is unchanged.
+ECO_ROUNDS := $(if $(filter imsic_top,$(LEVEL)),flow/scripts/eco_round.tcl)
 eco: drt
-	@$(STAGE) $(RUN)/8_eco.stamp $(RUN)/logs/8_eco.log $(RUN)/7_3_drt.odb flow/scripts/eco.tcl $(LOAD) -- \
+	@$(STAGE) $(RUN)/8_eco.stamp $(RUN)/logs/8_eco.log $(RUN)/7_3_drt.odb flow/scripts/eco.tcl $(ECO_ROUNDS) $(LOAD) -- \
 	  sh -c 'from=7_3_drt; for corners in $(REPAIR_SESSIONS); do \
 	    export LIB_CORNERS="$$(echo $$corners | tr , " ")" ECO_FROM=$$from; \
 	    $(OPENROAD) flow/scripts/eco.tcl || exit 1; \
 	    ECO_PHASE=apply $(OPENROAD) flow/scripts/eco.tcl || exit 1; \
-	    from=8_eco; done'
+	    from=8_eco; done; \
+	    if [ -n "$(ECO_ROUNDS)" ]; then for corner in SS FF; do \
+	      ECO_ROUND_CORNER=$$corner $(OPENROAD) $(ECO_ROUNDS) || exit 1; done; fi'
 	@cat $(RUN)/reports/8_eco.summary
 
 # Final database and DEF, parasitics and timing at every corner

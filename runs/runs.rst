@@ -103,3 +103,13 @@ without the macros.
      - 0 (router and deck)
      - 1,773
      - ``p8_top_route.rst``
+   * - P9
+     - ``imsic_cluster``
+     - GDS, full sign-off run (RTL freeze)
+     - +6.7
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0 (router and deck)
+     - 4,674
+     - ``p9_cluster_freeze.rst``

@@ -1,0 +1,93 @@
+# Repair rounds on the routed level, after the Vt swaps of eco.tcl, with
+# incremental global and detailed routing, one corner a session
+# (ECO_ROUND_CORNER): SS mends slew and setup by sizing and buffering, FF
+# mends hold with hold buffers.
+#
+# The top's hold into the partition pins was met at the clock-tree stage
+# and missed by up to 4.3 ps once routed and extracted (three hart request
+# inputs), and two MSI-input paths missed setup by up to 13.2 ps at SS on
+# cells that the swaps had already moved to SLVT; swaps cannot add delay or
+# drive. One corner is loaded a session, because with several the ctl_clk
+# latency up to its gate mixes the corners and repair chases misses that
+# sign-off does not see.
+
+set ::env(SDC_MODE) func
+set round_corner $::env(ECO_ROUND_CORNER)
+set ::env(LIB_CORNER) $round_corner
+unset -nocomplain ::env(LIB_CORNERS)
+source $::env(FLOW_SCRIPTS)/load.tcl
+read_db $run_dir/8_eco.odb
+source $platform_dir/setRC.tcl
+# The parasitics that the last ECO session extracted from this database,
+# read ahead of the SDC: the port budgets count from the registers' mean
+# clock arrival, which the SDC measures as it is read. Read the other way
+# round, the mean came out 17 ps early at FF and the partition pins' hold
+# 17 ps worse than sign-off's (-21.6 against -4.3 ps).
+read_spef $run_dir/8_eco.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_corner_timing 8_eco_round_${round_corner}_before
+
+# Net names
+# An internal net keeps the name of a port that left it, so the netlist
+# would give the port two drivers (ctl_bresp[0]: a tie net that also feeds
+# SRAM data bits, and the port's buffer behind it). Such nets are renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set other [$block findNet [$bterm getName]]
+  if {$other ne "NULL" && $other ne [$bterm getNet]} {
+    $other rename "[$bterm getName]_internal"
+    incr renamed
+  }
+}
+puts "eco_round: $renamed internal nets renamed off their port's name"
+
+set max_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+
+remove_fillers
+global_route -start_incremental
+if {$round_corner eq "SS"} {
+  repair_design -max_utilization 80
+  repair_timing -setup -setup_margin 5 -max_utilization 80
+} else {
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 80
+}
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corner_timing 8_eco_round_${round_corner}_grt
+
+detailed_route -output_drc $run_dir/reports/8_eco_round_${round_corner}.drc.rpt -verbose 1
+
+set fillers {}
+foreach vt {L SL} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+    lappend fillers ${size}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+
+# The router's own markers, none allowed
+set markers 0
+if {[file exists $run_dir/reports/8_eco_round_${round_corner}.drc.rpt]} {
+  set channel [open $run_dir/reports/8_eco_round_${round_corner}.drc.rpt]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $channel
+}
+puts "eco_round $round_corner: $markers router markers"
+if {$markers > 0} {
+  error "the $round_corner round's detailed route left $markers markers"
+}
+check_slvt_share
+write_stage 8_eco
+# The next session's parasitics, from this database as written
+extract_routed_parasitics $run_dir/8_eco.spef
