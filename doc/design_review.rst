@@ -223,9 +223,13 @@ each called for. RTL freeze follows the last of them.
        The bench now judges no output, and takes no handshake, before the
        sample after the first edge taken with ``rst_n`` low, where it had
        judged responses and lines from cycle 1 (the ready outputs only
-       from cycle 10).
-     - Sign-off's gate-level simulation of both levels from random starts
-       (all 16 partition runs pass with the bench and RTL of P9)
+       from cycle 10), and it keeps the design's assertions off until then:
+       at the top's gate level the partitions run as RTL, and from an
+       all-ones start their assertions judged power-up state at the first
+       edge (P10).
+     - Sign-off's gate-level simulation of both levels from random and
+       all-ones starts (16 of 16 runs pass at each level on the layouts of
+       P9 and P10; at the top in a run after the recorded one)
    * - I2
      - Both resets asserted together and released together, as the bench
        does at start-up. The divider holds its phase, and so the gate of

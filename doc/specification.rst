@@ -506,10 +506,10 @@ outline is a first estimate and is fixed at RTL freeze from the placed
 utilization. The final revision adds about 8% of cells, which brings the same
 outline to about 56%.
 
-RTL freeze is declared with run P9, built from the RTL of the last change
-that the gate-level and layout runs called for (finding I1 of the design
-review). From there on the RTL of the base revision changes only by the
-final revision's patch. The outline is fixed at 122.04 x 112.32 um, where
+RTL freeze is declared with runs P9 (partition) and P10 (top), built from
+the RTL of the last changes that the gate-level and layout runs called for
+(findings I1 and I2 of the design review). From there on the RTL of the base
+revision changes only by the final revision's patch. The outline is fixed at 122.04 x 112.32 um, where
 placement gave 52.86% by this measure in run P9 (4,142.89 um\ :sup:`2` of
 cells over 7,837.67 um\ :sup:`2` of core less macros; 52.97% in run P7 on
 the RTL before the change). The top's die is 524.99 x 328.05 um (run P10).

@@ -113,3 +113,13 @@ without the macros.
      - 0 (router and deck)
      - 4,674
      - ``p9_cluster_freeze.rst``
+   * - P10
+     - ``imsic_top``
+     - GDS, full sign-off run (RTL freeze)
+     - +3.6
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0 (router and deck)
+     - 1,949
+     - ``p10_top_freeze.rst``

@@ -1267,11 +1267,21 @@ module imsic_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // The design's own assertions are off until reset has acted too, since
+  // from a gate-level start of all ones they would judge power-up state.
+  bit asserts_on;
+
   initial begin
+    $assertoff;
+    asserts_on = 1'b0;
     init_bench();
     forever begin
       @(posedge clk);
       sample();
+      if (reset_acted && !asserts_on) begin
+        $asserton;
+        asserts_on = 1'b1;
+      end
       cycle++;
       @(negedge clk);
       edge_update();
