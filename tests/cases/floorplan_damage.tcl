@@ -32,10 +32,18 @@ odb::dbBox_destroy $box
 set x [expr {round(60 * $dbu)}]
 odb::dbBox_create $bpin $layer $x 0 [expr {$x + 24}] 300
 
-# Chain 3 cut after its first flop
+# Chain 3 cut after its first flop, which the scan_in port reaches through
+# its port buffer
 set net [[$block findBTerm {scan_in[3]}] getNet]
 foreach iterm [$net getITerms] {
   set first [$iterm getInst]
+}
+if {[$first findITerm QN] eq "NULL"} {
+  foreach iterm [[[$first findITerm Y] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set first [$iterm getInst]
+    }
+  }
 }
 foreach iterm [[[$first findITerm QN] getNet] getITerms] {
   if {[[$iterm getMTerm] getName] eq "SI"} {
