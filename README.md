@@ -105,6 +105,13 @@ Open:
   left the internal net with the port's name; the top's ECO round renames
   it. Constant outputs should get their own tie cell at the floorplan
   instead, which changes both levels' floorplans.
+- The own checks' bad-input test (`tests/cases/owncheck_bad_inputs.sh`)
+  was run on the P9 and P10 placed databases: the scan cases fail as they
+  should, but both flat-timing cases now stop earlier, on parasitics that
+  the placed top leaves unannotated (the unread `ctl_a*addr[1:0]` ports and
+  the `ctl_bresp[0]` tie net, which the ECO round renames only later), so
+  they no longer show that the check catches those faults. The flat timing
+  of the final layouts ran in full.
 - The final revision with per-hart moderation is specified but not built.
 
 The testbench catches the mutants at both levels above the bars (at the top
