@@ -23,3 +23,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: 122.04 x 112.32 um, which gives the specification's 52%
+# utilization (cells over the core less the macros); the final revision keeps it.
+[[goal]]
+figure = "die_area_um2"
+min = 13705
+max = 13710

@@ -95,3 +95,10 @@ max = 11
 [[goal]]
 figure = "bench_claim_to_top_cycles"
 max = 10
+
+# Outline at RTL freeze: 524.99 x 328.05 um (1.60:1), the four partitions in a row
+# along the north edge with channels under 10 um; the final revision keeps it.
+[[goal]]
+figure = "die_area_um2"
+min = 172220
+max = 172225
