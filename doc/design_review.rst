@@ -244,3 +244,191 @@ each called for. RTL freeze follows the last of them.
        its reset; ``clk_div_phase`` stays 0 as before.
      - Sign-off's gate-level simulation from random starts; the bench's
        start-up releases both resets together
+
+Final revision review
+---------------------
+
+A review of the section "Final revision" of the specification by an
+engineer who had no part in writing it worked concrete cases through the
+section, against the rest of the specification and the Interface document.
+It found nine faults, and the specification and the Interface document now carry
+every fix below. The ``+test=moderation_*`` runs in the last column belong to
+the final revision's bench, which is not built yet. Edges are counted as in
+the specification's pipeline tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - Hart 0 has HOLDOFF = 1000 and claims, so its timer runs. Software
+       writes HOLDOFF = 0, waits for the B response and sends an MSI at edge
+       100. Under the rule that a HOLDOFF write acts at the next claim, the
+       timer ran on and the line was seen high near edge 1003 against the
+       bound of 11, while the sentence that moderation is off whenever
+       HOLDOFF is 0 gave edge 110. A HOLDOFF write and a claim at one edge
+       had no order.
+     - serious
+     - A write of HOLDOFF, of any value, sets the timer to 0 at the edge at
+       which it reaches the register, and the new value is loaded from the
+       next claim. A write at a claim's edge 1 wins. The timer is then 0
+       whenever HOLDOFF is 0, and moderation is off while HOLDOFF is 0.
+     - ``+test=moderation_holdoff``: HOLDOFF = 1000, a claim, HOLDOFF = 0
+       written and answered, then an MSI whose line must be seen within 11
+       cycles. A partition-level run lands a HOLDOFF write on a claim's
+       edge 1 and checks that the hart's other lines stay released.
+   * - M2
+     - Hart 3 has COUNT_THRESHOLD = 1 and HOLDOFF = 1000. It claims file 0
+       while an MSI for an enabled identity of file 1 is written back one
+       edge after the claim's handshake. If the claim acted at its row read,
+       the MSI counted after the reset and file 1's line rose at once. If it
+       acted at its write-back or when the file stopped being busy, the
+       reset cleared the MSI and the line waited about 1000 cycles.
+     - serious
+     - A claim resets the count and loads the timer at claim edge 1, when
+       its row is read. The bank registers the arrival flag at the MSI's
+       write-back (edge 7), and the count takes it at edge 8. At one edge the
+       reset comes first, so the count becomes 1.
+     - ``+test=moderation_edges``: the MSI's handshake swept from 10 cycles
+       before the claim's handshake to 2 after it, with file 1's line
+       released or held at the edge the rule gives, across the cut between
+       8 and 7 cycles before
+   * - M3
+     - Hart 0 has HOLDOFF = 200 and a pending identity in file 0 with its
+       line high, and it polls the empty file 2 every 100 cycles. If every
+       claim loaded the timer, irq[0] stayed low for as long as the polling
+       went on. Every handler that claims until it gets 0 ends with such a
+       claim.
+     - serious
+     - Only a claim that returns a nonzero identity resets the count and
+       loads the timer. A claim that returns 0 or gets an error response
+       sends nothing to the bank and changes neither.
+     - ``+test=moderation_empty_claim``: claims of the empty file every 100
+       cycles for 2,000 cycles with irq[0] high throughout, then a claim of
+       the pending identity, after which the hart is held for the holdoff
+   * - M4
+     - Hart 1 has COUNT_THRESHOLD = 2 and HOLDOFF = 1000, and three arrivals
+       follow its claim. Read as equality, the third arrival held the hart
+       again until the timer expired, and a saturated count lost every
+       threshold below 15. Read as an event latched at the claim, a write of
+       COUNT_THRESHOLD had no effect until the next claim.
+     - serious
+     - The hart is released while the timer is 0, or while COUNT_THRESHOLD
+       is not 0 and the count is at least COUNT_THRESHOLD. This is a level
+       formed every cycle, so a write of COUNT_THRESHOLD acts in either
+       direction from the edge at which it reaches the register.
+     - ``+test=moderation_count``: three arrivals after a claim, with the
+       line high from the second one on. Then count 5 with
+       COUNT_THRESHOLD = 8, a write of 4 that releases the hart and a write
+       of 8 that holds it again until the timer expires.
+   * - M5
+     - The release compare was said to use the line register's spare gate
+       level, but it is about five levels, and no stage was given. With
+       HOLDOFF = 200 the line register was loaded high at edge 202 when the
+       term was formed in the cycle before, and at edge 203 when it was held
+       in a flop of its own.
+     - minor
+     - The term is formed from the count, timer and COUNT_THRESHOLD flops in
+       the cycle before the line register, in parallel with the base rule,
+       and adds one AND input per line and no stage. A change at edge e is
+       seen on the lines at edge e + 2, so an arrival that reaches the
+       threshold is seen at edge 10, and the end of a holdoff H after a
+       claim at edge H + 3.
+     - ``+test=moderation_release``: claims with HOLDOFF of 1, 2, 3, 200 and
+       1023 and an identity pending in another file of the hart, whose line
+       is seen low from edge 3 and high again at edge H + 3 exactly. An
+       arrival that reaches COUNT_THRESHOLD is seen on every released line
+       at edge 10.
+   * - M6
+     - The section took the base at 52%, while run P9 placed 4,142.89
+       um\ :sup:`2` of cells in 7,837.67 um\ :sup:`2`, 52.86%. The patch,
+       448 scan flops (163 um\ :sup:`2`) and about 165 um\ :sup:`2` of
+       logic, is 7.9% of the cell area and brings the frozen outline to
+       57.1%, not the 56% stated, and the 8% was not derived.
+     - minor
+     - The area is derived in the section, about 330 um\ :sup:`2` or 8% of
+       the base cell area. The outline is fixed, and the expected
+       utilization is about 57%, within the floorplan check's two points
+       around 56% for a patch of up to about 400 um\ :sup:`2`.
+     - No bench run. The final revision's placement, recorded with its
+       added cell area and utilization next to run P9, and
+       ``scripts/check_floorplan.py``
+   * - M7
+     - Hart 2 has HOLDOFF = 1000 and a running timer when ``rst_n`` is
+       asserted alone. The reset tables named only per-file state, so the
+       timer could run on after the sweep while both registers read 0 and
+       hold an MSI for about 600 cycles, or come out unknown in four-state
+       simulation.
+     - minor
+     - ``rst_n`` clears the count, the timer, HOLDOFF, COUNT_THRESHOLD and
+       the banks' arrival flags. ``rst_ctl_n`` does not reach the
+       partitions, so it changes none of them, and a write that the core
+       side has taken still takes effect.
+     - ``+test=moderation_reset``: ``rst_n`` alone while the timer runs,
+       then both registers read 0 and an MSI is seen within 11 cycles.
+       ``rst_ctl_n`` alone while the timer runs, with the release at the
+       edge computed before the reset. The four-state run
+       (``scripts/fourstate.sh``) on the final revision shows no unknown
+       line after reset.
+   * - M8
+     - Hart 2 has COUNT_THRESHOLD = 1 and HOLDOFF = 1000. An MSI for
+       identity 37 of file 0 and the hart's set of its ENABLE bit reach the
+       bank together. Taken after the set, the MSI counted and irq[8] rose
+       at about edge 10. Taken before it, the MSI did not count and the
+       hart stayed held for the holdoff. No document said that this outcome
+       is free.
+     - minor
+     - The count uses the bits that the MSI's read-modify-write sees after
+       forwarding, so it follows the bank's order. Where that order is
+       free, whether the MSI counts is free too, and the Interface document
+       says so. A fixed outcome would need indirect sets to count as well.
+     - ``+test=moderation_race``: the MSI two cycles before, in the same
+       cycle as and two cycles after the ENABLE set at the bank. The hart is
+       held in the first case and released in the third, and in the second
+       the line agrees with whichever order was taken.
+   * - M9
+     - A bench written from the Interface document alone failed on a correct
+       final revision. Per-hart word 0 answered OKAY where the document
+       gave ``cfg_rsp_error``, an MSI after a claim with HOLDOFF = 200 took
+       about 200 cycles against the bound of 11, and a read of HOLDOFF
+       before the next claim had two readings.
+     - minor
+     - The Interface document gives the per-hart registers with widths,
+       reset values, read-back and addresses, the moderation rules and
+       edges, the requests that meet, and the condition "with moderation
+       off" on the latency bounds.
+     - ``+test=moderation_registers``: all-ones writes read back as 0x3FF
+       and 0xF, per-hart words 2 to 15 get an error, and HOLDOFF written
+       from 300 to 50 reads 50 before any claim. ``+test=latency`` is run on
+       the final revision with both registers 0.
+
+The review also worked these cases and found no fault in them:
+
+* A count saturated at 15 meets every nonzero COUNT_THRESHOLD under the level
+  compare, so no release is lost.
+* With count 3, threshold 4 and the fourth arrival counted at the claim's
+  edge, the count becomes 1 and the new holdoff holds the hart.
+* An MSI and a claim of one hart in one cycle leave a count of 1, and the
+  claimed file's line is masked by its busy flag until claim edge 4.
+* With COUNT_THRESHOLD = 0 and HOLDOFF not 0 the hart is held for the whole
+  holdoff after every claim, and the timer always ends the hold.
+* A reset of ``rst_ctl_n`` alone leaves the partitions, their registers and
+  the lines running.
+* With moderation off the release term is constant 1 and adds no stage, so
+  the MSI line is seen at edge 10 and the claim's next line at edge 5.
+* At most one MSI per cycle is written back in a partition, so the count
+  steps by one and needs no population count.
+* A second MSI for a pending identity, and an MSI that merges with the
+  pending bit before a claim's clear, are not arrivals.
+* Indirect writes change neither the count nor the timer, so software that
+  reads TOPID and clears PENDING moderates only at its claims.
+* MSIs to a file with delivery off or above its threshold count.
+* The configuration bus carries whole words, and the reserved bits of both
+  registers read 0 and are ignored on write.
+* Both registers of every hart fall within the 10-bit configuration address
+  that CLUSTER[p] already passes, so the top and the pins need no change.

@@ -5,7 +5,9 @@ This is what can be seen at the ports and registers of ``imsic_top`` and
 ``imsic_cluster``. A testbench can be written from it alone. Sizes are given for
 ``GUEST_FILES`` = 3, which is the built configuration. Every register is 32 bits,
 reserved bits read 0 and are ignored on write, and every count is of rising
-edges of ``clk`` unless stated otherwise.
+edges of ``clk`` unless stated otherwise. The final revision adds per-hart
+interrupt moderation (section "Moderation") and differs from the base
+revision only where this is stated.
 
 Clocks and resets
 -----------------
@@ -39,7 +41,9 @@ three cycles after the port rises.
        that needs the core side waits while the core side is in reset or
        sweeping, and then completes normally. ``ctl_clk`` and ``clk_div_phase``
        keep their period and phase. A hart request or MSI that was in flight is
-       dropped without a response.
+       dropped without a response. In the final revision it also clears every
+       hart's HOLDOFF, COUNT_THRESHOLD, count and timer, so no hart is held
+       after the reset.
    * - ``rst_ctl_n``
      - ``ctl_clk``: the AXI4-Lite slave of the top
      - Resets the slave only. MSI translation and delivery go on. A request
@@ -261,7 +265,8 @@ a single-beat MSI completes to the first rising edge at which the hart's line
 is seen high. The line is sampled just before each edge, so a line
 register loaded at edge 9 is seen high at edge 10. It is at most 11 cycles when the MSI meets no other traffic, the
 file's line was low, the identity is enabled, delivery is on and the threshold
-is 0.
+is 0. In the final revision the bound holds with moderation off, that is,
+while the hart's HOLDOFF is 0 (section "Moderation").
 
 Control port
 ------------
@@ -443,7 +448,8 @@ threshold and a top identity. Identity 0 is never pending. The top identity is
 the lowest identity that is both pending and enabled, or 0 when there is none.
 The line ``irq[4h+f]`` is high when the top identity is not 0, the file is not
 busy, delivery is 1, and the threshold is 0 or above the top identity. Lines
-of files above ``GUEST_FILES`` are always low.
+of files above ``GUEST_FILES`` are always low. In the final revision the line
+is also low while its hart is held by moderation (section "Moderation").
 
 A file is busy from the cycle its request is taken until its top identity has
 been reloaded, for a claim and for a set or clear of a pending or enable word.
@@ -538,11 +544,115 @@ The control port reaches these registers through CLUSTER[p]. The word address
    * - per-hart 0 to 15
      - 
      - error
-     - reserved for per-hart moderation; the final revision defines
-       HOLDOFF (0) and COUNT_THRESHOLD (1) here
+     - reserved for per-hart moderation in the base revision
 
 Every other word, a write to TOPID, and a file above ``GUEST_FILES`` get
 ``cfg_rsp_error`` = 1 and data 0, and change nothing.
+
+In the final revision two of the per-hart words are registers. The others
+still get ``cfg_rsp_error``.
+
+.. list-table:: Per-hart registers, final revision
+   :header-rows: 1
+
+   * - reg
+     - name
+     - access
+     - contents
+   * - per-hart 0
+     - HOLDOFF
+     - RW
+     - [9:0] holdoff in cycles of ``clk``, 0 to 1023, reset 0
+   * - per-hart 1
+     - COUNT_THRESHOLD
+     - RW
+     - [3:0] arrivals that release the hart, 0 for none, reset 0
+   * - per-hart 2 to 15
+     - 
+     - error
+     - reserved
+
+Both registers read back the value last written, also before the hart's next
+claim, and their reserved bits read 0. A write of 0xFFFF_FFFF therefore
+reads back 0x3FF from HOLDOFF and 0xF from COUNT_THRESHOLD. The hart's count
+and timer cannot be read. At the control port, HOLDOFF of hart h in
+partition p is at byte address 0x40000 + 0x1000p + 0x400 + 0x40h, and
+COUNT_THRESHOLD is 4 bytes above it. For example, HOLDOFF of hart 3 in
+partition 1 is at 0x414C0.
+
+Moderation
+----------
+
+*This section applies to the final revision only.*
+
+Each hart has a 4-bit count of arrivals and a 10-bit holdoff timer. An
+arrival is an MSI that finds its identity enabled and its pending bit clear,
+in any file of the hart, in the order in which the bank takes operations.
+Indirect writes are not arrivals, and DELIVERY and THRESHOLD play no part.
+The count adds one for each arrival and saturates at 15.
+
+A claim that returns a nonzero identity resets the count to 0 and loads the
+timer with HOLDOFF. The timer counts down by one every cycle to 0 and stays
+there. A claim that returns 0, or gets ``hart_rsp_error`` = 1, changes
+neither the count nor the timer. Every write of HOLDOFF, whatever its value,
+sets the timer to 0, and the new value is loaded from the hart's next claim.
+A write of COUNT_THRESHOLD changes neither the count nor the timer.
+
+A hart is released while its timer is 0, or while COUNT_THRESHOLD is not 0
+and the count is at least COUNT_THRESHOLD, and it is held otherwise. This is
+a level, so a count saturated at 15 meets every nonzero threshold, and a
+write of COUNT_THRESHOLD acts in either direction without a claim. While a
+hart is held its four lines are low, and while it is released they follow the
+rule of section "Interrupt files".
+
+Moderation is off for a hart while its HOLDOFF is 0. Its timer is then 0 and
+the hart is released whatever COUNT_THRESHOLD holds, so its lines behave as in
+the base revision and the latency bounds of sections "Translation" and
+"Throughput" hold. HOLDOFF is 0 after ``rst_n``. A reset of ``rst_ctl_n``
+alone changes neither the registers nor the count and timer, and a write of
+them that the core side had already taken still takes effect.
+
+.. list-table:: Moderation edges, for operations that meet no other traffic
+   :header-rows: 1
+
+   * - event
+     - edge
+   * - a claim that returns a nonzero identity resets the count and loads the
+       timer
+     - 1 after the claim's request handshake
+   * - an arrival is counted
+     - 8 after the MSI's AW and W handshake at the top, which is 3 after the
+       edge at which the partition samples ``msi_valid``
+   * - a write of HOLDOFF or COUNT_THRESHOLD takes effect, and a write of
+       HOLDOFF sets the timer to 0
+     - the edge at which the write's ``cfg_rsp_valid`` is sampled high, so
+       before the control port's B response
+   * - a timer loaded with H at edge e reaches 0
+     - e + H
+   * - a change of the count, the timer or COUNT_THRESHOLD at edge e is seen
+       on the hart's lines
+     - e + 2
+
+.. list-table:: Lines after a claim or an arrival, edges counted from its handshake
+   :header-rows: 1
+
+   * - case
+     - lines seen
+   * - claim with HOLDOFF = H of 1 or more, and no release by the count
+     - the hart's other lines that the base rule makes high, low from edge 3
+       and high again at edge H + 3
+   * - the claimed file's own line in that case, with a second identity
+       pending and enabled
+     - high again at edge H + 3 or edge 5, whichever is later
+   * - MSI whose arrival brings the count to COUNT_THRESHOLD
+     - every line of the hart that the base rule makes high, high at edge 10
+   * - write of HOLDOFF, or of COUNT_THRESHOLD, that releases a held hart
+     - high 2 edges after the write takes effect
+
+For example, with HOLDOFF = 200 and COUNT_THRESHOLD = 4, a claim at edge 0
+holds the hart's other lines low from edge 3 until edge 203, unless four
+arrivals come first. If the fourth arrival is an MSI whose handshake is at
+edge 50, it is counted at edge 58 and the lines are seen high at edge 60.
 
 Requests that meet
 ------------------
@@ -561,7 +671,8 @@ Requests that meet
    * - MSI for the identity that a claim takes
      - an MSI that reaches the bank before the claim's clear merges with the
        pending bit and is answered by that claim; one that reaches it after
-       sets the bit again and is delivered again
+       sets the bit again and is delivered again. In the final revision the
+       first is not an arrival and the second is
    * - second claim of a file while its first is in flight
      - waits until the top identity has been reloaded, so no identity is
        returned twice
@@ -572,6 +683,26 @@ Requests that meet
        the same cycle
    * - MSI for a full notice queue
      - waits in the route stage; ingress stalls until a pop
+   * - MSI and claim of one hart (final revision)
+     - the claim resets the count at its edge 1 and the MSI is counted at its
+       edge 8. At one edge the reset comes first, so the count is 1, and an
+       arrival counted earlier is cleared. With no other traffic, an MSI whose
+       handshake is at most 7 cycles before the claim's, in the same cycle or
+       later, therefore counts after the claim
+   * - MSI and a hart set or clear of the ENABLE or PENDING word of its
+       identity (final revision)
+     - the MSI is an arrival if, in the order in which the bank takes the
+       two, it finds the identity enabled and not pending. Between requests
+       that reach the bank together that order is free, so whether the MSI
+       counts is free too
+   * - control write of HOLDOFF that takes effect at a claim's edge 1 for
+       the same hart (final revision)
+     - the write wins. The timer is 0 after that edge, the claim still resets
+       the count, and the new HOLDOFF is loaded from the hart's next claim
+   * - control write of COUNT_THRESHOLD at the edge of a claim or an arrival
+       of the same hart (final revision)
+     - all take effect. The write changes neither the count nor the timer,
+       and the release uses the new threshold from that edge
    * - each reset
      - as in the reset table above
 
@@ -590,4 +721,5 @@ high: the cycles from the first to the last AW handshake divided by the count
 less one. ``claim_to_top_cycles`` is counted from the rising edge at which a
 claim's request handshake completes to the first rising edge at which the
 file's line is seen high again, with a second identity pending and enabled; it
-is at most 10.
+is at most 10. In the final revision this bound holds with moderation off for
+the hart (section "Moderation").

@@ -305,9 +305,9 @@ Hart lines
 Each file's line is formed in ``imsic_file_state`` from its top identity, busy
 flag, DELIVERY and THRESHOLD, by the rule in the Interface document, section
 "Interrupt files". All four terms come from flops, and the line is registered
-once more at the pin. The line register's input has room for one more gate
-level, which the final revision uses. Lines of files above ``GUEST_FILES`` are
-tied low.
+once more at the pin. The final revision adds its release term to this
+path as one more input of the AND, with no new stage (section "Final
+revision"). Lines of files above ``GUEST_FILES`` are tied low.
 
 Hart operations
 ~~~~~~~~~~~~~~~
@@ -503,8 +503,8 @@ channels.
 
 About 3,900 um\ :sup:`2` is what 24,000 cells are expected to take, so the
 outline is a first estimate and is fixed at RTL freeze from the placed
-utilization. The final revision adds about 8% of cells, which brings the same
-outline to about 56%.
+utilization. The final revision adds about 8% to the cell area in the same
+outline, which brings it to about 57% (section "Final revision").
 
 RTL freeze is declared with runs P9 (partition) and P10 (top), built from
 the RTL of the last changes that the gate-level and layout runs called for
@@ -709,44 +709,221 @@ Final revision
 
 *This section applies to the final revision only.*
 
-The final revision adds interrupt moderation per hart. It is built as a patch
-in ``eco/moderation/``, applied to a copy of the base design and implemented
-on the base floorplan with the same outline, macros and pins. It is signed off
-with the same limits and a ``[frozen]`` table that keeps ports, pins, pin order
-and outline.
+The final revision adds interrupt moderation per hart. After a hart claims an
+identity, its four lines are held low for a set number of cycles, or until
+enough new identities have arrived, so that one run of its handler can take
+several interrupts. It is built as a patch in ``eco/moderation/``, applied to
+a copy of the base design and implemented on the base floorplan with the same
+outline, macros and pins. It is signed off with the same limits and a
+``[frozen]`` table that keeps ports, pins, pin order and outline.
 
-Two per-hart registers are defined in the range kept for them, HOLDOFF at
-``reg`` 0 (bits 9:0) and COUNT_THRESHOLD at ``reg`` 1 (bits 3:0). Both reset
-to 0.
+Registers
+~~~~~~~~~
 
-Each hart has a 4-bit pending count. It counts the MSIs that set a pending bit
-that was clear, in any file of that hart, for an identity that is enabled, and
-it saturates at 15. A claim by the hart, of any of its files, resets the count
-to 0. Indirect writes do not change it. When an MSI and a claim of the same
-hart change the count in one cycle, the reset comes first and the MSI counts
-after it.
+Two per-hart registers are defined in the range kept for them. The other 14
+words of each hart still answer with ``cfg_rsp_error``.
 
-Each hart also has a 10-bit holdoff timer. A claim by the hart loads it with
-HOLDOFF, and it then counts down by one every cycle until it reaches 0, where
-it stays. A write of HOLDOFF takes effect at the hart's next claim.
+.. list-table:: Per-hart registers
+   :header-rows: 1
 
-The hart's four lines are held low until the count reaches a nonzero
-COUNT_THRESHOLD or the timer reaches 0. Otherwise each line follows the base
-rule. For example, with HOLDOFF = 200 and COUNT_THRESHOLD = 4, after a claim
-the hart's lines stay low until four new enabled identities have arrived or
-200 cycles have passed, whichever comes first.
+   * - ``reg``
+     - name
+     - bits
+     - reset
+     - meaning
+   * - 0
+     - HOLDOFF
+     - 9:0
+     - 0
+     - cycles for which a claim holds the hart's lines
+   * - 1
+     - COUNT_THRESHOLD
+     - 3:0
+     - 0
+     - arrivals that release the hart early, 0 for none
 
-Moderation is off for a hart whose HOLDOFF and COUNT_THRESHOLD are both 0,
-because the timer is then always 0. The same holds whenever HOLDOFF is 0. With
-moderation off, the release term is 1 and the latency bounds hold unchanged,
-because the term enters the line register's spare gate level and adds no
-stage.
+Both registers are reached only over the configuration bus, and both read
+back the value last written. Like a write of DELIVERY or THRESHOLD, a write
+is staged for one cycle on its way from the configuration port to the files,
+so it reaches its register one edge after the partition loads its response,
+which is the edge at which the top takes that response. The count and the timer described below cannot be read.
 
-The count needs no population count, because it counts arrivals of new
-pending bits, not pending identities. The bank pipeline already has the old
-pending bit and the enable bit of each MSI at its write-back.
+Count, timer and release
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each hart has a 4-bit count and a 10-bit timer, kept with its line registers
+in the north strip.
+
+The count counts arrivals. An arrival is an MSI that finds its identity
+enabled and its pending bit clear, in any file of the hart. The count
+saturates at 15. An MSI for an identity that is already pending or not
+enabled is not an arrival, and indirect writes never change the count.
+DELIVERY and THRESHOLD play no part, so an MSI to a file with delivery off
+still counts. The count needs no population count, because it counts arrivals
+of new pending bits, not pending identities.
+
+A claim that returns a nonzero identity resets the count to 0 and loads the
+timer with HOLDOFF. The timer then counts down by one every cycle until it
+reaches 0, where it stays. A claim that returns 0, or gets an error response,
+sends nothing to the bank and changes neither the count nor the timer. A
+handler usually claims until it gets 0, so its last claim leaves the timer
+as the claim before it loaded it, and a hart that polls an empty file does
+not hold its other lines.
+
+Each hart has a release term, which is 1 while the timer is 0, or while
+COUNT_THRESHOLD is not 0 and the count is at least COUNT_THRESHOLD. Each of
+the hart's four lines is high when the base rule holds and the release term
+is 1. The term is a level, formed every cycle from the current count, timer
+and COUNT_THRESHOLD. A count that has passed the threshold therefore keeps
+the hart released until the next claim, and a count saturated at 15 meets
+every nonzero threshold.
+
+For example, with HOLDOFF = 200 and COUNT_THRESHOLD = 4, after a claim the
+hart's lines stay low until four new enabled identities have arrived or the
+timer has expired. Expiry alone brings the lines high again at edge 203 after
+the claim's handshake. With COUNT_THRESHOLD = 0 the hart is held for the
+whole holdoff after every claim, whatever arrives, and COUNT_THRESHOLD has
+effect only while the timer runs.
+
+Pipeline edges
+~~~~~~~~~~~~~~
+
+The moderation events fall on these edges of the MSI pipeline (section "MSI
+path") and the claim pipeline (section "Claims and busy files"), counted as
+there for operations that meet no other traffic.
+
+.. list-table:: Moderation events
+   :header-rows: 1
+
+   * - event
+     - edge
+     - where
+   * - claim resets the count and loads the timer
+     - claim edge 1, row read from the bank
+     - hart's count and timer
+   * - arrival flag registered
+     - MSI edge 7, pending row written back
+     - bank, at the edge that loads the credit pulse
+   * - count takes the arrival flag
+     - MSI edge 8, top identity reloaded
+     - hart's count
+   * - release term taken into the line registers
+     - one edge after the count, the timer or COUNT_THRESHOLD changes
+     - line registers of the hart's files
+
+A claim acts at the edge at which its row is read, which is edge 1 when the
+claim does not wait. This is the edge at which the hart port sends the claim
+to its bank and loads its response. Only a claim with a nonzero top identity
+goes to the bank, so the signal that sends it also resets the count and
+loads the timer. Edge 0 cannot be used, because the request is decoded only
+after the pin register.
+
+An MSI is counted one edge after its pending write-back. In the write-back
+cycle the bank has the old pending bit and the enable bit of the identity, as
+the read-modify-write sees them after forwarding. At edge 7 the bank
+registers a flag that the identity was enabled and not pending, along with
+the tag of the file, which it already registers for the top-identity reload.
+The hart's count takes the flag at edge 8. We keep the flag in a register
+because counting at edge 7 would put the hart decode and the increment after
+the macro read, on the partition's critical path (section "Timing"), which
+already carries the row from the channels to the summaries in the north
+strip. A partition takes at most one MSI per cycle and both banks have the
+same depth, so at most one flag is set at each edge and the count steps by
+one.
+
+When a claim's edge 1 and an MSI's edge 8 are the same edge, the claim's
+reset comes first and the MSI counts after it, so the count becomes 1. An
+MSI counted at an earlier edge is cleared by the claim. For example, an MSI
+whose handshake is 7 cycles before a claim's handshake is counted at the
+claim's edge 1 and leaves a count of 1. One that is 8 cycles before is
+counted at the claim's edge 0 and cleared at edge 1.
+
+The count follows the order in which the bank takes operations. An MSI for
+the identity that a claim takes is an arrival only when it reaches the bank
+after the claim's clear. An MSI and a hart set or clear of the ENABLE or
+PENDING word of its identity that reach the bank together are taken in a
+free order (Interface document, section "Requests that meet"), so whether
+that MSI counts is free too. We leave it free, because a fixed outcome would
+need indirect sets to count as well.
+
+The release term is formed from the count, timer and COUNT_THRESHOLD flops in
+the cycle before the line register, in parallel with the base rule. It is a
+zero detect over the 10 timer bits, a compare of the count against
+COUNT_THRESHOLD, a nonzero detect of COUNT_THRESHOLD and an OR, about five
+gate levels. That is no deeper than the base rule's compare of the top
+identity against THRESHOLD beside it, and all of it starts at flops in the
+north strip. The term adds one input to the AND of each line and no stage. A
+change of the count, the timer or COUNT_THRESHOLD at edge e is therefore taken
+into the line registers at edge e + 1 and seen at the pins at edge e + 2.
+This gives the following cycle numbers.
+
+* An MSI that brings the count to COUNT_THRESHOLD is counted at edge 8. The
+  hart's released lines are loaded at edge 9 and seen high at edge 10, like
+  the MSI's own line in the base design.
+* After a claim with HOLDOFF = H of 1 or more, and with no release by the
+  count, the timer holds H from edge 1 and reaches 0 at edge H + 1. The
+  hart's lines are loaded low at edge 2 and seen low from edge 3, and they
+  are loaded high again at edge H + 2 and seen high at edge H + 3.
+* The claimed file's own line is masked by its busy flag until edge 4 in any
+  case, so with a second identity pending it is seen high again at edge
+  H + 3 or edge 5, whichever is later.
+
+Register writes
+~~~~~~~~~~~~~~~
+
+A write of HOLDOFF, of any value, also sets the hart's timer to 0 at the edge
+at which it reaches the register. A held hart is therefore released at once,
+and the new value is first loaded by the hart's next claim. When that edge is
+also a claim's edge 1 for the same hart, the write wins and the timer is 0
+after it, while the claim still resets the count. We clear the timer on every
+write, not only on a write of 0, because that needs no compare. In either
+case the timer is 0 whenever HOLDOFF is 0.
+
+A write of COUNT_THRESHOLD changes neither the count nor the timer. The
+release term uses the new value from the edge at which it reaches the
+register. Lowering the threshold to the count or below releases a held hart,
+and raising it above the count holds the hart again while the timer runs.
+
+Moderation is off for a hart while its HOLDOFF is 0, which is the state after
+reset. The timer is then 0 and the release term is 1, whatever
+COUNT_THRESHOLD holds. From the edge at which a write of HOLDOFF = 0 reaches
+the register, every line of the hart follows the base rule on the same edges
+as in the base design. An MSI's line is seen high at edge 10 against the
+bound of 11, and a claim's next line at edge 5 against the bound of 10, as in
+the sections "MSI path" and "Claims and busy files".
+
+Resets
+~~~~~~
+
+``rst_n`` clears the count, the timer, HOLDOFF and COUNT_THRESHOLD of every
+hart, and the banks' arrival flags, with the synchronous reset of the rest of
+the partition's core logic. No hart is held after a core reset, and the
+clearing sweep counts nothing, because its writes are not MSIs. All of these
+registers have a reset, so no line is unknown after reset in four-state
+simulation.
+
+``rst_ctl_n`` does not reach the partitions. A control reset alone changes
+none of these registers, and a write of HOLDOFF or COUNT_THRESHOLD that the
+core side has already taken still takes effect, as the section "Resets" gives
+for every such request.
+
+Area
+~~~~
 
 Per hart the revision adds a 4-bit count, a 10-bit timer, the 10-bit HOLDOFF
-and the 4-bit COUNT_THRESHOLD with their compares. That is 16 x 28 = 448
-flops plus the counters, compares and decode, a little under 8% of the
-partition.
+and the 4-bit COUNT_THRESHOLD. That is 448 scan flops per partition, or
+163 um\ :sup:`2` as ASAP7 ``SDFHx1`` cells of 0.3645 um\ :sup:`2`. The logic
+around them is a 10-bit decrementer with load and zero detect, a 4-bit
+saturating counter, the compare, the AND inputs of four lines and the clock
+gates of each hart, about 6.4 um\ :sup:`2` per hart. With the 16-to-1
+read-back multiplexer on the configuration bus and the arrival flag in each
+bank it comes to about 165 um\ :sup:`2`. The patch is thus about
+330 um\ :sup:`2`, or 8% of the base cell area of 4,142.89 um\ :sup:`2` placed
+in run P9.
+
+The outline is fixed (section "Partition"), so the patch raises utilization
+from 52.86% to about 57%. Each 78 um\ :sup:`2` of cells adds one point. The
+floorplan check holds the final revision within two points of the planned
+56%, so the patch can grow to about 400 um\ :sup:`2` before it fails that
+check. The added cell area and the utilization of the final revision's
+placement are recorded next to those of run P9.
