@@ -83,7 +83,7 @@ global_place: scan
 	@cat $(RUN)/reports/5_1_place.summary
 
 stitch: global_place
-	@$(STAGE) $(RUN)/5_2_stitch.stamp $(RUN)/logs/5_2_stitch.log $(RUN)/5_1_place.odb flow/scripts/stitch.tcl $(LOAD) -- \
+	@$(STAGE) $(RUN)/5_2_stitch.stamp $(RUN)/logs/5_2_stitch.log $(RUN)/5_1_place.odb flow/scripts/stitch.tcl flow/scripts/clusters.tcl $(LOAD) -- \
 	  $(OPENROAD) flow/scripts/stitch.tcl
 
 repair: stitch
@@ -99,7 +99,7 @@ place: repair
 # Clock tree, then setup and hold repair at the slow and fast corners
 cts: place
 	@$(STAGE) $(RUN)/6_1_cts.stamp $(RUN)/logs/6_1_cts.log $(RUN)/5_4_detail_place.odb flow/scripts/cts.tcl \
-	  flow/scripts/partition_clock.tcl $(LOAD) $(PARTITION_LIBS) -- \
+	  flow/scripts/clusters.tcl flow/scripts/partition_clock.tcl $(LOAD) $(PARTITION_LIBS) -- \
 	  $(OPENROAD) flow/scripts/cts.tcl
 	@cat $(RUN)/reports/6_1_cts.summary
 

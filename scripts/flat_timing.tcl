@@ -55,7 +55,75 @@ set ::env(SDC_MODE) $mode
 if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
 }
+
+# Parasitics
+# They come ahead of the SDC, because the port budgets count from the clock
+# arrival that the SDC measures as it is read.
+proc read_parasitics {partitions} {
+  foreach name {FLAT_TOP_SPEF FLAT_PARTITION_SPEF} {
+    if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+      error "$name is not a readable file"
+    }
+  }
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach partition $partitions {
+    read_spef -path [get_full_name $partition] $::env(FLAT_PARTITION_SPEF)
+  }
+}
+if {$parasitics ne "none"} {
+  read_parasitics $partitions
+}
+
+# Port budgets
+# The top's budgets count from the mean clock arrival at its own registers,
+# which is what sign-off measures there, where the partitions stand as
+# blocks. Read flat, the helper that the SDC sources would count the
+# partitions' registers too, whose mean comes later (21 ps at SS on the
+# frozen layout), and every port path would lose that much. Once the SDC
+# has sourced the helper, at_mean_arrival names the top's registers only.
+namespace eval ::flat {
+  variable partitions {}
+  variable hooked 0
+}
+set ::flat::partitions [lmap partition $partitions {get_full_name $partition}]
+proc ::flat::top_mean_arrival {clock} {
+  set name [get_name [get_clocks $clock]]
+  set latencies [::clock_arrival::latencies]
+  if {![dict exists $latencies $name]} {
+    return [list -clock $name]
+  }
+  set top {}
+  dict for {pin corners} [dict get $latencies $name] {
+    set instance [lindex [split [get_full_name $pin] /] 0]
+    if {$instance in $::flat::partitions} {
+      continue
+    }
+    set values [dict values $corners]
+    dict set top $pin [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  if {![dict size $top]} {
+    error "clock $name reaches none of the top's own registers"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $top]] / [dict size $top]}]
+  set ranked [lmap {pin time} $top {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
+  set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+  puts [format "flat_timing: %s budgets from %s, %d top registers, mean %.1f ps" \
+    $name [lindex $nearest 1] [dict size $top] [expr {$mean * 1e12}]]
+  return [list -clock $name -reference_pin [lindex $nearest 2]]
+}
+proc ::flat::after_source {command code result operation} {
+  if {[file tail [lindex $command end]] eq "sdc.tcl" && [info procs ::at_mean_arrival] ne ""} {
+    rename ::at_mean_arrival {}
+    interp alias {} ::at_mean_arrival {} ::flat::top_mean_arrival
+    incr ::flat::hooked
+  }
+}
+trace add execution source leave ::flat::after_source
 read_sdc $::env(FLAT_SDC)
+trace remove execution source leave ::flat::after_source
+if {!$::flat::hooked} {
+  error "the SDC did not source the port budget helper, so the budgets' reference is unknown"
+}
 
 # Shift
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, so the
@@ -80,19 +148,10 @@ if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
-# Parasitics
-# SPEF comes after the SDC, because a load set after it is timed wrongly
-# until the SPEF is read again.
+# Parasitics, again
+# A load that the SDC sets is timed wrongly until the SPEF is read again.
 if {$parasitics ne "none"} {
-  foreach name {FLAT_TOP_SPEF FLAT_PARTITION_SPEF} {
-    if {![info exists ::env($name)] || ![file readable $::env($name)]} {
-      error "$name is not a readable file"
-    }
-  }
-  read_spef $::env(FLAT_TOP_SPEF)
-  foreach partition $partitions {
-    read_spef -path [get_full_name $partition] $::env(FLAT_PARTITION_SPEF)
-  }
+  read_parasitics $partitions
   with_output_to_variable text { report_parasitic_annotation -report_unannotated }
   set file [open $out/annotation.rpt w]
   puts $file $text

@@ -49,35 +49,7 @@ puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
 # tree clocked such registers 100 ps late). Clones of up to 24 registers
 # gave clock slews of 141 ps at TT (limit 60) and launched port registers
 # 79 ps after the mean (limit 58.8).
-proc split_sinks {iterms limit span} {
-  if {[llength $iterms] <= 1} {
-    return [list $iterms]
-  }
-  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
-  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
-  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $iterms] <= $limit && $spread_x <= $span && $spread_y <= $span} {
-    return [list $iterms]
-  }
-  set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
-  set sorted [lsort -integer -index 0 [lmap iterm $iterms {list [lindex [$iterm getAvgXY] $axis] $iterm}]]
-  set half [expr {[llength $sorted] / 2}]
-  set low [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 1}]
-  set high [lmap pair [lrange $sorted $half end] {lindex $pair 1}]
-  return [concat [split_sinks $low $limit $span] [split_sinks $high $limit $span]]
-}
-
-proc centroid {iterms} {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-}
+source $::env(FLOW_SCRIPTS)/clusters.tcl
 
 set gate_sizes {3 1 6 2 9 3 12 4}
 set gates {}
@@ -243,6 +215,44 @@ foreach leaf $tree_leaves {
   }
 }
 puts "cts: $twins leaf buffer twins for spread registers"
+
+# Branch buffers amid their loads
+# The builder keeps each branch buffer near the middle of the die, where a
+# level-4 buffer of the partition drove 19 leaves 60 to 80 um away, and the
+# port registers behind them were clocked 65 ps after the mean (limit 58.8).
+# Each buffer above the leaves moves to the centroid of its loads, the
+# deepest first, so that one long wire into a branch replaces a fan of them.
+set depths {}
+set pending [lmap root $clock_nets {list [$block findNet $root] 0}]
+while {[llength $pending]} {
+  lassign [lindex $pending 0] net depth
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match clkbuf_* [$inst getName]]
+        || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL"} {
+      continue
+    }
+    if {![string match clkbuf_leaf* [$inst getName]]} {
+      dict set depths $inst $depth
+    }
+    lappend pending [list $out [expr {$depth + 1}]]
+  }
+}
+set branch_buffers [lsort -integer -decreasing -stride 2 -index 1 $depths]
+foreach {inst depth} $branch_buffers {
+  set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : [continue]}
+  }]
+  if {[llength $loads]} {
+    $inst setLocation {*}[centroid $loads]
+  }
+}
+puts "cts: [dict size $depths] branch buffers moved amid their loads"
 
 set leaves {}
 foreach leaf [ungated_leaves [$block findNet clk]] {

@@ -18,7 +18,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-repair_design -max_utilization 80
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 20 -cap_margin 20 -max_utilization 80
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization 80
 
 # Loads short of hold

@@ -29,28 +29,17 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 report_corner_timing 8_eco_round_${round_corner}_before
 
-# Net names
-# An internal net keeps the name of a port that left it, so the netlist
-# would give the port two drivers (ctl_bresp[0]: a tie net that also feeds
-# SRAM data bits, and the port's buffer behind it). Such nets are renamed.
-set block [ord::get_db_block]
-set renamed 0
-foreach bterm [$block getBTerms] {
-  set other [$block findNet [$bterm getName]]
-  if {$other ne "NULL" && $other ne [$bterm getNet]} {
-    $other rename "[$bterm getName]_internal"
-    incr renamed
-  }
-}
-puts "eco_round: $renamed internal nets renamed off their port's name"
-
 set max_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 
 remove_fillers
 global_route -start_incremental
 if {$round_corner eq "SS"} {
-  repair_design -max_utilization 80
+  # scan_en is constant in func, where repair would leave its tree alone,
+  # so it switches for the electrical repair only.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10 -max_utilization 80
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 5 -max_utilization 80
 } else {
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 80

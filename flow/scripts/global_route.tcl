@@ -26,9 +26,17 @@ foreach {layers value} $adjust {
 set congestion $run_dir/reports/7_1_grt.congestion.rpt
 global_route -congestion_report_file $congestion -verbose
 
-# Setup and hold are only recorded here. Repair waits for extracted
-# parasitics in the ECO round, because one round on global-route
-# parasitics took 26 minutes at this size.
+# Slew and capacitance on the global routes
+# Only electrical repair runs here, with the margins of placement; setup
+# and hold wait for extracted parasitics in the ECO, because one timing
+# repair on global-route parasitics took 26 minutes at this size.
+estimate_parasitics -global_routing
+global_route -start_incremental
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 20 -cap_margin 20 -max_utilization 80
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 report_corner_timing 7_1_grt
 

@@ -4,6 +4,11 @@
 # that the netlist keeps apart (the top's LVS saw them as shorts), so each
 # port after the first gets a net of its own: from a tie cell of its own
 # when the value is constant, else through a buffer from the shared net.
+# A constant port keeps its tie to itself. The cells that shared it move to
+# a new net with a tie of their own, since a port buffer behind the shared
+# tie would leave an internal net under the port's name (ctl_bresp[0] at the
+# top, which also fed SRAM data bits), and the netlist would then give the
+# port two drivers.
 
 proc separate_port_nets {} {
   set block [ord::get_db_block]
@@ -13,7 +18,16 @@ proc separate_port_nets {} {
   set buffers 0
   foreach net [$block getNets] {
     set bterms [$net getBTerms]
-    if {[llength $bterms] < 2 || [$net getSigType] in {POWER GROUND}} {
+    if {[llength $bterms] == 0 || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set tie ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tie $iterm
+      }
+    }
+    if {[llength $bterms] < 2 && $tie eq ""} {
       continue
     }
     # An input port keeps the net; otherwise the first output in name order.
@@ -25,10 +39,18 @@ proc separate_port_nets {} {
       [lmap bterm $bterms {expr {[$bterm getIoType] eq "INPUT" ? [continue] : $bterm}}]]
     set moved [expr {[llength $inputs] ? $outputs : [lrange $outputs 1 end]}]
 
-    set tie ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        set tie $iterm
+    if {$tie ne "" && [llength $outputs] && ![llength $inputs]} {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads]} {
+        set name [string map {[ _ ] _} [$net getName]]
+        set own [odb::dbNet_create $block "tie_net_$name"]
+        set cell [odb::dbInst_create $block [[$tie getInst] getMaster] "tie_$name"]
+        [$cell findITerm [[$tie getMTerm] getName]] connect $own
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $own
+        }
+        incr ties
       }
     }
     foreach bterm $moved {

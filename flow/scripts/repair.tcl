@@ -24,7 +24,12 @@ if {[llength $missing]} {
 }
 
 # Slew, capacitance and fanout
-repair_design -max_utilization 80
+# Placement parasitics read routed wires short: a repair buffer of the
+# partition with 79 loads reached 326 ps at its far end once routed (limit
+# 320). Repair aims 20% inside the slew and capacitance limits and splits
+# nets of more than 32 loads.
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 20 -cap_margin 20 -max_utilization 80
 
 # Setup in LVT
 # Repair aims 20 ps above zero, because legalization took back 8 to 9 ps

@@ -128,5 +128,79 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $report
 
+# Scan enable tree
+# scan_en reaches every scan flop and clock gate. Built here from the
+# flops' places, as a buffer amid every 32 pins within 32 um and a driver
+# amid every 16 of those, it starts from the same shape at each level, and
+# repair later sizes it in the flow's mode, where scan_en switches. Left to
+# repair from a single net, its routed slew came out over the limit at the
+# clock gates of the top.
+# The buffers that timing-driven placement left on scan_en go first.
+source $::env(FLOW_SCRIPTS)/clusters.tcl
+set scan_net [[$block findBTerm scan_en] getNet]
+set sinks {}
+set pending [list $scan_net]
+set removed 0
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      incr removed
+      if {$out ne "NULL"} {
+        lappend pending $out
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$net ne $scan_net} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $scan_net
+    }
+    odb::dbNet_destroy $net
+  }
+}
+set sinks [lmap iterm $sinks {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}}]
+puts "stitch: $removed placement buffers taken off scan_en"
+set leaf_inputs {}
+set index 0
+foreach group [split_sinks $sinks 32 [expr {32 * $dbu}]] {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "scan_en_leaf_$index"]
+  set net [odb::dbNet_create $block "scan_en_leaf_net_$index"]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $scan_net
+  $buffer setLocation {*}[centroid $group]
+  $buffer setPlacementStatus PLACED
+  lappend leaf_inputs [$buffer findITerm A]
+  incr index
+}
+set branches 0
+foreach group [split_sinks $leaf_inputs 16 [expr {60 * $dbu}]] {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "scan_en_branch_$branches"]
+  set net [odb::dbNet_create $block "scan_en_branch_net_$branches"]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $scan_net
+  $buffer setLocation {*}[centroid $group]
+  $buffer setPlacementStatus PLACED
+  incr branches
+}
+puts "stitch: scan_en drives $branches branch buffers and $index leaf buffers for [llength $sinks] pins"
+
 report_stage_timing 5_2_stitch
 write_stage 5_2_stitch
