@@ -1,27 +1,34 @@
 #!/usr/bin/env bash
-# The project's test command: function and coverage at both levels, the
-# four-state check, the partition flow through global placement, early
-# sign-off of every level and the floorplan check. Prints one line per step
-# and a closing tally.
+# The project's test command
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
+rm -f "$out"/*.result
 
+# One step and its verdict
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+  local verdict=PASS
+  "$@" > "$out/$name.log" 2>&1 || verdict=FAIL
+  echo "$verdict $((SECONDS - start))" > "$out/$name.result"
+  [ "$verdict" = PASS ]
+}
+
+# Step on another's output
+after() {
+  local needed=$1
+  local name=$2
+  shift
+  if grep -q '^PASS' "$out/$needed.result" 2>/dev/null; then
+    step "$@"
   else
-    failed=$((failed + 1))
-    echo "FAIL $name ($((SECONDS - start)) s)"
-    tail -n 30 "$out/$name.log"
+    echo "not run: it needs $needed, which failed" > "$out/$name.log"
+    echo "FAIL 0" > "$out/$name.result"
+    return 1
   fi
 }
 
@@ -39,19 +46,6 @@ run_signoff() {
   signoff_ok "$log"
 }
 
-step lock signoff lock
-step top_function run_signoff top_function signoff/imsic_top.toml --only lock,design,bench,coverage --out "$out/top_function"
-step cluster_function run_signoff cluster_function signoff/imsic_cluster.toml --only lock,design,bench,coverage --out "$out/cluster_function"
-step top_mutants run_signoff top_mutants signoff/imsic_top.toml --only mutants -j 8 --out "$out/top_mutants"
-step cluster_mutants run_signoff cluster_mutants signoff/imsic_cluster.toml --only mutants -j 8 --out "$out/cluster_mutants"
-step fourstate scripts/fourstate.sh --self-test
-
-# The partition through global placement and stitching, with the flow's
-# checks, then legalized for the floorplan check
-step cluster_flow make NUM_CORES=8 cluster-ci
-step cluster_place make NUM_CORES=8 cluster-place
-step cluster_floorplan make --no-print-directory -s cluster-check
-
 # The floorplan check must fail on a damaged copy of the placed partition
 floorplan_self_test() {
   GOOD_ODB=build/imsic_cluster/base/5_4_detail_place.odb BAD_ODB=$out/floorplan_bad.odb \
@@ -61,12 +55,71 @@ floorplan_self_test() {
     return 1
   fi
 }
-step floorplan_self_test floorplan_self_test
 
-# Early sign-off: the placed partition, and the top's synthesized netlist
-step top_synth make NUM_CORES=8 top-synth
-step cluster_early run_signoff cluster_early signoff/imsic_cluster.toml --early build/imsic_cluster/base/5_4_detail_place.odb -j 8 --out "$out/cluster_early"
-step top_early run_signoff top_early signoff/imsic_top.toml --early build/imsic_top/base/1_2_yosys.v -j 8 --out "$out/top_early"
+# Threads of each lane
+# The shares add up to the CI machine's 15 cores. CI_CORES scales them down
+# on a shared machine, each lane keeping at least one. The partition flow
+# takes as long on one thread as on six, so its lane gets few.
+cores=${CI_CORES:-15}
+share() {
+  local threads=$(($1 * cores / 15))
+  echo $((threads > 0 ? threads : 1))
+}
+top_mutants_jobs=$(share 7)
+cluster_jobs=$(share 4)
+flow_jobs=$(share 3)
+small_jobs=$(share 1)
+
+# Top mutants
+step top_mutants run_signoff top_mutants signoff/imsic_top.toml --only mutants -j "$top_mutants_jobs" --out "$out/top_mutants" &
+
+# Partition mutants and function
+{
+  step cluster_mutants run_signoff cluster_mutants signoff/imsic_cluster.toml --only mutants -j "$cluster_jobs" --out "$out/cluster_mutants"
+  step cluster_function run_signoff cluster_function signoff/imsic_cluster.toml --only lock,design,bench,coverage -j "$cluster_jobs" --out "$out/cluster_function"
+} &
+
+# Partition flow, then top function
+{
+  step cluster_flow make NUM_CORES="$flow_jobs" cluster-ci
+  after cluster_flow cluster_place make NUM_CORES="$flow_jobs" cluster-place
+  after cluster_place cluster_floorplan make --no-print-directory -s cluster-check
+  after cluster_place floorplan_self_test floorplan_self_test
+  after cluster_place cluster_early run_signoff cluster_early signoff/imsic_cluster.toml --early build/imsic_cluster/base/5_4_detail_place.odb -j "$flow_jobs" --out "$out/cluster_early"
+  step top_function run_signoff top_function signoff/imsic_top.toml --only lock,design,bench,coverage -j "$flow_jobs" --out "$out/top_function"
+} &
+
+# Lock, four-state, top synthesis
+{
+  step lock signoff lock
+  step fourstate scripts/fourstate.sh --self-test
+  step top_synth make NUM_CORES="$small_jobs" top-synth
+  after top_synth top_early run_signoff top_early signoff/imsic_top.toml --early build/imsic_top/base/1_2_yosys.v -j "$small_jobs" --out "$out/top_early"
+} &
+
+wait
+
+# Verdicts in a fixed order
+passed=0
+failed=0
+for name in lock top_function cluster_function top_mutants cluster_mutants fourstate \
+  cluster_flow cluster_place cluster_floorplan floorplan_self_test top_synth cluster_early top_early; do
+  if [ ! -f "$out/$name.result" ]; then
+    failed=$((failed + 1))
+    echo "FAIL $name (did not report)"
+    tail -n 30 "$out/$name.log" 2>/dev/null
+    continue
+  fi
+  read -r verdict seconds < "$out/$name.result"
+  if [ "$verdict" = PASS ]; then
+    passed=$((passed + 1))
+    echo "PASS $name ($seconds s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($seconds s)"
+    tail -n 30 "$out/$name.log"
+  fi
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
