@@ -134,19 +134,22 @@ drt: fill
 	@cat $(RUN)/reports/7_3_drt.summary
 
 # At the top, repair rounds with incremental routing follow the swaps
-# (eco_round.tcl), setup and slew at SS, then hold at FF: the partition
-# pins' hold is met before routing and missed after it, and two MSI-input
-# paths are out of reach of swaps. The partition's stage is unchanged.
-ECO_ROUNDS := $(if $(filter imsic_top,$(LEVEL)),flow/scripts/eco_round.tcl)
+# (eco_round.tcl), setup and slew at SS, then hold at FF, because the
+# partition pins' hold is met before routing and missed after it, and two
+# MSI-input paths are out of reach of swaps. The partition has none: its
+# hold round stopped on a scan input without an access point (DRT-1231),
+# and routing again from scratch left 31 shorts among the clock root's
+# buffers.
+ECO_ROUND_CORNERS := $(if $(filter imsic_top,$(LEVEL)),SS FF)
 eco: drt
-	@$(STAGE) $(RUN)/8_eco.stamp $(RUN)/logs/8_eco.log $(RUN)/7_3_drt.odb flow/scripts/eco.tcl $(ECO_ROUNDS) $(LOAD) -- \
+	@$(STAGE) $(RUN)/8_eco.stamp $(RUN)/logs/8_eco.log $(RUN)/7_3_drt.odb flow/scripts/eco.tcl flow/scripts/eco_round.tcl $(LOAD) -- \
 	  sh -c 'from=7_3_drt; for corners in $(REPAIR_SESSIONS); do \
 	    export LIB_CORNERS="$$(echo $$corners | tr , " ")" ECO_FROM=$$from; \
 	    $(OPENROAD) flow/scripts/eco.tcl || exit 1; \
 	    ECO_PHASE=apply $(OPENROAD) flow/scripts/eco.tcl || exit 1; \
 	    from=8_eco; done; \
-	    if [ -n "$(ECO_ROUNDS)" ]; then for corner in SS FF; do \
-	      ECO_ROUND_CORNER=$$corner $(OPENROAD) $(ECO_ROUNDS) || exit 1; done; fi'
+	    for corner in $(ECO_ROUND_CORNERS); do \
+	      ECO_ROUND_CORNER=$$corner $(OPENROAD) flow/scripts/eco_round.tcl || exit 1; done'
 	@cat $(RUN)/reports/8_eco.summary
 
 # Final database and DEF, parasitics and timing at every corner

@@ -8,6 +8,11 @@ cd "$(dirname "$0")/.."
 
 revision=${REVISION:-base}
 jobs=${SIGNOFF_JOBS:-8}
+# SIGNOFF_RECORD=1 writes each level's figures to runs/signoff.csv
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
 out=build/owncheck/signoff/$revision
 mkdir -p "$out"
 verdicts=()
@@ -17,7 +22,7 @@ run_signoff() {
   local level=$1
   local log=$out/$level.signoff.log
   echo "== signoff $level"
-  signoff run "signoff/$level.toml" -D "revision=$revision" -j "$jobs" 2>&1 | tee "$log"
+  signoff run "signoff/$level.toml" -D "revision=$revision" -j "$jobs" "${record[@]}" 2>&1 | tee "$log"
   local verdict
   verdict=$(tail -n 1 "$log" | grep -E '^SIGNOFF ')
   case "$verdict" in

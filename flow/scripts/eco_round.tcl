@@ -33,6 +33,11 @@ set max_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 
 remove_fillers
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 if {$round_corner eq "SS"} {
   # scan_en is constant in func, where repair would leave its tree alone,
@@ -43,14 +48,71 @@ if {$round_corner eq "SS"} {
   repair_timing -setup -setup_margin 5 -max_utilization 80
 } else {
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 80
+  # Hold buffers start at their driver. Left at the load, the partition's
+  # stood at an SRAM's pin edge, where detailed routing kept 31 shorts.
+  foreach inst [$block getInsts] {
+    if {[dict exists $masters [$inst getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $inst setLocation {*}[lrange [$iterm getAvgXY] 1 2]
+      }
+    }
+  }
 }
+
+# Only new and resized cells move, a site clear of their neighbours. Hold
+# buffers legalized against a partition flop left its scan input without an
+# access point (DRT-1231).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set moved [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
+set_placement_padding -instances [lmap inst $moved {$inst getName}] -left 1 -right 1
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_corner_timing 8_eco_round_${round_corner}_grt
 
-detailed_route -output_drc $run_dir/reports/8_eco_round_${round_corner}.drc.rpt -verbose 1
+# The router can stop on a pin of an untouched net that it finds without
+# an access point (DRT-1231 on a partition scan input, nowhere near the new
+# cells). That net is then routed again from scratch, up to three times.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $run_dir/reports/8_eco_round_${round_corner}.drc.rpt -verbose 1} message]} {
+    break
+  }
+  # The error carries only its code, and the pin stands in the stage's log.
+  set found ""
+  if {[info exists ::env(STAGE_LOG)] && [file readable $::env(STAGE_LOG)]} {
+    set channel [open $::env(STAGE_LOG)]
+    set found [lrange [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} [read $channel]] end-2 end]
+    close $channel
+  }
+  if {$attempt == 3 || [llength $found] != 3} {
+    error $message
+  }
+  lassign $found -> inst_name pin_name
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  puts "eco_round: $inst_name/$pin_name had no access point; routing [$net getName] again"
+  global_route -start_incremental
+  odb::dbWire_destroy [$net getWire]
+  global_route -end_incremental
+}
 
 set fillers {}
 foreach vt {L SL} {

@@ -29,6 +29,7 @@ mkdir -p "$(dirname "$log")"
 rm -f "$stamp"
 echo "$(basename "$stamp" .stamp): running, log in $log"
 start=$(date +%s)
+export STAGE_LOG=$log
 if ! "$@" > "$log" 2>&1; then
   tail -20 "$log" >&2
   echo "$(basename "$stamp" .stamp): failed, see $log" >&2
