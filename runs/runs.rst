@@ -123,3 +123,13 @@ without the macros.
      - 0 (router and deck)
      - 1,949
      - ``p10_top_freeze.rst``
+   * - P11
+     - ``imsic_cluster``
+     - GDS, full sign-off run
+     - +6.6
+     - 0
+     - −14.0 (FF)
+     - 0
+     - 0 (router and deck)
+     - 4,605
+     - ``p11_cluster_closure.rst``
