@@ -638,9 +638,13 @@ is the top's 470 ps plus 30 ps for the short top wire and the clock skew
 between the levels. The top's clock tree delivers ``clk`` to each partition's
 clock pin early by the partition's own insertion delay, so registers of both
 levels are clocked within 30 ps of each other. Port budgets count from the
-mean clock arrival at the level's registers, not from the clock port. A flat
-timing script across both levels checks the sum. The SRAM clock pins hang on
-the register tree, not on a tree of their own.
+mean clock arrival at the level's own registers, not from the clock port. At
+the top these are the top's registers only, since the partitions stand there
+as blocks, and the flat timing script across both levels counts the top's
+budgets from the same registers. Counted over the partitions' registers too,
+the mean came out 21 ps later at SS on the frozen layout, which would have
+moved every top port budget by that much. The SRAM clock pins hang on the
+register tree, not on a tree of their own.
 
 The control clock is constrained at 2352 ps, two core periods of 1176 ps. That
 is 1 ps tighter than the specification's 2353 ps, which is two periods of
