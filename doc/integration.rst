@@ -72,7 +72,9 @@ Power
 -----
 
 The power grid of the top reaches M9, and the supply is assumed to come from
-bumps on a 50 um pitch per rail onto the M9 straps. The static IR-drop limit
+bumps on a 50 um pitch per rail onto the M9 straps, which are 2 um wide every
+6 um per rail on M8 and M9. A bump's 16 um pad lands on every strap of its
+rail under it. The static IR-drop limit
 of 3% is shared as 2% for the top (bumps to partition pins and top cells) and
 1% inside each partition (its M6 pins to its cells). SRAM power is taken as
 4 mW for each 256x128, 6 mW for the 2048x39 and 2 mW for the 256x32.

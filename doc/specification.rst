@@ -580,6 +580,13 @@ limit of 3% per rail is shared between the levels, because their drops add:
 2% for the top (bumps to partition pins and top cells) and 1% inside the
 partition (its pins to its cells).
 
+M8 and M9 carry power only and are thin (0.4 ohm a square), so each rail has
+a 2 um strap every 6 um on both, as wide as the deck allows. A bump's 16 um
+pad feeds every strap of its rail under it. M7 keeps 0.544 um straps every
+10.8 um, so that the top's signals can still use M7 outside the partitions.
+With 1.6 um straps every 25 um on M8 and M9 the top's drop was 4.1%, most of
+it along M8, M9 and the partitions' M6 pins.
+
 .. list-table:: SRAM power assumed for IR drop
    :header-rows: 1
 

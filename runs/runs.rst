@@ -133,3 +133,13 @@ without the macros.
      - 0 (router and deck)
      - 4,605
      - ``p11_cluster_closure.rst``
+   * - P12
+     - ``imsic_top``
+     - GDS, full sign-off run
+     - +20.1
+     - 0
+     - −4.3 (FF)
+     - 0
+     - 0 (router and deck)
+     - 1,960
+     - ``p12_top_closure.rst``

@@ -16,103 +16,113 @@ placed four times along the top's north edge.
 
 ![The routed partition](runs/imsic_cluster_base_routed.png)
 
-The picture is the routed partition of run P9 (`runs/p9_cluster_freeze.rst`):
+The picture is the routed partition of run P11 (`runs/p11_cluster_closure.rst`):
 the four SRAMs on the south edge, the bank logic in the channels between
 them, and the file state above.
 
 ## Status
 
 RTL freeze is declared: the RTL of commit `ba1f798` is frozen for the base
-revision, after the last changes that the gate-level runs called for (findings
-I1 and I2 of the design review). The partition's layout is run P9 and the
-top's is run P10, both built by the flow of commit `15e2469`, and the
-figures below come from their full `signoff` runs (recorded in
-`runs/signoff.csv`) and from the project's own checks on the same data. Both
-levels are routed to GDS at full size. The design is **not signed off**.
+revision. The partition's layout is run P11 and the top's is run P12, both
+built by the flow of commit `fe1a5aa` (the top on the views of P11). The
+figures below come from their full `signoff` runs, recorded in
+`runs/signoff.csv`, and from the project's own checks on the same data; the
+records were committed with this README. Both levels are routed to GDS at
+full size. The design is **not signed off**.
 
-- Partition (P9): SIGNOFF OPEN, 25 checks pass. Open: clock port skew
-  (64.4 ps at SS against 58.8, one of 210 port registers) and slew (13 pins
-  at FF, worst 326.3 ps against 320). Both stand in `signoff/pending`.
-- Top (P10): SIGNOFF FAIL, 25 checks pass, slack among them (setup +3.6 ps
-  at SS, hold +6.0 ps at FF), DRC, LVS and clocks. Failed: gatesim, from the
-  all-ones start only: the partitions stand at the top's gate level as their
-  RTL, whose assertions judged the all-ones state before reset had acted.
-  The bench now keeps the design's assertions off until then; a gate-level
-  run of the top alone (`--only gatesim`) on the same layout then passed 16
-  of 16, but the recorded run predates it. Open: IR drop 4.11% against 2%,
-  slew on 17 `scan_en` pins (325.2 ps against 320), and `levels` behind
-  the partition's OPEN run.
+- Partition (P11): SIGNOFF OPEN, 27 checks pass. Open: one endpoint misses
+  hold at FF by 14.0 ps (an SRAM write enable), which stands in
+  `signoff/pending` with its cause. Port skew (21.3 ps, P9 64.4) and slew
+  now pass.
+- Top (P12): SIGNOFF FAIL, 26 checks pass, IR drop among them (1.44% VDD,
+  1.46% VSS, P10 4.11%), gatesim (16 of 16 in the recorded run), DRC, LVS
+  and clocks. Failed: slew on 9 pins at SS (worst 428.8 ps) and capacitance
+  on one, behind a wire buffer that the FF hold round sized down to a hold
+  cell, and hold at FF on one endpoint (−4.3 ps, `scan_in[22]` into a
+  partition). Open: `levels`, behind the partition's OPEN run.
+- Own checks on the final data: scan shift through all 28 chains and the
+  four-state check pass. Flat timing now meets setup (+6.5 ps at SS) but
+  fails hold into the partitions (down to −18.6 ps in `func` at FF), and the
+  clock balance across the boundary is 50.4 to 56.9 ps (limit 30).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1176 ps | partition +6.7 ps setup in `func` (extracted, sign-off); top +3.6 ps (sign-off); flat across both levels −17.7 ps at SS (own check) | P9, P10 |
-| hold at FF, 8 ps uncertainty | met | partition +10.6 ps (sign-off); top +6.0 ps (sign-off); flat +6.9 ps | P9, P10 |
+| core clock, SS 0.63 V 100 C | 1176 ps | partition +6.6 ps setup in `func` (extracted, sign-off); top +20.1 ps (sign-off); flat across both levels +6.5 ps (own check) | P11, P12 |
+| hold at FF, 8 ps uncertainty | met | partition **−14.0 ps** at one endpoint; top **−4.3 ps** at one endpoint (sign-off); flat **−18.6 ps** into the partitions | P11, P12 |
 | MSI to hart line | at most 11 cycles | 10 | bench `+test=latency` |
 | claim to next top identity | at most 10 cycles | 5 | bench `+test=latency` |
 | ingress | 1 MSI a cycle | 1.000 cycles per MSI | bench `+test=workload` |
 | partition, one MSI and one claim | every 4 cycles | 4.000 per MSI, 3.969 per claim (one-bank case) | bench `+test=workload` |
-| partition cells | about 24,000 | 25,811 at synthesis (`GUEST_FILES` = 3), 31,743 routed with tree, repair and scan buffers | P9 |
-| top's own cells | about 15,000 | 8,770 at synthesis | P10 |
-| SRAMs | 18 | 18 (4 x 4 partition macros, 2 top tables) | P9, P10 |
-| partition utilization | 52% at RTL freeze | 52.86% placed (cells over core less macros), outline 122.04 x 112.32 um | P9 |
-| top outline | about 1.6:1, partitions along the north edge | 524.99 x 328.05 um (1.60:1), partitions 5.4 um under the north edge over a strip of port-buffer rows | P10 |
-| channels between partitions | at most 10 um | 9.72 um | P10 |
-| SLVT share | at most 35% of cells | partition 0.6%, top 0.5% | P9, P10 |
-| scan chains | 6 per partition, 4 at the top | 6 and 4, stitched by placement; shift simulated through all 28 on the final databases | P9, P10 |
-| routing | no overflow, no marker | 0 and 0 at both levels | P9, P10 |
-| static IR drop | partition 1%, top 2% | partition 0.36%, top **4.11%** (VDD, 3.48% VSS), inside `u_cluster3` | P9, P10 |
-| DRC, LVS | clean | partition clean; top DRC and LVS clean (DRC on the windows the deck drew) | P9, P10 |
-| clock slew | at most 60 ps | partition 45.9 ps, top 42.4 ps at TT | P9, P10 |
-| port register skew | within 5% of the period | partition 64.4 ps at SS (limit 58.8), top 49.9 ps | P9, P10 |
-| gate-level simulation | every run passes | partition 16 of 16, top **0 of 16** in the recorded run (all-ones start only); 16 of 16 in a gatesim-only run after the bench change | P9, P10 |
+| partition cells | about 24,000 | 25,811 at synthesis (`GUEST_FILES` = 3), 31,414 routed with tree, repair and scan buffers | P11 |
+| top's own cells | about 15,000 | 8,770 at synthesis | P12 |
+| SRAMs | 18 | 18 (4 x 4 partition macros, 2 top tables) | P11, P12 |
+| partition utilization | 52% at RTL freeze | 52.47% placed (cells over core less macros), outline 122.04 x 112.32 um | P11 |
+| top outline | about 1.6:1, partitions along the north edge | 524.99 x 328.05 um (1.60:1), partitions 5.4 um under the north edge over a strip of port-buffer rows | P12 |
+| channels between partitions | at most 10 um | 9.72 um | P12 |
+| SLVT share | at most 35% of cells | partition 0.7% (207 of 31,414 cells), top 0.4% (64 of 14,320) | P11, P12 |
+| scan chains | 6 per partition, 4 at the top | 6 and 4, stitched by placement; shift simulated through all 28 on the final databases | P11, P12 |
+| routing | no overflow, no marker | 0 and 0 at both levels | P11, P12 |
+| static IR drop | 3% per rail, partition 1%, top 2% | partition 0.44% (VDD), 0.24% (VSS); top 1.44% (VDD), 1.46% (VSS); 1.88% together | P11, P12 |
+| DRC, LVS | clean | clean at both levels (DRC on the windows the deck drew) | P11, P12 |
+| slew and capacitance | Liberty's limits | partition met; top **9 pins at 428.8 ps** and **one pin at 24.6 fF** at SS | P11, P12 |
+| clock slew | at most 60 ps | partition 50.2 ps, top 44.4 ps at TT | P11, P12 |
+| port register skew | within 5% of the period | partition 21.3 ps, top 47.4 ps | P11, P12 |
+| clock balance across the boundary | within 30 ps | **50.4, 56.3 and 56.9 ps** at SS, TT and FF (own check) | P12 |
+| gate-level simulation | every run passes | 16 of 16 at both levels | P11, P12 |
 
 ## Closed and open
 
-Closed: the specification, interface and review table (`doc/`), the RTL of
+Closed: the specification, interface and review tables (`doc/`), the RTL of
 both levels at full size and frozen, the self-checking testbench and
 reference model (coverage 100% of lines and branches at both levels, in CI),
 the four-state reset check, the constraints by level and mode, the flow of
 both levels from RTL to GDS with an ECO stage on the routed database, the
 partition's views for the top, the bump feed points of the top, `make
-signoff`, and CI.
+signoff`, and CI in four lanes side by side (about 11 minutes on 15 cores,
+estimated from the measured steps; 26 minutes measured with 6 threads on a
+loaded machine).
+
+Closed since the RTL freeze runs, each with its cause in
+`runs/p11_cluster_closure.rst` and `runs/p12_top_closure.rst`: partition
+port skew (branch buffers now stand amid their loads), partition slew
+(repair margins, a fanout limit and repair on global-route parasitics), the
+top's IR drop (2 um M8 and M9 straps every 6 um per rail, every strap under a
+bump's pad fed; 4.11% to 1.44%), the top's `scan_en` slew (a tree built at
+stitching), the top's recorded gate-level run, a tie cell for each constant
+output so that no internal net keeps a port's name, and flat setup (the
+top's port budgets count from the top's own registers in the flat run, as
+sign-off measures them there; on P10's data −17.7 became +3.6 ps). The own
+checks' bad-input test (`tests/cases/owncheck_bad_inputs.sh`) was run on
+the P11 and P12 placed databases, and all eight bad inputs fail for their
+planted reason.
 
 Open:
-- Top IR drop: 4.11% on VDD and 3.48% on VSS against 2%, worst inside
-  `u_cluster3`, the first measurement of the top's grid (P10). Where the drop
-  builds up between the bumps and the partitions' M6 pins is not analysed.
-- Top slew: the clock gates' test-enable pins on `scan_en` reach 325.2 ps
-  (17 pins, limit 320). The ECO rounds time `func`, where `scan_en` is
-  constant and repair leaves its net alone.
-- The top's recorded sign-off run failed gatesim from the all-ones start;
-  the bench change that clears it came after the run, and a full recorded
-  run with it is still to be made.
-- Flat timing of both levels (`scripts/flat_timing.sh`, final netlists and
-  extracted parasitics) misses setup at SS by 17.7 ps in `func`; hold is met
-  at every corner, and the clock balance across the boundary is 28.3, 13.6
-  and 17.2 ps at SS, TT and FF (limit 30).
-- Partition clock port skew: the clock-gate tree's branch to hart 0's files
-  arrives about 70 ps after the median gate, through a leaf buffer 80 um
-  from the buffer that drives it, so one port register launches 64.4 ps
-  after the mean. Half-way repeaters on long branches, tried on the placed
-  tree, did not balance it (P9); the balance has to come from the tree
-  builder's settings or a tree of the project's own.
-- Partition slew: a placement repair buffer with 79 loads reaches 326.3 ps
-  at the far end of its routed wire at FF. Repair judges nets on placement
-  parasitics; a slew margin in the clock-tree stage's repair is the fix, and
-  it needs a new implementation of both levels.
+- Partition hold: one SRAM write enable misses hold at FF by 14.0 ps. The
+  hold round on the routed partition could not be closed: the router
+  stopped on a scan input without an access point (DRT-1231), and the full
+  reroute that followed kept 31 shorts among the clock root's buffers. The
+  fix is more hold margin at the SRAM inputs before routing, which needs
+  another implementation of both levels.
 - The partition's run is OPEN, so the top's `levels` check cannot pass.
-- `port_nets.tcl` buffers a constant output whose tie also feeds logic and
-  left the internal net with the port's name; the top's ECO round renames
-  it. Constant outputs should get their own tie cell at the floorplan
-  instead, which changes both levels' floorplans.
-- The own checks' bad-input test (`tests/cases/owncheck_bad_inputs.sh`)
-  was run on the P9 and P10 placed databases: the scan cases fail as they
-  should, but both flat-timing cases now stop earlier, on parasitics that
-  the placed top leaves unannotated (the unread `ctl_a*addr[1:0]` ports and
-  the `ctl_bresp[0]` tie net, which the ECO round renames only later), so
-  they no longer show that the check catches those faults. The flat timing
-  of the final layouts ran in full.
-- The final revision with per-hart moderation is specified but not built.
+- Top slew and capacitance: the FF hold round sized a wire buffer down to a
+  hold cell, which the SS corner then sees over the limits, and the FF
+  round, with only FF loaded, could not. Top hold: one scan input into a
+  partition, −4.3 ps at FF after the FF round's own rerouting. Both need
+  another ECO round, which was not run.
+- Clock balance across the boundary and flat hold into the partitions: the
+  top's tree, delayed at the clock-tree stage on placement parasitics, came
+  out 34 ps sooner than the partitions once extracted. The delay has to be
+  sized on routed parasitics, which needs the top's clock-tree stage again.
+- `make signoff` was not run end to end from a clean checkout in one
+  invocation. The levels were built stage by stage in this session from the
+  partition's P9 placement on, and each sign-off run and own check was
+  started by hand on the final data with the commands that `make signoff`
+  runs. A clean run takes about four hours on this machine.
+- The final revision with per-hart moderation: its review is in
+  `doc/design_review.rst` and the specification is fixed. The RTL, model
+  and bench patches in `eco/moderation/` are work in progress: the bench's
+  twelve runs pass on the patched RTL, but the final revision is neither
+  implemented nor signed off.
 
 The testbench catches the mutants at both levels above the bars (at the top
 29 of 30 over all modules and 19 of 20 in control logic, at the partition 30
