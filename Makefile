@@ -202,3 +202,8 @@ ci: stitch
 	$(OPENROAD) flow/scripts/ci_checks.tcl
 
 endif
+
+# Final revision's sources in build/moderation, from the frozen ones and eco/moderation
+.PHONY: moderation
+moderation:
+	@scripts/moderation.sh
