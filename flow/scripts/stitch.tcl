@@ -170,37 +170,30 @@ while {[llength $pending]} {
 }
 set sinks [lmap iterm $sinks {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}}]
 puts "stitch: $removed placement buffers taken off scan_en"
-set leaf_inputs {}
-set index 0
-foreach group [split_sinks $sinks 32 [expr {32 * $dbu}]] {
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "scan_en_leaf_$index"]
-  set net [odb::dbNet_create $block "scan_en_leaf_net_$index"]
-  [$buffer findITerm Y] connect $net
-  foreach iterm $group {
-    $iterm disconnect
-    $iterm connect $net
+# A buffer amid each group, driven from scan_en; returns the buffers' inputs
+proc drive_groups {groups master prefix scan_net} {
+  set block [ord::get_db_block]
+  set inputs {}
+  set index 0
+  foreach group $groups {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${prefix}_$index"]
+    set net [odb::dbNet_create $block "${prefix}_net_$index"]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $scan_net
+    $buffer setLocation {*}[centroid $group]
+    $buffer setPlacementStatus PLACED
+    lappend inputs [$buffer findITerm A]
+    incr index
   }
-  [$buffer findITerm A] connect $scan_net
-  $buffer setLocation {*}[centroid $group]
-  $buffer setPlacementStatus PLACED
-  lappend leaf_inputs [$buffer findITerm A]
-  incr index
+  return $inputs
 }
-set branches 0
-foreach group [split_sinks $leaf_inputs 16 [expr {60 * $dbu}]] {
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "scan_en_branch_$branches"]
-  set net [odb::dbNet_create $block "scan_en_branch_net_$branches"]
-  [$buffer findITerm Y] connect $net
-  foreach iterm $group {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$buffer findITerm A] connect $scan_net
-  $buffer setLocation {*}[centroid $group]
-  $buffer setPlacementStatus PLACED
-  incr branches
-}
-puts "stitch: scan_en drives $branches branch buffers and $index leaf buffers for [llength $sinks] pins"
+set leaf_inputs [drive_groups [split_sinks $sinks 32 [expr {32 * $dbu}]] BUFx4_ASAP7_75t_L scan_en_leaf $scan_net]
+set branch_inputs [drive_groups [split_sinks $leaf_inputs 16 [expr {60 * $dbu}]] BUFx12_ASAP7_75t_L scan_en_branch $scan_net]
+puts "stitch: scan_en drives [llength $branch_inputs] branch buffers and [llength $leaf_inputs] leaf buffers for [llength $sinks] pins"
 
 report_stage_timing 5_2_stitch
 write_stage 5_2_stitch
