@@ -153,6 +153,8 @@ read_slang, Verilator, Icarus Verilog, KLayout, Python 3 and jq.
     make top-bumps           # bump feed points of the top's grid, as its [power] sources
     make signoff             # both levels to GDS, signoff at each, then flat timing,
                              # scan shift, four-state check and figures on the final data
+    make moderation          # final revision's sources in build/moderation, from the
+                             # frozen ones and the patches in eco/moderation
     scripts/scan_shift.py --level imsic_cluster --odb build/imsic_cluster/base/5_4_detail_place.odb
 
 `build/` holds every result and is not committed. The layout of the
