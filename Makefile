@@ -99,7 +99,7 @@ place: repair
 # Clock tree, then setup and hold repair at the slow and fast corners
 cts: place
 	@$(STAGE) $(RUN)/6_1_cts.stamp $(RUN)/logs/6_1_cts.log $(RUN)/5_4_detail_place.odb flow/scripts/cts.tcl \
-	  flow/scripts/clusters.tcl flow/scripts/partition_clock.tcl $(LOAD) $(PARTITION_LIBS) -- \
+	  flow/scripts/clusters.tcl flow/scripts/partition_clock.tcl flow/scripts/clock_balance.tcl $(LOAD) $(PARTITION_LIBS) -- \
 	  $(OPENROAD) flow/scripts/cts.tcl
 	@cat $(RUN)/reports/6_1_cts.summary
 
@@ -120,7 +120,7 @@ cts_repair: cts
 # an ECO round on the routed database
 grt: cts_repair
 	@LIB_CORNERS="SS FF" $(STAGE) $(RUN)/7_1_grt.stamp $(RUN)/logs/7_1_grt.log $(RUN)/6_2_cts_repair.odb \
-	  flow/scripts/global_route.tcl $(LOAD) -- \
+	  flow/scripts/global_route.tcl flow/scripts/clock_balance.tcl $(LOAD) -- \
 	  $(OPENROAD) flow/scripts/global_route.tcl
 	@cat $(RUN)/reports/7_1_grt.summary
 
@@ -140,7 +140,9 @@ drt: fill
 # hold round stopped on a scan input without an access point (DRT-1231),
 # and routing again from scratch left 31 shorts among the clock root's
 # buffers.
-ECO_ROUND_CORNERS := $(if $(filter imsic_top,$(LEVEL)),SS FF)
+# The hold buffers of the FF round load nets that the SS round had sized, so
+# a last SS round mends slew and capacitance after them.
+ECO_ROUND_CORNERS := $(if $(filter imsic_top,$(LEVEL)),SS FF SS)
 eco: drt
 	@$(STAGE) $(RUN)/8_eco.stamp $(RUN)/logs/8_eco.log $(RUN)/7_3_drt.odb flow/scripts/eco.tcl flow/scripts/eco_round.tcl $(LOAD) -- \
 	  sh -c 'from=7_3_drt; for corners in $(REPAIR_SESSIONS); do \
@@ -148,8 +150,9 @@ eco: drt
 	    $(OPENROAD) flow/scripts/eco.tcl || exit 1; \
 	    ECO_PHASE=apply $(OPENROAD) flow/scripts/eco.tcl || exit 1; \
 	    from=8_eco; done; \
-	    for corner in $(ECO_ROUND_CORNERS); do \
-	      ECO_ROUND_CORNER=$$corner $(OPENROAD) flow/scripts/eco_round.tcl || exit 1; done'
+	    round=1; for corner in $(ECO_ROUND_CORNERS); do \
+	      ECO_ROUND=$$round ECO_ROUND_CORNER=$$corner $(OPENROAD) flow/scripts/eco_round.tcl || exit 1; \
+	      round=$$((round + 1)); done'
 	@cat $(RUN)/reports/8_eco.summary
 
 # Final database and DEF, parasitics and timing at every corner

@@ -1,7 +1,7 @@
 # Repair rounds on the routed level, after the Vt swaps of eco.tcl, with
 # incremental global and detailed routing, one corner a session
-# (ECO_ROUND_CORNER): SS mends slew and setup by sizing and buffering, FF
-# mends hold with hold buffers.
+# (ECO_ROUND_CORNER, the round's number in ECO_ROUND): SS mends slew and
+# setup by sizing and buffering, FF mends hold with hold buffers.
 #
 # The top's hold into the partition pins was met at the clock-tree stage
 # and missed by up to 4.3 ps once routed and extracted (three hart request
@@ -9,10 +9,13 @@
 # cells that the swaps had already moved to SLVT; swaps cannot add delay or
 # drive. One corner is loaded a session, because with several the ctl_clk
 # latency up to its gate mixes the corners and repair chases misses that
-# sign-off does not see.
+# sign-off does not see. The hold buffers of an FF round load nets that the
+# SS round before it had sized (a wire buffer then broke the slew and
+# capacitance limits at SS), so a top ends on another SS round.
 
 set ::env(SDC_MODE) func
 set round_corner $::env(ECO_ROUND_CORNER)
+set round_name 8_eco_round_$::env(ECO_ROUND)_$round_corner
 set ::env(LIB_CORNER) $round_corner
 unset -nocomplain ::env(LIB_CORNERS)
 source $::env(FLOW_SCRIPTS)/load.tcl
@@ -27,7 +30,7 @@ read_spef $run_dir/8_eco.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-report_corner_timing 8_eco_round_${round_corner}_before
+report_corner_timing ${round_name}_before
 
 set max_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
@@ -47,7 +50,9 @@ if {$round_corner eq "SS"} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 5 -max_utilization 80
 } else {
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 80
+  # 15 ps above zero: the last round's hold at a partition scan input was
+  # +5.1 ps on global-route parasitics and -4.3 ps extracted.
+  repair_timing -hold -hold_margin 15 -max_buffer_percent 5 -max_utilization 80
   # Hold buffers start at their driver. Left at the load, the partition's
   # stood at an SRAM's pin edge, where detailed routing kept 31 shorts.
   foreach inst [$block getInsts] {
@@ -87,13 +92,13 @@ foreach inst $locked {
 check_placement -verbose
 global_route -end_incremental
 estimate_parasitics -global_routing
-report_corner_timing 8_eco_round_${round_corner}_grt
+report_corner_timing ${round_name}_grt
 
 # The router can stop on a pin of an untouched net that it finds without
 # an access point (DRT-1231 on a partition scan input, nowhere near the new
 # cells). That net is then routed again from scratch, up to three times.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $run_dir/reports/8_eco_round_${round_corner}.drc.rpt -verbose 1} message]} {
+  if {![catch {detailed_route -output_drc $run_dir/reports/${round_name}.drc.rpt -verbose 1} message]} {
     break
   }
   # The error carries only its code, and the pin stands in the stage's log.
@@ -125,8 +130,8 @@ check_placement -verbose
 
 # The router's own markers, none allowed
 set markers 0
-if {[file exists $run_dir/reports/8_eco_round_${round_corner}.drc.rpt]} {
-  set channel [open $run_dir/reports/8_eco_round_${round_corner}.drc.rpt]
+if {[file exists $run_dir/reports/${round_name}.drc.rpt]} {
+  set channel [open $run_dir/reports/${round_name}.drc.rpt]
   foreach line [split [read $channel] "\n"] {
     if {[string match "violation type:*" [string trim $line]]} {
       incr markers
@@ -134,7 +139,7 @@ if {[file exists $run_dir/reports/8_eco_round_${round_corner}.drc.rpt]} {
   }
   close $channel
 }
-puts "eco_round $round_corner: $markers router markers"
+puts "eco_round $::env(ECO_ROUND) $round_corner: $markers router markers"
 if {$markers > 0} {
   error "the $round_corner round's detailed route left $markers markers"
 }

@@ -10,34 +10,7 @@
 set repeater BUFx12_ASAP7_75t_L
 set repeater_pitch 120.0
 
-proc view_insertion_delay {lib_file} {
-  set channel [open $lib_file]
-  set text [read $channel]
-  close $channel
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> delay]} {
-    error "no max_clock_tree_path in $lib_file"
-  }
-  return $delay
-}
-
-proc rise_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
-}
-
-# Mean arrival at the top's own registers, clock gates and macros aside
-proc mean_register_arrival {} {
-  set total 0.0
-  set count 0
-  foreach pin [sta::all_registers -clock_pins] {
-    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set total [expr {$total + [rise_arrival $pin]}]
-    incr count
-  }
-  return [expr {$total / $count}]
-}
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 
 proc microns {dbu_value} {
   return [expr {double($dbu_value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
