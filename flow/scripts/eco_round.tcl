@@ -42,6 +42,63 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# Clock balance across the partition boundary, on extracted parasitics
+# On P12's routed database, placement parasitics read the top's tree 65 ps
+# later than extraction did, and global-route parasitics 43 ps, where the
+# partitions' clock pins came out within a few ps. The delay at the root of
+# the top's tree is therefore set here, in the first round: a BUFx12 more
+# or less for each 23 ps (one at SS) that the partitions' flops come after
+# or before the top's registers.
+if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
+  source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+  set late [expr {[mean_partition_arrival] - [mean_register_arrival]}]
+  set buffers [expr {round($late / 23.0)}]
+  puts [format "balance: partitions' flops %.1f ps after the top's registers, %+d root buffers" $late $buffers]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set added 0} {$added < $buffers} {incr added} {
+    set root [top_tree_root_net]
+    set loads {}
+    foreach iterm [$root getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      } elseif {[$iterm isOutputSignal]} {
+        lassign [lrange [$iterm getAvgXY] 1 2] x y
+      }
+    }
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2.0}]] \
+      -buffer_name clkbuf_top_delay_eco_$added -net_name clknet_top_delay_eco_$added
+  }
+  # A buffer comes out of the delay by joining its output's loads to its
+  # input net.
+  for {set removed 0} {$removed < -$buffers} {incr removed} {
+    set root [top_tree_root_net]
+    set buffer ""
+    foreach iterm [$root getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || ![string match clkbuf_top_delay_* [$buffer getName]]} {
+      error "balance: no delay buffer left at the root of the top's tree"
+    }
+    set input [[$buffer findITerm A] getNet]
+    foreach iterm [$root getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    if {[$input getWire] ne "NULL"} {
+      odb::dbWire_destroy [$input getWire]
+    }
+    puts "balance: [$buffer getName] taken out of the root delay"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $root
+  }
+}
+
 if {$round_corner eq "SS"} {
   # scan_en is constant in func, where repair would leave its tree alone,
   # so it switches for the electrical repair only.
