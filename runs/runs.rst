@@ -143,3 +143,13 @@ without the macros.
      - 0 (router and deck)
      - 1,960
      - ``p12_top_closure.rst``
+   * - P13
+     - ``imsic_cluster``
+     - GDS, full sign-off run, SIGNOFF PASS
+     - +10.1
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0 (router and deck)
+     - 4,614
+     - ``p13_cluster_signoff.rst``

@@ -4,19 +4,19 @@ imsic_cluster-base,bench_cluster_cycles_per_claim,3.969
 imsic_cluster-base,bench_cluster_cycles_per_msi,4
 imsic_cluster-base,bench_ingress_cycles_per_msi,1
 imsic_cluster-base,bench_msi_to_irq_cycles,10
-imsic_cluster-base,cell_area_um2,4605.05
+imsic_cluster-base,cell_area_um2,4614.21
 imsic_cluster-base,core_area_um2,13455.6
 imsic_cluster-base,die_area_um2,13707.5
 imsic_cluster-base,excepted_endpoints,8
 imsic_cluster-base,exceptions,3
-imsic_cluster-base,hold_slack_ns,-0.013999
+imsic_cluster-base,hold_slack_ns,0.010454
 imsic_cluster-base,max_delays_ns,0.5
 imsic_cluster-base,period_ns,1.176
-imsic_cluster-base,power_mw,29.9984
-imsic_cluster-base,setup_slack_ns,0.006603
+imsic_cluster-base,power_mw,29.9997
+imsic_cluster-base,setup_slack_ns,0.010139
 imsic_cluster-base,synth_cells,25807
 imsic_cluster-base,timed_endpoints,26648
-imsic_cluster-base,wire_length_um,222976
+imsic_cluster-base,wire_length_um,223299
 imsic_top-base,bench_claim_to_top_cycles,5
 imsic_top-base,bench_cluster_cycles_per_claim,3.969
 imsic_top-base,bench_cluster_cycles_per_msi,4
