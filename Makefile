@@ -120,7 +120,7 @@ cts_repair: cts
 # an ECO round on the routed database
 grt: cts_repair
 	@LIB_CORNERS="SS FF" $(STAGE) $(RUN)/7_1_grt.stamp $(RUN)/logs/7_1_grt.log $(RUN)/6_2_cts_repair.odb \
-	  flow/scripts/global_route.tcl flow/scripts/clock_balance.tcl $(LOAD) -- \
+	  flow/scripts/global_route.tcl $(LOAD) -- \
 	  $(OPENROAD) flow/scripts/global_route.tcl
 	@cat $(RUN)/reports/7_1_grt.summary
 

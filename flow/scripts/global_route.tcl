@@ -26,52 +26,6 @@ foreach {layers value} $adjust {
 set congestion $run_dir/reports/7_1_grt.congestion.rpt
 global_route -congestion_report_file $congestion -verbose
 
-# Clock balance across the partition boundary (top)
-# The delay at the root of the top's own tree was sized at the clock-tree
-# stage on placement parasitics, which read the top's tree 98 ps later than
-# extraction did: the top's registers were then clocked 50 ps before the
-# partitions' flops. On the global routes the partitions' lateness is
-# measured again, and a buffer goes in at the root for each 23 ps of it
-# (about one BUFx12 at SS), the half-buffer nearest to balance.
-if {[info exists ::env(PARTITIONS)]} {
-  source $::env(FLOW_SCRIPTS)/clock_balance.tcl
-  estimate_parasitics -global_routing
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set buffer_delay 23.0
-  for {set added 0} {1} {incr added} {
-    set late [expr {[mean_partition_arrival] - [mean_register_arrival]}]
-    puts [format "balance: partitions' flops %.1f ps after the top's registers (%d buffers added)" $late $added]
-    if {$late < $buffer_delay / 2.0} {
-      break
-    }
-    if {$added == 8} {
-      error "balance: the top's tree still 8 buffers early"
-    }
-    set root [top_tree_root_net]
-    set loads {}
-    foreach iterm [$root getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-      }
-      if {[$iterm isOutputSignal]} {
-        lassign [lrange [$iterm getAvgXY] 1 2] x y
-      }
-    }
-    if {![info exists x]} {
-      lassign [lrange [[$block findBTerm clk] getFirstPinLocation] 1 2] x y
-    }
-    global_route -start_incremental
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2.0}]] \
-      -buffer_name clkbuf_top_delay_grt_$added -net_name clknet_top_delay_grt_$added
-    unset x y
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $congestion
-    estimate_parasitics -global_routing
-  }
-}
-
 # Slew and capacitance on the global routes
 # Only electrical repair runs here, with the margins of placement; setup
 # and hold wait for extracted parasitics in the ECO, because one timing
