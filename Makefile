@@ -210,3 +210,12 @@ endif
 .PHONY: moderation
 moderation:
 	@scripts/moderation.sh
+
+# Hand-off views of both levels and revisions in build/handoff, building
+# first whatever a revision lacks
+.PHONY: handoff
+handoff:
+	@for revision in base final; do \
+	  $(MAKE) --no-print-directory REVISION=$$revision top-gds cluster-views || exit 1; \
+	done
+	@HANDOFF_REVISIONS="base final" scripts/handoff.sh
