@@ -47,7 +47,9 @@ RUN := $(RUN_DIR)
 STAGE := flow/scripts/run_stage.sh
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 LOAD := flow/scripts/load.tcl $(SDC_FILE) flow/$(LEVEL)/config.mk $(MACRO_LIBS)
-RTL := $(shell jq -r '.files[]' designs/$(LEVEL).json)
+# The final revision's sources are the copies in build/moderation.
+DESIGN_FILE := designs/$(LEVEL)$(if $(filter final,$(REVISION)),_final).json
+RTL := $(shell jq -r '.files[]' $(DESIGN_FILE))
 export MACRO_LEFS
 export GDS_INPUTS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(MACRO_GDS)
 
@@ -60,6 +62,27 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROO
   WORK_HOME=$(PROJECT_ROOT)/$(RUN) RESULTS_DIR=$(PROJECT_ROOT)/$(RUN) LOG_DIR=$(PROJECT_ROOT)/$(RUN)/logs/orfs \
   REPORTS_DIR=$(PROJECT_ROOT)/$(RUN)/reports OBJECTS_DIR=$(PROJECT_ROOT)/$(RUN)/objects \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+ifeq ($(REVISION),final)
+# The moderation patches are applied again whenever a patch or a frozen
+# source changes. VERILOG_FILES goes on the command line because config.mk
+# lists the base revision's sources.
+$(RTL) &: scripts/moderation.sh $(wildcard eco/moderation/*.patch rtl/* model/* tb/*)
+	@scripts/moderation.sh
+
+synth: $(RTL)
+	@$(STAGE) $(RUN)/1_synth.stamp $(RUN)/logs/1_synth.log $(RTL) $(DESIGN_FILE) $(wildcard flow/$(LEVEL)/*.mk flow/$(LEVEL)/synth_*.tcl) $(SDC_FILE) -- \
+	  sh -c '$(ORFS) clean_synth && $(ORFS) VERILOG_FILES="$(addprefix $(PROJECT_ROOT)/,$(RTL))" $(PROJECT_ROOT)/$(RUN)/1_2_yosys.v'
+	@grep -E "^ +[0-9]+ +[0-9.E+]+ cells$$|Chip area" $(RUN)/reports/synth_stat.txt
+
+# The final revision is placed on the base revision's floorplan. Note that
+# a BASE_RUN given to a top- target reaches the partition's stages as well.
+BASE_RUN ?= build/$(LEVEL)/base
+export BASE_RUN
+floorplan: synth
+	@$(STAGE) $(RUN)/2_floorplan.stamp $(RUN)/logs/2_floorplan.log $(RUN)/1_2_yosys.v $(BASE_RUN)/2_floorplan.odb \
+	  flow/scripts/floorplan_from_base.tcl flow/scripts/port_nets.tcl $(LOAD) $(MACRO_LEFS) -- \
+	  $(OPENROAD) flow/scripts/floorplan_from_base.tcl
+else
 synth:
 	@$(STAGE) $(RUN)/1_synth.stamp $(RUN)/logs/1_synth.log $(RTL) designs/$(LEVEL).json $(wildcard flow/$(LEVEL)/*.mk flow/$(LEVEL)/synth_*.tcl) $(SDC_FILE) -- \
 	  sh -c '$(ORFS) clean_synth && $(ORFS) $(PROJECT_ROOT)/$(RUN)/1_2_yosys.v'
@@ -68,6 +91,7 @@ synth:
 floorplan: synth
 	@$(STAGE) $(RUN)/2_floorplan.stamp $(RUN)/logs/2_floorplan.log $(RUN)/1_2_yosys.v flow/$(LEVEL)/floorplan.tcl flow/scripts/pins.tcl flow/scripts/port_nets.tcl $(LOAD) $(MACRO_LEFS) -- \
 	  $(OPENROAD) flow/$(LEVEL)/floorplan.tcl
+endif
 
 pdn: floorplan
 	@$(STAGE) $(RUN)/3_pdn.stamp $(RUN)/logs/3_pdn.log $(RUN)/2_floorplan.odb flow/$(LEVEL)/pdn.tcl $(LOAD) -- \

@@ -107,9 +107,12 @@ if "utilization_pct" in target:
     window = target["utilization_window_pct"]
     if abs(utilization - goal) > window:
         fail(f"utilization {utilization:.1f}% is not within {window} points of {goal}%")
-    configured = setting("CORE_UTILIZATION")
-    if configured is not None and float(configured) != goal:
-        fail(f"CORE_UTILIZATION is {configured}, the plan's figure is {goal}")
+    # The final revision's outline is the base revision's, not sized from
+    # CORE_UTILIZATION, so only the base revision's setting must match.
+    if revision == "base":
+        configured = setting("CORE_UTILIZATION")
+        if configured is not None and float(configured) != goal:
+            fail(f"CORE_UTILIZATION is {configured}, the plan's figure is {goal}")
 
 # Macros: inside the core, on the manufacturing grid, apart, fixed
 grid = tech.getManufacturingGrid()

@@ -60,18 +60,30 @@ floorplan_self_test() {
 # The shares add up to the CI machine's 15 cores. CI_CORES scales them down
 # on a shared machine, each lane keeping at least one. The partition flow
 # takes as long on one thread as on six, so its lane gets few.
+# The final revision's top mutants are left out, because their 4,600
+# thread-seconds would take CI from about 20 minutes to about 25.
 cores=${CI_CORES:-15}
 share() {
   local threads=$(($1 * cores / 15))
   echo $((threads > 0 ? threads : 1))
 }
-top_mutants_jobs=$(share 7)
-cluster_jobs=$(share 4)
+top_mutants_jobs=$(share 5)
+final_jobs=$(share 4)
+cluster_jobs=$(share 2)
 flow_jobs=$(share 3)
 small_jobs=$(share 1)
 
+# Final revision's sources, read by its steps in the lanes below
+step moderation make --no-print-directory moderation
+
 # Top mutants
 step top_mutants run_signoff top_mutants signoff/imsic_top.toml --only mutants -j "$top_mutants_jobs" --out "$out/top_mutants" &
+
+# Final revision: partition mutants, then top function
+{
+  after moderation cluster_final_mutants run_signoff cluster_final_mutants signoff/imsic_cluster_final.toml --only mutants -j "$final_jobs" --out "$out/cluster_final_mutants"
+  after moderation top_final_function run_signoff top_final_function signoff/imsic_top_final.toml --only lock,design,bench,coverage -j "$final_jobs" --out "$out/top_final_function"
+} &
 
 # Partition mutants and function
 {
@@ -79,7 +91,7 @@ step top_mutants run_signoff top_mutants signoff/imsic_top.toml --only mutants -
   step cluster_function run_signoff cluster_function signoff/imsic_cluster.toml --only lock,design,bench,coverage -j "$cluster_jobs" --out "$out/cluster_function"
 } &
 
-# Partition flow, then top function
+# Partition flow, then top function and the final revision's partition function
 {
   step cluster_flow make NUM_CORES="$flow_jobs" cluster-ci
   after cluster_flow cluster_place make NUM_CORES="$flow_jobs" cluster-place
@@ -87,6 +99,7 @@ step top_mutants run_signoff top_mutants signoff/imsic_top.toml --only mutants -
   after cluster_place floorplan_self_test floorplan_self_test
   after cluster_place cluster_early run_signoff cluster_early signoff/imsic_cluster.toml --early build/imsic_cluster/base/5_4_detail_place.odb -j "$flow_jobs" --out "$out/cluster_early"
   step top_function run_signoff top_function signoff/imsic_top.toml --only lock,design,bench,coverage -j "$flow_jobs" --out "$out/top_function"
+  after moderation cluster_final_function run_signoff cluster_final_function signoff/imsic_cluster_final.toml --only lock,design,bench,coverage -j "$flow_jobs" --out "$out/cluster_final_function"
 } &
 
 # Lock, four-state, top synthesis
@@ -103,7 +116,8 @@ wait
 passed=0
 failed=0
 for name in lock top_function cluster_function top_mutants cluster_mutants fourstate \
-  cluster_flow cluster_place cluster_floorplan floorplan_self_test top_synth cluster_early top_early; do
+  cluster_flow cluster_place cluster_floorplan floorplan_self_test top_synth cluster_early top_early \
+  moderation top_final_function cluster_final_function cluster_final_mutants; do
   if [ ! -f "$out/$name.result" ]; then
     failed=$((failed + 1))
     echo "FAIL $name (did not report)"

@@ -4,9 +4,13 @@ name = "imsic_cluster-$revision"
 
 [vars]
 revision = "final"
+base = "build/imsic_cluster/base"
 
-# The [frozen] table against the base revision's final database comes with
-# the final revision's physical implementation, which is not built yet.
+# Same ports, pins and outline as the base revision
+[frozen]
+start = "$base/final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "both revisions ship on one floorplan, so the final revision keeps the base revision's ports, pins, pin order and outline"
 
 [files]
 synth = "build/imsic_cluster/$revision/1_2_yosys.v"
@@ -64,3 +68,12 @@ reason = "asynchronous reset at the pin, synchronized by u_reset_sync"
 
 [power]
 macro_mw.fakeram_256x128 = 4.0
+
+# Line latencies that the specification's final revision keeps with moderation off
+[[goal]]
+figure = "bench_msi_to_irq_cycles"
+max = 11
+
+[[goal]]
+figure = "bench_claim_to_top_cycles"
+max = 10
