@@ -160,12 +160,12 @@ drt: fill
 # At the top, repair rounds with incremental routing follow the swaps
 # (eco_round.tcl), setup and slew at SS, then hold at FF, because the
 # partition pins' hold is met before routing and missed after it, and two
-# MSI-input paths are out of reach of swaps. The partition has none: its
-# hold round stopped on a scan input without an access point (DRT-1231),
-# and routing again from scratch left 31 shorts among the clock root's
-# buffers.
-# The hold buffers of the FF round load nets that the SS round had sized, so
-# a last SS round mends slew and capacitance after them.
+# MSI-input paths are out of reach of swaps. The hold buffers of the FF
+# round load nets that the SS round had sized, so a last SS round mends slew
+# and capacitance after them. A round that ends with code 3 had a pin
+# without access point, and runs again from its database with that pin's
+# net routed from scratch. The partition has no round: its hold is repaired
+# on global routes before detailed routing.
 ECO_ROUND_CORNERS := $(if $(filter imsic_top,$(LEVEL)),SS FF SS)
 eco: drt
 	@$(STAGE) $(RUN)/8_eco.stamp $(RUN)/logs/8_eco.log $(RUN)/7_3_drt.odb flow/scripts/eco.tcl flow/scripts/eco_round.tcl flow/scripts/clock_balance.tcl $(LOAD) -- \
@@ -174,8 +174,12 @@ eco: drt
 	    $(OPENROAD) flow/scripts/eco.tcl || exit 1; \
 	    ECO_PHASE=apply $(OPENROAD) flow/scripts/eco.tcl || exit 1; \
 	    from=8_eco; done; \
+	    rm -f $(RUN)/8_eco_round_*.reroute; \
 	    round=1; for corner in $(ECO_ROUND_CORNERS); do \
-	      ECO_ROUND=$$round ECO_ROUND_CORNER=$$corner $(OPENROAD) flow/scripts/eco_round.tcl || exit 1; \
+	      for attempt in 1 2 3; do \
+	        ECO_ROUND=$$round ECO_ROUND_CORNER=$$corner $(OPENROAD) flow/scripts/eco_round.tcl; status=$$?; \
+	        [ $$status -eq 3 ] || break; done; \
+	      [ $$status -eq 0 ] || exit 1; \
 	      round=$$((round + 1)); done'
 	@cat $(RUN)/reports/8_eco.summary
 

@@ -153,3 +153,13 @@ without the macros.
      - 0 (router and deck)
      - 4,614
      - ``p13_cluster_signoff.rst``
+   * - P15
+     - ``imsic_cluster`` (final revision)
+     - GDS, full sign-off run
+     - +5.5
+     - 0
+     - +13.8 (FF)
+     - 0
+     - 0 (router and deck)
+     - 5,034
+     - ``p15_cluster_final.rst``

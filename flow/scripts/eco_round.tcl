@@ -147,17 +147,34 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+# Nets whose pin the router found without an access point in an earlier
+# attempt of this round are routed again from scratch.
+set reroute_file $run_dir/${round_name}.reroute
+if {[file exists $reroute_file]} {
+  set channel [open $reroute_file]
+  foreach net_name [split [string trim [read $channel]] "\n"] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "eco_round: no net $net_name to route again"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco_round: routing $net_name again from scratch"
+  }
+  close $channel
+}
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_corner_timing ${round_name}_grt
 
 # The router can stop on a pin of an untouched net that it finds without
-# an access point (DRT-1231 on a partition scan input, nowhere near the new
-# cells). That net is then routed again from scratch, up to three times.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $run_dir/reports/${round_name}.drc.rpt -verbose 1} message]} {
-    break
-  }
+# an access point (DRT-1231 on a scan input or scan enable, nowhere near the
+# new cells). Routing that net again in the same session turned into a full
+# reroute that kept 31 shorts (P11, P14), so the net is written down and the
+# session ends with code 3, and the stage runs the round again from its
+# database, with that net's wires destroyed before routing.
+if {[catch {detailed_route -output_drc $run_dir/reports/${round_name}.drc.rpt -verbose 1} message]} {
   # The error carries only its code, and the pin stands in the stage's log.
   set found ""
   if {[info exists ::env(STAGE_LOG)] && [file readable $::env(STAGE_LOG)]} {
@@ -165,15 +182,16 @@ for {set attempt 1} {1} {incr attempt} {
     set found [lrange [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} [read $channel]] end-2 end]
     close $channel
   }
-  if {$attempt == 3 || [llength $found] != 3} {
+  if {[llength $found] != 3} {
     error $message
   }
   lassign $found -> inst_name pin_name
   set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  puts "eco_round: $inst_name/$pin_name had no access point; routing [$net getName] again"
-  global_route -start_incremental
-  odb::dbWire_destroy [$net getWire]
-  global_route -end_incremental
+  set channel [open $reroute_file a]
+  puts $channel [$net getName]
+  close $channel
+  puts "eco_round: $inst_name/$pin_name had no access point; [$net getName] goes to $reroute_file"
+  exit 3
 }
 
 set fillers {}
