@@ -26,13 +26,17 @@ top-%:
 $(addprefix top-,floorplan pdn scan global_place stitch repair place check image ci): cluster-views
 top-gds: cluster-gds cluster-views
 
-# Both levels to GDS, top-gds bringing the partition's GDS and views, then
-# signoff at each level and the own checks on the final layouts
+# Both revisions, base first: both levels to GDS (top-gds brings the
+# partition's GDS and views), then signoff at each level and the own checks
+# on the final layouts
 SIGNOFF_JOBS ?= 8
 export SIGNOFF_JOBS
 .PHONY: signoff
-signoff: top-gds
-	@scripts/signoff_all.sh
+signoff:
+	@status=0; for revision in base final; do \
+	  $(MAKE) --no-print-directory REVISION=$$revision top-gds || exit 1; \
+	  REVISION=$$revision scripts/signoff_all.sh || status=1; \
+	done; exit $$status
 
 ifdef LEVEL
 

@@ -22,7 +22,11 @@ run_signoff() {
   local level=$1
   local log=$out/$level.signoff.log
   echo "== signoff $level"
-  signoff run "signoff/$level.toml" -D "revision=$revision" -j "$jobs" "${record[@]}" 2>&1 | tee "$log"
+  local config=signoff/$level.toml
+  if [ "$revision" != base ]; then
+    config=signoff/${level}_$revision.toml
+  fi
+  signoff run "$config" -D "revision=$revision" -j "$jobs" "${record[@]}" 2>&1 | tee "$log"
   local verdict
   verdict=$(tail -n 1 "$log" | grep -E '^SIGNOFF ')
   case "$verdict" in
