@@ -153,6 +153,16 @@ without the macros.
      - 0 (router and deck)
      - 4,614
      - ``p13_cluster_signoff.rst``
+   * - P14
+     - ``imsic_top``
+     - GDS, full sign-off run
+     - +9.0
+     - 0
+     - +13.7 (FF)
+     - 0
+     - 0 (router and deck)
+     - 1,987
+     - ``p14_top_balance.rst``
    * - P15
      - ``imsic_cluster`` (final revision)
      - GDS, full sign-off run

@@ -16,59 +16,71 @@ placed four times along the top's north edge.
 
 ![The routed partition](runs/imsic_cluster_base_routed.png)
 
-The picture is the routed partition of run P11 (`runs/p11_cluster_closure.rst`):
+The picture is the routed partition of run P13 (`runs/p13_cluster_signoff.rst`):
 the four SRAMs on the south edge, the bank logic in the channels between
 them, and the file state above.
 
 ## Status
 
 RTL freeze is declared: the RTL of commit `ba1f798` is frozen for the base
-revision. The partition's layout is run P11 and the top's is run P12, both
-built by the flow of commit `fe1a5aa` (the top on the views of P11). The
-figures below come from their full `signoff` runs, recorded in
-`runs/signoff.csv`, and from the project's own checks on the same data; the
-records were committed with this README. Both levels are routed to GDS at
-full size. The design is **not signed off**.
+revision, and the final revision is that RTL with `eco/moderation/rtl.patch`
+applied. The figures below come from these runs, each with a full recorded
+`signoff` run (`runs/signoff.csv`) and the project's own checks on the same
+data, all committed with this README:
 
-- Partition (P11): SIGNOFF OPEN, 27 checks pass. Open: one endpoint misses
-  hold at FF by 14.0 ps (an SRAM write enable), which stands in
-  `signoff/pending` with its cause. Port skew (21.3 ps, P9 64.4) and slew
-  now pass.
-- Top (P12): SIGNOFF FAIL, 26 checks pass, IR drop among them (1.44% VDD,
-  1.46% VSS, P10 4.11%), gatesim (16 of 16 in the recorded run), DRC, LVS
-  and clocks. Failed: slew on 9 pins at SS (worst 428.8 ps) and capacitance
-  on one, behind a wire buffer that the FF hold round sized down to a hold
-  cell, and hold at FF on one endpoint (−4.3 ps, `scan_in[22]` into a
-  partition). Open: `levels`, behind the partition's OPEN run.
-- Own checks on the final data: scan shift through all 28 chains and the
-  four-state check pass. Flat timing now meets setup (+6.5 ps at SS) but
-  fails hold into the partitions (down to −18.6 ps in `func` at FF), and the
-  clock balance across the boundary is 50.4 to 56.9 ps (limit 30).
-
-| target | specification | measured | run |
+| run | level, revision | flow commit | verdict |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1176 ps | partition +6.6 ps setup in `func` (extracted, sign-off); top +20.1 ps (sign-off); flat across both levels +6.5 ps (own check) | P11, P12 |
-| hold at FF, 8 ps uncertainty | met | partition **−14.0 ps** at one endpoint; top **−4.3 ps** at one endpoint (sign-off); flat **−18.6 ps** into the partitions | P11, P12 |
-| MSI to hart line | at most 11 cycles | 10 | bench `+test=latency` |
-| claim to next top identity | at most 10 cycles | 5 | bench `+test=latency` |
-| ingress | 1 MSI a cycle | 1.000 cycles per MSI | bench `+test=workload` |
-| partition, one MSI and one claim | every 4 cycles | 4.000 per MSI, 3.969 per claim (one-bank case) | bench `+test=workload` |
-| partition cells | about 24,000 | 25,811 at synthesis (`GUEST_FILES` = 3), 31,414 routed with tree, repair and scan buffers | P11 |
-| top's own cells | about 15,000 | 8,770 at synthesis | P12 |
-| SRAMs | 18 | 18 (4 x 4 partition macros, 2 top tables) | P11, P12 |
-| partition utilization | 52% at RTL freeze | 52.47% placed (cells over core less macros), outline 122.04 x 112.32 um | P11 |
-| top outline | about 1.6:1, partitions along the north edge | 524.99 x 328.05 um (1.60:1), partitions 5.4 um under the north edge over a strip of port-buffer rows | P12 |
-| channels between partitions | at most 10 um | 9.72 um | P12 |
-| SLVT share | at most 35% of cells | partition 0.7% (207 of 31,414 cells), top 0.4% (64 of 14,320) | P11, P12 |
-| scan chains | 6 per partition, 4 at the top | 6 and 4, stitched by placement; shift simulated through all 28 on the final databases | P11, P12 |
-| routing | no overflow, no marker | 0 and 0 at both levels | P11, P12 |
-| static IR drop | 3% per rail, partition 1%, top 2% | partition 0.44% (VDD), 0.24% (VSS); top 1.44% (VDD), 1.46% (VSS); 1.88% together | P11, P12 |
-| DRC, LVS | clean | clean at both levels (DRC on the windows the deck drew) | P11, P12 |
-| slew and capacitance | Liberty's limits | partition met; top **9 pins at 428.8 ps** and **one pin at 24.6 fF** at SS | P11, P12 |
-| clock slew | at most 60 ps | partition 50.2 ps, top 44.4 ps at TT | P11, P12 |
-| port register skew | within 5% of the period | partition 21.3 ps, top 47.4 ps | P11, P12 |
-| clock balance across the boundary | within 30 ps | **50.4, 56.3 and 56.9 ps** at SS, TT and FF (own check) | P12 |
-| gate-level simulation | every run passes | 16 of 16 at both levels | P11, P12 |
+| P13 | partition, base | `1c00a2b` | **SIGNOFF PASS**, 28 checks |
+| P14 | top, base (on P13's views) | `1c00a2b`, ECO `8250a92` | SIGNOFF FAIL, 28 checks pass; port skew at SS |
+| P15 | partition, final | `ea2ec7a` | SIGNOFF FAIL, 28 checks pass; clock slew at 6 pins (pending) |
+| none | top, final | not built | not signed off |
+
+- Partition, base (P13): every check passes. The last hold miss of P11 is
+  gone: hold is now repaired a second time on global-route parasitics.
+- Top, base (P14): 28 checks pass, `levels` among them now that the
+  partition passes, with setup +9.0 ps at SS, hold +13.7 ps at FF, slew and
+  capacitance met, IR drop 1.44% / 1.46% and gatesim 16 of 16. One check
+  fails: port skew at SS, 65.1 ps against 58.8, on two notice-queue port
+  registers (47.4 ps in P12), which now stands in `signoff/pending`.
+- Partition, final (P15): placed on the base revision's floorplan by a
+  scripted stage, with ports, pins, pin order and outline unchanged
+  (`[frozen]` check). Everything passes but clock slew: 69.6 ps at TT on 6
+  pins behind one clock-gate clone (limit 60), which stands in
+  `signoff/pending` with its cause.
+- Own checks on the base revision's final data: scan shift through all 28
+  chains and the four-state check pass. Flat timing meets setup (+9.0 ps at
+  SS) and hold into the partitions at SS and TT, but fails hold out of the
+  partitions (down to −40.7 ps at FF) and the clock balance at SS by 4.5 ps
+  (34.5 ps, limit 30; TT 25.3, FF 24.1).
+
+The partition of the base revision is signed off. The design as a whole is
+**not signed off**: the top's base revision fails sign-off, flat timing fails hold across the boundary, the final revision's partition misses clock slew, and the final revision's top is not built.
+
+| target | specification | base revision | final revision | run |
+|---|---|---|---|---|
+| core clock, SS 0.63 V 100 C | 1176 ps | partition +10.1 ps setup (sign-off); top +9.0 ps; flat +9.0 ps (own check) | partition +5.5 ps | P13, P14, P15 |
+| hold at FF, 8 ps uncertainty | met | partition +10.5 ps; top +13.7 ps; flat **−40.7 ps** out of the partitions (own check) | partition +13.8 ps | P13, P14, P15 |
+| MSI to hart line | at most 11 cycles | 10 | 10 (moderation off) | bench `+test=latency` |
+| claim to next top identity | at most 10 cycles | 5 | 5 (moderation off) | bench `+test=latency` |
+| ingress | 1 MSI a cycle | 1.000 cycles per MSI | 1.000 | bench `+test=workload` |
+| partition, one MSI and one claim | every 4 cycles | 4.000 per MSI, 3.969 per claim | 4.000, 3.969 | bench `+test=workload` |
+| partition cells | about 24,000 | 25,807 at synthesis (`GUEST_FILES` = 3), 31,500 routed | 28,776 at synthesis, 34,585 routed | P13, P15 |
+| top's own cells | about 15,000 | 8,719 at synthesis, 14,616 routed | not built | P14 |
+| SRAMs | 18 | 18 (4 x 4 partition macros, 2 top tables) | same | P13, P14 |
+| partition utilization | 52% base, 56% final, 2 points either way | 52.47% placed | 57.57% placed, same outline | P13, P15 |
+| top outline | about 1.6:1, partitions along the north edge | 524.99 x 328.05 um (1.60:1) | same (frozen check) | P14 |
+| channels between partitions | at most 10 um | 9.72 um | same | P14 |
+| SLVT share | at most 35% of cells | partition 0.7%, top 0.4% | partition 0.9% | P13, P14, P15 |
+| scan chains | 6 per partition, 4 at the top | 6 and 4, shift simulated through all 28 on the final databases | 6 per partition | P13, P14 |
+| routing | no overflow, no marker | 0 and 0 at both levels | 0 and 0 | P13, P14, P15 |
+| static IR drop | 3% per rail, partition 1%, top 2% | partition 0.43% / 0.24%, top 1.44% / 1.46%; 1.87% together | partition 0.50% / 0.50% | P13, P14, P15 |
+| DRC, LVS | clean | clean at both levels | clean | P13, P14, P15 |
+| slew and capacitance | Liberty's limits | met at both levels (P12: 9 pins over at the top) | met | P13, P14, P15 |
+| clock slew | at most 60 ps | partition 50.6 ps, top 47.6 ps | partition **69.6 ps** (6 pins) | P13, P14, P15 |
+| port register skew | within 5% of the period | partition 21.5 ps, top **65.1 ps** at SS (2 registers) | partition 29.9 ps | P13, P14, P15 |
+| clock balance across the boundary | within 30 ps | **34.5 ps** at SS, 25.3 at TT, 24.1 at FF (own check; P12 50.4 to 56.9) | not built | P14 |
+| gate-level simulation | every run passes | 16 of 16 at both levels  | 24 of 24 at the partition | P13, P14, P15 |
+| frozen outline, pins, pin order | unchanged between revisions | reference | partition unchanged | P15 |
 
 ## Closed and open
 
@@ -77,56 +89,69 @@ both levels at full size and frozen, the self-checking testbench and
 reference model (coverage 100% of lines and branches at both levels, in CI),
 the four-state reset check, the constraints by level and mode, the flow of
 both levels from RTL to GDS with an ECO stage on the routed database, the
-partition's views for the top, the bump feed points of the top, `make
-signoff`, and CI in four lanes side by side (about 11 minutes on 15 cores,
-estimated from the measured steps; 26 minutes measured with 6 threads on a
-loaded machine).
+partition's views for the top, the bump feed points of the top, CI in five
+lanes side by side (17 steps, the final revision's function checks and
+partition mutants among them; it passed on a clean clone of commit
+`8250a92` in 47 minutes with 7 threads, on a machine busy with the top's
+routing), and the hand-off views (`make handoff`, run on copies of the
+base revision only) with the integration notes (`doc/integration.rst`).
 
-Closed since the RTL freeze runs, each with its cause in
-`runs/p11_cluster_closure.rst` and `runs/p12_top_closure.rst`: partition
-port skew (branch buffers now stand amid their loads), partition slew
-(repair margins, a fanout limit and repair on global-route parasitics), the
-top's IR drop (2 um M8 and M9 straps every 6 um per rail, every strap under a
-bump's pad fed; 4.11% to 1.44%), the top's `scan_en` slew (a tree built at
-stitching), the top's recorded gate-level run, a tie cell for each constant
-output so that no internal net keeps a port's name, and flat setup (the
-top's port budgets count from the top's own registers in the flat run, as
-sign-off measures them there; on P10's data −17.7 became +3.6 ps). The own
-checks' bad-input test (`tests/cases/owncheck_bad_inputs.sh`) was run on
-the P11 and P12 placed databases, and all eight bad inputs fail for their
-planted reason.
+Closed since the previous runs, each with its cause in the run records: the
+partition's last hold miss (hold is repaired again on global-route
+parasitics; P11 −14.0 ps, P13 +10.5 ps), partition port skew and slew (P11),
+the top's IR drop (P12), the top's slew and capacitance
+(a last SS round after the FF hold round; P12 9 pins), the top's hold
+(+13.7 ps at FF; P12 −4.3 ps), and flat hold into the partitions at SS and
+TT (the top's tree delayed at the ECO's first round on extracted
+parasitics, so the clock balance went from 50.4 to 34.5 ps at SS and within
+the limit at TT and FF). The ECO rounds of the top now run a round again
+from its own database when the router finds a pin without access point,
+instead of rerouting in the same session, which had left 31 markers.
+
+The final revision: its review (`doc/design_review.rst`), specification and
+interface are done, its RTL, model and bench patches are in
+`eco/moderation/` and pass the bench (twelve runs), coverage and mutants
+at both levels, in CI too. Its partition (P15) is placed on the base
+revision's floorplan by a scripted stage (`flow/scripts/floorplan_from_base.tcl`)
+and routed to GDS with outline, pins and pin order unchanged.
 
 Open:
-- Partition hold: one SRAM write enable misses hold at FF by 14.0 ps. The
-  hold round on the routed partition could not be closed: the router
-  stopped on a scan input without an access point (DRT-1231), and the full
-  reroute that followed kept 31 shorts among the clock root's buffers. The
-  fix is more hold margin at the SRAM inputs before routing, which needs
-  another implementation of both levels.
-- The partition's run is OPEN, so the top's `levels` check cannot pass.
-- Top slew and capacitance: the FF hold round sized a wire buffer down to a
-  hold cell, which the SS corner then sees over the limits, and the FF
-  round, with only FF loaded, could not. Top hold: one scan input into a
-  partition, −4.3 ps at FF after the FF round's own rerouting. Both need
-  another ECO round, which was not run.
-- Clock balance across the boundary and flat hold into the partitions: the
-  top's tree, delayed at the clock-tree stage on placement parasitics, came
-  out 34 ps sooner than the partitions once extracted. The delay has to be
-  sized on routed parasitics, which needs the top's clock-tree stage again.
-- `make signoff` was not run end to end from a clean checkout in one
-  invocation. The levels were built stage by stage in this session from the
-  partition's P9 placement on, and each sign-off run and own check was
-  started by hand on the final data with the commands that `make signoff`
-  runs. A clean run takes about four hours on this machine.
-- The final revision with per-hart moderation: its review is in
-  `doc/design_review.rst` and the specification is fixed. The RTL, model
-  and bench patches in `eco/moderation/` are work in progress: the bench's
-  twelve runs pass on the patched RTL, but the final revision is neither
-  implemented nor signed off.
+- Top port skew (P14): two notice-queue port registers
+  (`u_notice_queue.write_ptr[3]` and `[4]`) are clocked 65.1 ps before the
+  mean at SS (limit 58.8; P12 47.4 ps). Not analysed further in this run.
+- Flat hold out of the partitions (−21.3 ps at SS to −40.7 ps at FF, own
+  check), while the top's sign-off reads the same paths met. The
+  partition's Liberty view holds one delay per output, from the latest
+  path, so a partition output behind logic (`cfg_req_ready`, a NOR of a
+  flop and other logic: 265.9 ps in the fast view, 185.8 ps flat) looks
+  late to the top's hold. The fix is either outputs driven straight by
+  flops, as the specification's budgets assume, or views with early
+  delays for hold, with hold repair at the top against them.
+- Clock balance at SS, 34.5 ps (limit 30, own check): the partitions' own
+  clock pins came out 36 ps apart, and only the top's mean is balanced.
+- Final revision: the partition's clock slew (above), and the top of the
+  final revision is not built, so the final revision is not signed off at
+  either level. The tree stage sizes a clock-gate clone by its load count
+  only; sizing it by its loads' spread too changes both revisions' trees.
+- The FF hold round of the top sees only the FF corner, so its delay cells
+  cost one MSI-input path 250 ps at SS, which the last SS round recovered
+  by resizing (+9.0 ps at sign-off). A hold round with the SS corner
+  loaded for setup would avoid that; with the divided clock's latency
+  mixing across corners it has not been tried.
+- `make signoff` was not run end to end from a clean checkout. The levels
+  were built stage by stage with `make`, the top's last two ECO rounds by
+  the stage's own commands after the ECO script changed in mid-stage, and
+  each sign-off run and own check by hand on the final data. `make signoff`
+  now builds and signs off both revisions, about six hours on this machine.
+- Hand-off views (`make handoff`): the script was run on copies of the
+  base revision's P11 and P12 data, not on P13 and P14 nor on the final
+  revision.
+- No release: `signoff run --release` was not run, and nothing is tagged.
 
 The testbench catches the mutants at both levels above the bars (at the top
 29 of 30 over all modules and 19 of 20 in control logic, at the partition 30
-of 30 and 18 of 20, with the default draw). The survivors change nothing that
+of 30 and 18 of 20 in the base revision, 29 of 30 and 20 of 20 in the final
+revision, with the default draw). The survivors change nothing that
 a port can show: a ready of the configuration port that the top never uses
 while a request is stalled, top-identity reloads that write the value already
 held or that happen in reset, before the sweep reloads every file, and a
@@ -151,10 +176,12 @@ read_slang, Verilator, Icarus Verilog, KLayout, Python 3 and jq.
     make top-place           # top, with the views of the routed partition
     make cluster-check       # floorplan and scan targets of the placed partition
     make top-bumps           # bump feed points of the top's grid, as its [power] sources
-    make signoff             # both levels to GDS, signoff at each, then flat timing,
-                             # scan shift, four-state check and figures on the final data
+    make signoff             # both revisions, both levels to GDS, signoff at each, then flat
+                             # timing, scan shift, four-state check and figures on the final data
     make moderation          # final revision's sources in build/moderation, from the
                              # frozen ones and the patches in eco/moderation
+    make REVISION=final cluster-gds   # final revision, placed on the base revision's floorplan
+    make handoff             # hand-off views of both levels and revisions in build/handoff
     scripts/scan_shift.py --level imsic_cluster --odb build/imsic_cluster/base/5_4_detail_place.odb
 
 `build/` holds every result and is not committed. The layout of the
