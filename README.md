@@ -118,7 +118,10 @@ and routed to GDS with outline, pins and pin order unchanged.
 Open:
 - Top port skew (P14): two notice-queue port registers
   (`u_notice_queue.write_ptr[3]` and `[4]`) are clocked 65.1 ps before the
-  mean at SS (limit 58.8; P12 47.4 ps). Not analysed further in this run.
+  mean at SS (limit 58.8; P12 47.4 ps). They sit on a short leaf beside
+  its driver, while other leaves reach their flops through repair buffers
+  on the clock wire, a likely cause of the late mean that is not yet
+  confirmed.
 - Flat hold out of the partitions (−21.3 ps at SS to −40.7 ps at FF, own
   check), while the top's sign-off reads the same paths met. The
   partition's Liberty view holds one delay per output, from the latest
