@@ -49,12 +49,15 @@ data, all committed with this README:
   `signoff/pending` with its cause.
 - Own checks on the base revision's final data: scan shift through all 28
   chains and the four-state check pass. Flat timing meets setup (+9.0 ps at
-  SS) and hold into the partitions at SS and TT, but fails hold out of the
-  partitions (down to −40.7 ps at FF) and the clock balance at SS by 4.5 ps
+  SS) and, in `func`, hold into the partitions at SS and TT, but fails
+  hold out of the partitions (down to −40.7 ps at FF), hold into them in
+  `shift` (down to −23.1 ps at FF), and the clock balance at SS by 4.5 ps
   (34.5 ps, limit 30; TT 25.3, FF 24.1).
 
 The partition of the base revision is signed off. The design as a whole is
-**not signed off**: the top's base revision fails sign-off, flat timing fails hold across the boundary, the final revision's partition misses clock slew, and the final revision's top is not built.
+**not signed off**: the top's base revision fails sign-off on port skew,
+flat timing fails hold across the boundary, the final revision's partition
+misses clock slew, and the final revision's top is not built.
 
 | target | specification | base revision | final revision | run |
 |---|---|---|---|---|
@@ -66,10 +69,10 @@ The partition of the base revision is signed off. The design as a whole is
 | partition, one MSI and one claim | every 4 cycles | 4.000 per MSI, 3.969 per claim | 4.000, 3.969 | bench `+test=workload` |
 | partition cells | about 24,000 | 25,807 at synthesis (`GUEST_FILES` = 3), 31,500 routed | 28,776 at synthesis, 34,585 routed | P13, P15 |
 | top's own cells | about 15,000 | 8,719 at synthesis, 14,616 routed | not built | P14 |
-| SRAMs | 18 | 18 (4 x 4 partition macros, 2 top tables) | same | P13, P14 |
+| SRAMs | 18 | 18 (4 x 4 partition macros, 2 top tables) | 4 in the partition; top not built | P13, P14, P15 |
 | partition utilization | 52% base, 56% final, 2 points either way | 52.47% placed | 57.57% placed, same outline | P13, P15 |
-| top outline | about 1.6:1, partitions along the north edge | 524.99 x 328.05 um (1.60:1) | same (frozen check) | P14 |
-| channels between partitions | at most 10 um | 9.72 um | same | P14 |
+| top outline | about 1.6:1, partitions along the north edge | 524.99 x 328.05 um (1.60:1) | not built | P14 |
+| channels between partitions | at most 10 um | 9.72 um | not built | P14 |
 | SLVT share | at most 35% of cells | partition 0.7%, top 0.4% | partition 0.9% | P13, P14, P15 |
 | scan chains | 6 per partition, 4 at the top | 6 and 4, shift simulated through all 28 on the final databases | 6 per partition | P13, P14 |
 | routing | no overflow, no marker | 0 and 0 at both levels | 0 and 0 | P13, P14, P15 |
@@ -101,8 +104,8 @@ partition's last hold miss (hold is repaired again on global-route
 parasitics; P11 −14.0 ps, P13 +10.5 ps), partition port skew and slew (P11),
 the top's IR drop (P12), the top's slew and capacitance
 (a last SS round after the FF hold round; P12 9 pins), the top's hold
-(+13.7 ps at FF; P12 −4.3 ps), and flat hold into the partitions at SS and
-TT (the top's tree delayed at the ECO's first round on extracted
+(+13.7 ps at FF; P12 −4.3 ps), and flat hold into the partitions in
+`func` at SS and TT (the top's tree delayed at the ECO's first round on extracted
 parasitics, so the clock balance went from 50.4 to 34.5 ps at SS and within
 the limit at TT and FF). The ECO rounds of the top now run a round again
 from its own database when the router finds a pin without access point,
