@@ -50,7 +50,7 @@ export SDC_MODE := flow
 RUN := $(RUN_DIR)
 STAGE := flow/scripts/run_stage.sh
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
-LOAD := flow/scripts/load.tcl $(SDC_FILE) flow/$(LEVEL)/config.mk $(MACRO_LIBS)
+LOAD := flow/scripts/load.tcl $(SDC_FILE) flow/$(LEVEL)/config.mk $(MACRO_LIBS) $(PARTITION_VIEW_FILES)
 # The final revision's sources are the copies in build/moderation.
 DESIGN_FILE := designs/$(LEVEL)$(if $(filter final,$(REVISION)),_final).json
 RTL := $(shell jq -r '.files[]' $(DESIGN_FILE))
@@ -201,7 +201,7 @@ gds: final
 views: final
 	@for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner $(STAGE) $(RUN)/views_$$corner.stamp $(RUN)/logs/views_$$corner.log \
-	    $(RUN)/final.odb $(RUN)/final.spef flow/scripts/views.tcl $(LOAD) -- \
+	    $(RUN)/final.odb $(RUN)/final.spef flow/scripts/views.tcl flow/scripts/early_arcs.py $(LOAD) -- \
 	    $(OPENROAD) flow/scripts/views.tcl || exit 1; \
 	done
 

@@ -106,6 +106,7 @@ step top_mutants run_signoff top_mutants signoff/imsic_top.toml --only mutants -
 {
   step lock signoff lock
   step fourstate scripts/fourstate.sh --self-test
+  step early_arcs tests/cases/early_arcs_bad_inputs.sh
   step top_synth make NUM_CORES="$small_jobs" top-synth
   after top_synth top_early run_signoff top_early signoff/imsic_top.toml --early build/imsic_top/base/1_2_yosys.v -j "$small_jobs" --out "$out/top_early"
 } &
@@ -115,7 +116,7 @@ wait
 # Verdicts in a fixed order
 passed=0
 failed=0
-for name in lock top_function cluster_function top_mutants cluster_mutants fourstate \
+for name in lock top_function cluster_function top_mutants cluster_mutants fourstate early_arcs \
   cluster_flow cluster_place cluster_floorplan floorplan_self_test top_synth cluster_early top_early \
   moderation top_final_function cluster_final_function cluster_final_mutants; do
   if [ ! -f "$out/$name.result" ]; then

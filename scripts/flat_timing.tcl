@@ -88,7 +88,28 @@ namespace eval ::flat {
 set ::flat::partitions [lmap partition $partitions {get_full_name $partition}]
 proc ::flat::top_mean_arrival {clock} {
   set name [get_name [get_clocks $clock]]
+  # In shift the SDC holds scan_en at 1, and OpenSTA passes no edge through a
+  # clock gate whose SE is held at 1, so the gated registers would drop out
+  # of the mean, as signoff's own measure does not let them: P14's flat
+  # shift run counted 508 of the top's 2,091 registers, its mean came 23 ps
+  # early at FF, and every port path into a partition lost that much hold.
+  # For the measure, the case moves to the scan flops' SE pins, as it does
+  # below for the timing, and comes back.
+  set moved {}
+  if {$::mode eq "shift"} {
+    set flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*"]
+    if {[llength $flops] == 0} {
+      error "no scan flops to hold in shift"
+    }
+    set moved [lmap flop $flops {get_pins [get_full_name $flop]/SE}]
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 $moved
+  }
   set latencies [::clock_arrival::latencies]
+  if {[llength $moved]} {
+    unset_case_analysis $moved
+    set_case_analysis 1 [get_ports scan_en]
+  }
   if {![dict exists $latencies $name]} {
     return [list -clock $name]
   }

@@ -69,7 +69,8 @@ read_cleanly() {
 write_views() {
   local inputs=(final.odb final.spef final.gds)
   if [ "$level" = imsic_cluster ]; then
-    inputs+=(imsic_cluster.lef imsic_cluster_slow.lib imsic_cluster_typical.lib imsic_cluster_fast.lib)
+    inputs+=(imsic_cluster.lef imsic_cluster_slow.lib imsic_cluster_typical.lib imsic_cluster_fast.lib
+      imsic_cluster_slow_early.lib imsic_cluster_typical_early.lib imsic_cluster_fast_early.lib)
   fi
   for input in "${inputs[@]}"; do
     [ -s "$run/$input" ] || fail "$run/$input is missing or empty"
@@ -80,7 +81,10 @@ write_views() {
   # Layout, abstract and timing views
   cp "$run/final.gds" "$out/$level.gds"
   if [ "$level" = imsic_cluster ]; then
-    for view in imsic_cluster.lef imsic_cluster_slow.lib imsic_cluster_typical.lib imsic_cluster_fast.lib; do
+    # Each Liberty view with its early view, whose clock-to-output arcs
+    # come from the earliest paths, for hold (views.tcl)
+    for view in imsic_cluster.lef imsic_cluster_slow.lib imsic_cluster_typical.lib imsic_cluster_fast.lib \
+      imsic_cluster_slow_early.lib imsic_cluster_typical_early.lib imsic_cluster_fast_early.lib; do
       cp "$run/$view" "$out/$view"
     done
   else
@@ -109,6 +113,9 @@ check_views() {
   local expected=("$level.gds" "$level.lef" "$level.v" "${level}_func.sdc" "${level}_shift.sdc")
   for corner in slow typical fast; do
     expected+=("${level}_$corner.lib" "${level}_$corner.spef")
+    if [ "$level" = imsic_cluster ]; then
+      expected+=("${level}_${corner}_early.lib")
+    fi
   done
   for view in "${expected[@]}"; do
     [ -s "$out/$view" ] || fail "$out/$view was not written or is empty"

@@ -50,6 +50,10 @@ export MACRO_LEFS        = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
 export MACRO_LIBS        = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
                            $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                            $(PARTITION_VIEWS)/imsic_cluster_slow.lib
+# Every corner's view, early view and mean clock arrival, on which each
+# stage depends (load.tcl maps the slow view's name to the others)
+PARTITION_VIEW_FILES     = $(foreach corner,slow typical fast,$(PARTITION_VIEWS)/imsic_cluster_$(corner).lib \
+                           $(PARTITION_VIEWS)/imsic_cluster_$(corner)_early.lib $(PARTITION_VIEWS)/imsic_cluster_$(corner).clock)
 
 # Scan
 export SCAN_CHAINS = 4

@@ -51,7 +51,7 @@ puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
 # 79 ps after the mean (limit 58.8).
 source $::env(FLOW_SCRIPTS)/clusters.tcl
 
-set gate_sizes {3 1 6 2 9 3 12 4}
+set gate_sizes {3 1 6 2 9 3 12 4 1e9 5}
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -113,11 +113,31 @@ foreach inst $gates {
 }
 puts "cts: $clones clock gate clones"
 
+# A gate is sized by its registers and by their spread: its wire, not its
+# pins, loaded the clones of P15's final partition, where an ICGx1 with
+# three registers up to 16 um apart gave them 69.6 ps of clock slew at TT
+# (limit 60). Each um of the registers' half-perimeter around the gate
+# counts as 0.3 of a register (about 0.2 fF a um of wire against 0.6 fF a
+# clock pin).
 foreach inst $gates {
-  set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+  set net [[$inst findITerm GCLK] getNet]
+  set sinks [expr {[llength [$net getITerms]] - 1}]
+  lassign [[$inst findITerm GCLK] getAvgXY] -> x0 y0
+  set xs [list $x0]
+  set ys [list $y0]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] -> x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set spread [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  set load [expr {$sinks + 0.3 * $spread}]
   set master [[$inst getMaster] getName]
   dict for {most size} $gate_sizes {
-    if {$sinks <= $most} {
+    if {$load <= $most} {
       set master ICGx${size}_ASAP7_75t_L
       break
     }
@@ -253,6 +273,32 @@ foreach {inst depth} $branch_buffers {
   }
 }
 puts "cts: [dict size $depths] branch buffers moved amid their loads"
+
+# Dummy loads beside their drivers
+# The builder's dummy loads (clkload*) balance a leaf by their pin load, and
+# stayed where the builder had put them once the leaf buffers above moved:
+# on P14's top, 9 of 111 stood more than 20 um from their driver (up to
+# 64 um), and a leaf that drove one register and a dummy 39 um away took
+# 90.6 ps at FF. Each goes to its driver.
+set dummies 0
+foreach inst [$block getInsts] {
+  if {![string match clkload* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        $inst setLocation {*}[[$other getInst] getLocation]
+        $inst setPlacementStatus PLACED
+        incr dummies
+      }
+    }
+  }
+}
+puts "cts: $dummies dummy loads moved to their drivers"
 
 set leaves {}
 foreach leaf [ungated_leaves [$block findNet clk]] {

@@ -43,19 +43,90 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Clock balance across the partition boundary, on extracted parasitics
+# Clock balance, on extracted parasitics
 # On P12's routed database, placement parasitics read the top's tree 65 ps
-# later than extraction did, and global-route parasitics 43 ps, where the
-# partitions' clock pins came out within a few ps. The delay at the root of
-# the top's tree is therefore set here, in the first round: a BUFx12 more
-# or less for each 23 ps (one at SS) that the partitions' flops come after
-# or before the top's registers.
+# later than extraction did, and global-route parasitics 43 ps, so the
+# balance is set here, in the first round, with a BUFx12 (23 ps at SS) as
+# its step:
+# - Port registers: a register on a port path that is clocked more than
+#   0.75 of the port skew limit before its clock's mean gets its clock
+#   driver delayed. P14 clocked two notice-queue port registers 65.1 ps
+#   before the mean (limit 58.8), on a leaf beside its branch buffer.
+# - The top's own tree: buffers at its root, added or taken out, bring the
+#   top's registers to the partitions' mean.
+# - Each partition: pads at its clock pin, added or taken out, bring its
+#   flops to the top's registers. P14's partitions' flops came out 36 ps
+#   apart at SS, where the balance allows 30.
+# All of them are judged on this session's arrivals: a buffer shifts all
+# that lie behind it alike.
 if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
   source $::env(FLOW_SCRIPTS)/clock_balance.tcl
-  set late [expr {[mean_partition_arrival] - [mean_register_arrival]}]
-  set buffers [expr {round($late / 23.0)}]
-  puts [format "balance: partitions' flops %.1f ps after the top's registers, %+d root buffers" $late $buffers]
+  set step 23.0
   set dbu [$block getDbUnitsPerMicron]
+  set period [expr {[get_property [get_clocks clk] period]}]
+  set early_limit [expr {0.75 * 0.05 * $period}]
+
+  # Port registers, by the clock driver that they share: a driver is
+  # delayed by as many steps as its earliest port register needs, and no
+  # more than its latest one allows.
+  set drivers {}
+  set means {}
+  dict for {name clock} [port_registers] {
+    if {![dict exists $means $clock]} {
+      dict set means $clock [mean_clock_register_arrival $clock]
+    }
+    set offset [expr {[rise_arrival [get_pins [string map {\\ {}} $name]/CLK]] - [dict get $means $clock]}]
+    set input [clock_driver_input [[$block findInst $name] findITerm CLK]]
+    set key [[$input getInst] getName]/[[$input getMTerm] getName]
+    if {![dict exists $drivers $key]} {
+      dict set drivers $key [list $input $offset $name $offset $name]
+    }
+    lassign [dict get $drivers $key] input earliest earliest_name latest latest_name
+    if {$offset < $earliest} {
+      set earliest $offset
+      set earliest_name $name
+    }
+    if {$offset > $latest} {
+      set latest $offset
+      set latest_name $name
+    }
+    dict set drivers $key [list $input $earliest $earliest_name $latest $latest_name]
+  }
+  set port_delays 0
+  dict for {key entry} $drivers {
+    lassign $entry input earliest earliest_name latest latest_name
+    if {$latest > $early_limit} {
+      puts [format "balance: port register %s is clocked %.1f ps after its clock's mean, left as it is" \
+        $latest_name $latest]
+    }
+    if {-$earliest <= $early_limit} {
+      continue
+    }
+    set needed [expr {int(ceil((-$earliest - $early_limit) / $step))}]
+    set allowed [expr {int(floor(($early_limit - $latest) / $step))}]
+    if {$allowed < $needed} {
+      puts [format "balance: %s needs %d delay steps for %s (%.1f ps early) but %s (%+.1f ps) allows %d" \
+        $key $needed $earliest_name [expr {-$earliest}] $latest_name $latest $allowed]
+      set needed [expr {max(0, $allowed)}]
+    }
+    for {set added 0} {$added < $needed} {incr added} {
+      lassign [[$input getInst] getLocation] x y
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list [get_pins [string map {\\ {}} $key]]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]] \
+        -buffer_name clkbuf_port_delay_eco_$port_delays -net_name clknet_port_delay_eco_$port_delays
+      incr port_delays
+    }
+    puts [format "balance: %s delayed by %d steps: port register %s was %.1f ps before its clock's mean" \
+      $key $needed $earliest_name [expr {-$earliest}]]
+  }
+
+  # The top's own tree against the partitions' mean
+  set top [mean_register_arrival]
+  set partitions [partition_instances]
+  set arrivals [lmap inst $partitions {partition_flop_arrival $inst}]
+  set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $top}]
+  set buffers [expr {round($late / $step)}]
+  puts [format "balance: partitions' flops %.1f ps after the top's registers, %+d root buffers" $late $buffers]
   for {set added 0} {$added < $buffers} {incr added} {
     set root [top_tree_root_net]
     set loads {}
@@ -96,6 +167,44 @@ if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
     puts "balance: [$buffer getName] taken out of the root delay"
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $root
+  }
+  set top [expr {$top + $buffers * $step}]
+
+  # Each partition against the top's registers
+  foreach inst $partitions arrival $arrivals {
+    set pads [expr {round(($top - $arrival) / $step)}]
+    set clock_iterm [$inst findITerm clk]
+    for {set added 0} {$added < $pads} {incr added} {
+      lassign [lrange [$clock_iterm getAvgXY] 1 2] x y
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list [get_pins [$inst getName]/clk]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 3.0}]] \
+        -buffer_name clkbuf_partition_pad_eco_[$inst getName] -net_name clknet_partition_pad_eco_[$inst getName]
+    }
+    for {set removed 0} {$removed < -$pads} {incr removed} {
+      set pin_net [$clock_iterm getNet]
+      set buffer ""
+      foreach iterm [$pin_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set buffer [$iterm getInst]
+        }
+      }
+      if {$buffer eq "" || ![string match clkbuf_partition_pad_* [$buffer getName]]
+          || [llength [$pin_net getITerms]] != 2} {
+        puts "balance: no pad left at [$inst getName]/clk to take out"
+        break
+      }
+      set input [[$buffer findITerm A] getNet]
+      $clock_iterm disconnect
+      $clock_iterm connect $input
+      if {[$input getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input getWire]
+      }
+      puts "balance: [$buffer getName] taken out before [$inst getName]/clk"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $pin_net
+    }
+    puts [format "balance: %s flops at %.1f ps against the top's %.1f ps, %+d pads" \
+      [$inst getName] $arrival $top $pads]
   }
 }
 

@@ -15,10 +15,22 @@ proc read_corner_libraries {lib_corner args} {
       read_liberty {*}$args [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_*.lib*]
     }
   }
-  # A partition's views come one corner a file.
+  # A partition's views come one corner a file, each with an early view
+  # beside it whose clock-to-output arcs come from the earliest paths:
+  # setup is read from the view, hold from the early one.
   set corner [dict get {SS slow TT typical FF fast} $lib_corner]
   foreach lib $::env(MACRO_LIBS) {
-    read_liberty {*}$args [string map [list _slow.lib _$corner.lib] $lib]
+    set view [string map [list _slow.lib _$corner.lib] $lib]
+    if {[info exists ::env(PARTITION_VIEWS)] && [string match $::env(PARTITION_VIEWS)/* $view]} {
+      set early [string map [list _$corner.lib _${corner}_early.lib] $view]
+      if {![file exists $early]} {
+        error "no early view $early beside $view"
+      }
+      read_liberty {*}$args -max $view
+      read_liberty {*}$args -min $early
+    } else {
+      read_liberty {*}$args $view
+    }
   }
 }
 if {[info exists ::env(LIB_CORNERS)]} {

@@ -1,8 +1,8 @@
 # Partition clock pins, sourced by cts.tcl once the top's tree is built
 #
 # A partition's registers sit behind its own tree, so its clock pin must see
-# the edge earlier than the top's registers by that tree's insertion delay,
-# taken from the partition's slow view. Each pin gets a repeater chain of its
+# the edge earlier than the top's registers by that tree's mean insertion
+# delay, which the views stage writes beside the partition's slow view. Each pin gets a repeater chain of its
 # own from the clock port. Where the chains arrive later than that, the top's
 # own tree is delayed at its root, and the earlier chains are padded to the
 # latest.
@@ -34,7 +34,7 @@ set chains {}
 set index 0
 foreach iterm $partition_pins {
   set inst [$iterm getInst]
-  set target [expr {[mean_register_arrival] - [view_insertion_delay $::env(PARTITION_VIEWS)/[[$inst getMaster] getName]_slow.lib]}]
+  set target [expr {[mean_register_arrival] - [view_register_arrival $::env(PARTITION_VIEWS)/[[$inst getMaster] getName]_slow.lib]}]
   lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
   set pin_x [microns $pin_x]
   set pin_y [expr {[microns $pin_y] - 3.0}]
