@@ -26,17 +26,12 @@ top-%:
 $(addprefix top-,floorplan pdn scan global_place stitch repair place check image ci): cluster-views
 top-gds: cluster-gds cluster-views
 
-# Both revisions, base first: both levels to GDS (top-gds brings the
-# partition's GDS and views), then signoff at each level and the own checks
-# on the final layouts
-SIGNOFF_JOBS ?= 8
-export SIGNOFF_JOBS
+# Both revisions of both levels to GDS, signoff at each level and the own
+# checks on the final layouts, side by side where the steps do not wait for
+# each other (scripts/signoff_flow.sh)
 .PHONY: signoff
 signoff:
-	@status=0; for revision in base final; do \
-	  $(MAKE) --no-print-directory REVISION=$$revision top-gds || exit 1; \
-	  REVISION=$$revision scripts/signoff_all.sh || status=1; \
-	done; exit $$status
+	@scripts/signoff_flow.sh
 
 ifdef LEVEL
 

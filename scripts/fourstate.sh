@@ -4,10 +4,17 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=${OUT:-$root/build/fourstate}
+# REVISION=final checks the final revision's RTL (designs/imsic_top_final.json,
+# whose sources make moderation writes)
+revision=${REVISION:-base}
+design=$root/designs/imsic_top.json
+if [ "$revision" != base ]; then
+  design=$root/designs/imsic_top_$revision.json
+fi
+out=${OUT:-$root/build/fourstate/$revision}
 mkdir -p "$out"
 
-rtl=$(python3 -c "import json; print(' '.join(json.load(open('$root/designs/imsic_top.json'))['files']))")
+rtl=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))")
 
 cd "$root"
 iverilog -g2012 -o "$out/fourstate.vvp" -s imsic_fourstate_tb \

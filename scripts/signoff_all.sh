@@ -61,9 +61,23 @@ run_own() {
   verdicts+=("$name: ${verdict:-no verdict, see $log} (exit $status)")
 }
 
-# The partition first: the top's levels check reads the partition's run
-run_signoff imsic_cluster
-run_signoff imsic_top
+# SIGNOFF_LEVELS names the levels to sign off (both by default) and
+# SIGNOFF_OWN=0 leaves the own checks out, so that make signoff can run a
+# revision's partition beside the other revision's flow. The partition
+# comes first: the top's levels check reads the partition's run.
+levels=${SIGNOFF_LEVELS:-imsic_cluster imsic_top}
+for level in $levels; do
+  case "$level" in
+    imsic_cluster|imsic_top) run_signoff "$level" ;;
+    *) echo "unknown level $level in SIGNOFF_LEVELS"; exit 2 ;;
+  esac
+done
+if [ "${SIGNOFF_OWN:-1}" = 0 ]; then
+  echo "== sign-off of $revision, $levels"
+  printf '%s\n' "${verdicts[@]}"
+  [ "$failed" -eq 0 ] || exit 1
+  exit 0
+fi
 
 run_own flat_timing scripts/flat_timing.sh
 run_own scan_shift_imsic_cluster python3 scripts/scan_shift.py --level imsic_cluster --revision "$revision" \

@@ -1,0 +1,119 @@
+#!/usr/bin/env bash
+# make signoff: both revisions of both levels to GDS, signoff at each level
+# and the own checks, with the steps that do not wait for each other side by
+# side (each flow keeps the thread count that its configuration pins):
+#   1. the partition of each revision
+#   2. the top's base floorplan, from which the final revision's top starts
+#   3. the top of each revision, beside the partitions' sign-off runs
+#   4. the tops' sign-off runs, each followed by its revision's own checks
+# A step that fails stops the steps that need it; the others run on. The
+# run fails unless every step passes. Logs: build/owncheck/logs.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/owncheck/logs
+mkdir -p "$logs"
+# Jobs of each signoff run: the partitions' run beside the two top flows,
+# the tops' two side by side
+partition_jobs=${PARTITION_SIGNOFF_JOBS:-3}
+top_jobs=${TOP_SIGNOFF_JOBS:-6}
+results=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name: started"
+  "$@" > "$logs/$name.log" 2>&1
+  local status=$?
+  echo "== $name: exit $status after $((SECONDS - start)) s, log $logs/$name.log"
+  tail -n 12 "$logs/$name.log" | sed "s|^|   $name: |"
+  return "$status"
+}
+
+# Runs a step in the background and records its pid under its name
+declare -A pids
+background() {
+  local name=$1
+  step "$@" &
+  pids[$name]=$!
+}
+
+# Waits for a step and records its verdict
+collect() {
+  local name=$1
+  if wait "${pids[$name]}"; then
+    results+=("PASS $name")
+    return 0
+  fi
+  results+=("FAIL $name")
+  return 1
+}
+
+background partition_base make --no-print-directory REVISION=base cluster-gds cluster-views
+background partition_final make --no-print-directory REVISION=final cluster-gds cluster-views
+collect partition_base
+base_partition=$?
+collect partition_final
+final_partition=$?
+
+top_floorplan=1
+if [ "$base_partition" -eq 0 ]; then
+  if step top_base_floorplan make --no-print-directory REVISION=base top-floorplan; then
+    results+=("PASS top_base_floorplan")
+    top_floorplan=0
+  else
+    results+=("FAIL top_base_floorplan")
+  fi
+fi
+
+if [ "$top_floorplan" -eq 0 ]; then
+  background top_base make --no-print-directory REVISION=base top-gds
+  if [ "$final_partition" -eq 0 ]; then
+    background top_final make --no-print-directory REVISION=final top-gds
+  fi
+fi
+for revision in base final; do
+  partition_status=$base_partition
+  [ "$revision" = final ] && partition_status=$final_partition
+  if [ "$partition_status" -eq 0 ]; then
+    background "signoff_partition_$revision" env REVISION=$revision SIGNOFF_LEVELS=imsic_cluster SIGNOFF_OWN=0 \
+      SIGNOFF_JOBS="$partition_jobs" scripts/signoff_all.sh
+  fi
+done
+
+for revision in base final; do
+  if [ -n "${pids[signoff_partition_$revision]:-}" ]; then
+    collect "signoff_partition_$revision"
+  fi
+  if [ -n "${pids[top_$revision]:-}" ] && collect "top_$revision"; then
+    background "signoff_top_$revision" env REVISION=$revision SIGNOFF_LEVELS=imsic_top \
+      SIGNOFF_JOBS="$top_jobs" scripts/signoff_all.sh
+  fi
+done
+for revision in base final; do
+  if [ -n "${pids[signoff_top_$revision]:-}" ]; then
+    collect "signoff_top_$revision"
+  fi
+done
+
+echo "== make signoff"
+failed=0
+for step_name in partition_base partition_final top_base_floorplan top_base top_final \
+  signoff_partition_base signoff_partition_final signoff_top_base signoff_top_final; do
+  found=""
+  for result in "${results[@]}"; do
+    if [ "${result#* }" = "$step_name" ]; then
+      found=$result
+    fi
+  done
+  if [ -z "$found" ]; then
+    found="FAIL $step_name (not run: a step that it needs failed)"
+  fi
+  echo "$found"
+  case "$found" in
+    PASS*) ;;
+    *) failed=1 ;;
+  esac
+done
+exit "$failed"
