@@ -3,9 +3,13 @@
 # and the own checks, with the steps that do not wait for each other side by
 # side (each flow keeps the thread count that its configuration pins):
 #   1. the partition of each revision
-#   2. the top's base floorplan, from which the final revision's top starts
-#   3. the top of each revision, beside the partitions' sign-off runs
-#   4. the tops' sign-off runs, each followed by its revision's own checks
+#   2. the base revision's top, beside the partitions' sign-off runs
+#   3. the final revision's top, from the base top's floorplan, beside the
+#      base top's sign-off run and own checks
+#   4. the final top's sign-off run and own checks
+# The two tops run one after the other: the top's detailed routing and ECO
+# rounds take up to 22 GB, and with both at once on a 47 GB machine one was
+# killed for memory.
 # A step that fails stops the steps that need it; the others run on. The
 # run fails unless every step passes. Logs: build/owncheck/logs.
 set -uo pipefail
@@ -13,8 +17,8 @@ cd "$(dirname "$0")/.."
 
 logs=build/owncheck/logs
 mkdir -p "$logs"
-# Jobs of each signoff run: the partitions' run beside the two top flows,
-# the tops' two side by side
+# Jobs of each signoff run: the partitions' beside a top flow, a top's
+# beside the other top's flow
 partition_jobs=${PARTITION_SIGNOFF_JOBS:-3}
 top_jobs=${TOP_SIGNOFF_JOBS:-6}
 results=()
@@ -57,22 +61,6 @@ base_partition=$?
 collect partition_final
 final_partition=$?
 
-top_floorplan=1
-if [ "$base_partition" -eq 0 ]; then
-  if step top_base_floorplan make --no-print-directory REVISION=base top-floorplan; then
-    results+=("PASS top_base_floorplan")
-    top_floorplan=0
-  else
-    results+=("FAIL top_base_floorplan")
-  fi
-fi
-
-if [ "$top_floorplan" -eq 0 ]; then
-  background top_base make --no-print-directory REVISION=base top-gds
-  if [ "$final_partition" -eq 0 ]; then
-    background top_final make --no-print-directory REVISION=final top-gds
-  fi
-fi
 for revision in base final; do
   partition_status=$base_partition
   [ "$revision" = final ] && partition_status=$final_partition
@@ -82,24 +70,35 @@ for revision in base final; do
   fi
 done
 
-for revision in base final; do
-  if [ -n "${pids[signoff_partition_$revision]:-}" ]; then
-    collect "signoff_partition_$revision"
+top_base=1
+if [ "$base_partition" -eq 0 ]; then
+  if step top_base make --no-print-directory REVISION=base top-gds; then
+    results+=("PASS top_base")
+    top_base=0
+    background signoff_top_base env REVISION=base SIGNOFF_LEVELS=imsic_top SIGNOFF_JOBS="$top_jobs" \
+      scripts/signoff_all.sh
+  else
+    results+=("FAIL top_base")
   fi
-  if [ -n "${pids[top_$revision]:-}" ] && collect "top_$revision"; then
-    background "signoff_top_$revision" env REVISION=$revision SIGNOFF_LEVELS=imsic_top \
-      SIGNOFF_JOBS="$top_jobs" scripts/signoff_all.sh
+fi
+if [ "$top_base" -eq 0 ] && [ "$final_partition" -eq 0 ]; then
+  if step top_final make --no-print-directory REVISION=final top-gds; then
+    results+=("PASS top_final")
+    background signoff_top_final env REVISION=final SIGNOFF_LEVELS=imsic_top SIGNOFF_JOBS="$top_jobs" \
+      scripts/signoff_all.sh
+  else
+    results+=("FAIL top_final")
   fi
-done
-for revision in base final; do
-  if [ -n "${pids[signoff_top_$revision]:-}" ]; then
-    collect "signoff_top_$revision"
+fi
+for name in signoff_partition_base signoff_partition_final signoff_top_base signoff_top_final; do
+  if [ -n "${pids[$name]:-}" ]; then
+    collect "$name"
   fi
 done
 
 echo "== make signoff"
 failed=0
-for step_name in partition_base partition_final top_base_floorplan top_base top_final \
+for step_name in partition_base partition_final top_base top_final \
   signoff_partition_base signoff_partition_final signoff_top_base signoff_top_final; do
   found=""
   for result in "${results[@]}"; do
