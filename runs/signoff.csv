@@ -4,37 +4,37 @@ imsic_cluster-base,bench_cluster_cycles_per_claim,3.969
 imsic_cluster-base,bench_cluster_cycles_per_msi,4
 imsic_cluster-base,bench_ingress_cycles_per_msi,1
 imsic_cluster-base,bench_msi_to_irq_cycles,10
-imsic_cluster-base,cell_area_um2,4614.21
+imsic_cluster-base,cell_area_um2,4622.84
 imsic_cluster-base,core_area_um2,13455.6
 imsic_cluster-base,die_area_um2,13707.5
 imsic_cluster-base,excepted_endpoints,8
 imsic_cluster-base,exceptions,3
-imsic_cluster-base,hold_slack_ns,0.010454
+imsic_cluster-base,hold_slack_ns,0.011352
 imsic_cluster-base,max_delays_ns,0.5
 imsic_cluster-base,period_ns,1.176
-imsic_cluster-base,power_mw,29.9997
-imsic_cluster-base,setup_slack_ns,0.010139
+imsic_cluster-base,power_mw,29.9745
+imsic_cluster-base,setup_slack_ns,0.014633
 imsic_cluster-base,synth_cells,25807
 imsic_cluster-base,timed_endpoints,26648
-imsic_cluster-base,wire_length_um,223299
+imsic_cluster-base,wire_length_um,222635
 imsic_cluster-final,bench_claim_to_top_cycles,5
 imsic_cluster-final,bench_cluster_cycles_per_claim,3.969
 imsic_cluster-final,bench_cluster_cycles_per_msi,4
 imsic_cluster-final,bench_ingress_cycles_per_msi,1
 imsic_cluster-final,bench_msi_to_irq_cycles,10
-imsic_cluster-final,cell_area_um2,5033.91
+imsic_cluster-final,cell_area_um2,5045
 imsic_cluster-final,core_area_um2,13455.6
 imsic_cluster-final,die_area_um2,13707.5
 imsic_cluster-final,excepted_endpoints,8
 imsic_cluster-final,exceptions,3
-imsic_cluster-final,hold_slack_ns,0.013758
+imsic_cluster-final,hold_slack_ns,0.009711
 imsic_cluster-final,max_delays_ns,0.5
 imsic_cluster-final,period_ns,1.176
-imsic_cluster-final,power_mw,30.1477
-imsic_cluster-final,setup_slack_ns,0.005477
+imsic_cluster-final,power_mw,30.1307
+imsic_cluster-final,setup_slack_ns,0.011155
 imsic_cluster-final,synth_cells,28776
 imsic_cluster-final,timed_endpoints,28580
-imsic_cluster-final,wire_length_um,233516
+imsic_cluster-final,wire_length_um,232953
 imsic_top-base,bench_claim_to_top_cycles,5
 imsic_top-base,bench_cluster_cycles_per_claim,3.969
 imsic_top-base,bench_cluster_cycles_per_msi,4
