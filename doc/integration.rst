@@ -8,9 +8,11 @@ Besides those it takes ``clk``, two resets, the scan ports and the supply.
 The ports and registers are described in the Interface document, and the
 design behind them in the Specification.
 
-Measured figures come from run P11 (partition) and run P12 (top) of the base
-revision, from their sign-off runs or, where stated, from the project's own
-checks and from their final databases. The final revision keeps the outline,
+Placement, pin, grid and scan-chain figures come from run P11 (partition)
+and run P12 (top) of the base revision, which later runs keep (outline,
+macros, pins and pin order are frozen). Timing, clock, IR-drop and power
+figures come from runs P16 (partition) and P18 (top) of the base revision,
+from their sign-off runs or, where stated, from the project's own checks. The final revision keeps the outline,
 macros and pins (Specification, section "Final revision"), so everything here
 about placement and pins holds for it too.
 
@@ -197,24 +199,23 @@ because their drops add (Specification, section "Power grid").
      - run
    * - ``imsic_cluster``, its M6 pins to its cells
      - 1%
-     - 0.44% / 0.24%
-     - P11
+     - 0.44% / 0.26%
+     - P16
    * - ``imsic_top``, bumps to the partition pins and its own cells
      - 2%
-     - 1.44% / 1.46%
-     - P12
+     - 1.43% / 1.46%
+     - P18
    * - both
      - 3%
-     - 1.88% on VDD
-     - P11 and P12
+     - 1.87% on VDD, 1.72% on VSS
+     - P16 and P18
 
 The SRAMs are taken at 4 mW for each ``fakeram_256x128``, 6 mW for the
 ``fakeram7_2048x39`` and 2 mW for the ``fakeram7_256x32``. The top's analysis
 takes each partition at the power of its own sign-off run (30.0 mW on the
-workload in P11), in which the SRAMs count 25.7 mW against the 16 mW that the
-specification assumes, so the top's figure is pessimistic by that much. The
-whole block draws 136.3 mW on the workload in P12, 132.9 mW of it in the
-macros.
+workload in P16; in P11 the SRAMs counted 25.7 mW of it against the 16 mW that
+the specification assumes, so the top's figure is pessimistic by that much).
+The whole block draws 136.3 mW on the workload in P18.
 
 Clocks
 ------
@@ -261,12 +262,15 @@ own insertion delay, which the top's Liberty carries as the
 corner.
 
 The top does the same for its partitions. Its clock-tree stage gives each
-partition's ``clk`` pin a repeater chain that arrives early by the insertion
-delay in the partition's slow view, and delays the top's own tree at its
-root where the chains come late. The balance is not yet met. In run P12 the
-partitions' flops were clocked 50.4, 56.3 and 56.9 ps after the top's at SS,
-TT and FF (own check, limit 30 ps), because the delay at the root was sized
-on placement parasitics.
+partition's ``clk`` pin a repeater chain that arrives early by the mean clock
+arrival at the partition's registers, which the partition's views stage
+writes beside each view (``imsic_cluster_CORNER.clock``), and delays the top's
+own tree at its root where the chains come late. The first ECO round on the
+routed top sets the balance again on extracted parasitics: buffers at the
+root of the top's tree, pads at each partition's clock pin, and a delayed
+clock driver for each port register clocked more than 0.75 of the port
+skew limit before its clock's mean. Arrivals there are counted midway
+between early and late, as signoff counts them.
 
 Resets
 ------
@@ -400,31 +404,41 @@ delay.
 The driver is ``BUFx4_ASAP7_75t_L`` on every input, clock and resets
 included. The partition's 500 ps are the top's 470 ps plus 30 ps for the top's
 short wire and the clock skew between the levels. Inside the top, every port
-register is clocked within 47.4 ps of the mean (run P12), and inside the
-partition within 21.3 ps (run P11), against a limit of 58.8 ps.
+register is clocked within 38.4 ps of the mean at SS (run P18), and inside the
+partition within 18.9 ps (run P16), against a limit of 58.8 ps.
 
 What the views leave out
 ------------------------
 
 The Liberty views are timing models written by OpenROAD's
-``write_timing_model`` from the final database and its extraction. They hold
-the arcs at the boundary: setup and hold of each input against ``clk``,
-``clk`` to each output, and the clock tree path of ``clk``. Paths that stay
-inside a level are not in them. Those are judged by the level's own
-sign-off, and the present margins are +6.6 ps of setup at SS and −14.0 ps of
-hold at FF in the partition (P11), and +20.1 and −4.3 ps in the top (P12).
-Each view was written in a session of its own corner, in the flow's timing
-mode (functional clocks with ``scan_en`` free) and without driving cells,
-because the writer would add the clock port's driver to every arc.
+``write_timing_model`` from the final database and its extraction, each in a
+session of its own corner, in the flow's timing mode (functional clocks with
+``scan_en`` free), without driving cells (the writer would add the clock
+port's driver to every arc) and without the SDC's derates (the top derates a
+partition's arcs as its own cells). They hold the arcs at the boundary: setup
+and hold of each input against ``clk``, ``clk`` to each output, and the clock
+tree path of ``clk``. Paths that stay inside a level are not in them; those
+are judged by the level's own sign-off.
 
-The partition's insertion delay is in its Liberty at each corner, while the
-top's clock tree was built to the slow view's value alone. Timing of the top
-on the partition's views therefore cannot show how well the two trees meet.
-In run P12, sign-off of the top on those views read −4.3 ps of hold at
-worst, while flat timing of both netlists read −18.6 ps at FF in ``func``
-and down to −33.5 ps in ``shift``, into the partitions (own check). The
-boundary must be judged by flat timing (``scripts/flat_timing.sh``, part of
-``make signoff``).
+The writer takes each output's arc from the latest path to it, and its
+input constraints without derates. The partition's views are therefore
+finished by ``flow/scripts/early_arcs.py``: each input's setup and hold
+constraint is raised to its derated value (the hold of ``hart_req_wdata[10]``
+at FF from 72.2 to 83.3 ps in run P16), and an early view beside each view
+(``imsic_cluster_CORNER_early.lib``, handed off with it) has each output's
+clock-to-output arc lowered to the earliest path, by up to 240 ps at FF
+where an output's latest path comes from an SRAM. A timer that reads the
+view for setup and the early view for hold (OpenSTA: ``read_liberty -max``
+and ``-min``) sees hold out of the partition as flat timing does; the top's
+flow does so. A timer that reads the view alone for both, as the top's
+sign-off configuration does, reads that hold too optimistic: in run P14 the
+top's sign-off read +31.1 ps where flat timing read −40.7 ps at FF. The
+top's own hand-off Liberty is written by the same writer without that
+step, so its clock-to-output arcs are the latest paths only; chip
+integration should time hold out of the block from its netlist and SPEF.
+
+The boundary is judged by flat timing of both netlists with their
+extraction (``scripts/flat_timing.sh``, part of ``make signoff``).
 
 The views carry no power. Leakage and switching power are known only from
 the sign-off runs (section "Power"). In the partition's Liberty VDD and VSS
@@ -453,20 +467,23 @@ device table to the MSI table's address (Specification, section "Timing").
    * - figure
      - value
      - run
-   * - hold of the partition at FF, into the write enable of an SRAM with
-       its 50 ps hold time
-     - −14.0 ps
-     - P11
+   * - hold of the partition at FF, its worst endpoint a data input of an
+       SRAM with its 50 ps hold time
+     - +11.4 ps
+     - P16
    * - SRAM power on the workload, from the views
      - 9.7 mW of a partition's 30.0 mW
      - P11
    * - static IR drop, with the SRAM power of the views and the assumed
        SRAM power of section "Power"
-     - 1.44% / 1.46% (top), 0.44% / 0.24% (partition)
-     - P12, P11
+     - 1.43% / 1.46% (top), 0.44% / 0.26% (partition)
+     - P18, P16
 
-Whether the worst setup paths of the two levels (+6.6 ps in P11, +20.1 ps in
-P12) run through an SRAM was not recorded.
+The worst setup paths of the two levels do not run through an SRAM: in P16
+from ``u_hart_port.request_sel[5]`` to ``u_hart_port.hart_rsp_data[0]``
+(+14.6 ps), in P18 from the input ``msi_awvalid`` to
+``u_ingress.outstanding[3]`` (+12.9 ps). Paths through an SRAM were not
+ranked separately.
 
 Hand-off views
 --------------

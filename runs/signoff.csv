@@ -40,16 +40,16 @@ imsic_top-base,bench_cluster_cycles_per_claim,3.969
 imsic_top-base,bench_cluster_cycles_per_msi,4
 imsic_top-base,bench_ingress_cycles_per_msi,1
 imsic_top-base,bench_msi_to_irq_cycles,10
-imsic_top-base,cell_area_um2,1987.15
+imsic_top-base,cell_area_um2,1980.47
 imsic_top-base,core_area_um2,171302
 imsic_top-base,die_area_um2,172222
 imsic_top-base,excepted_endpoints,40
 imsic_top-base,exceptions,3
-imsic_top-base,hold_slack_ns,0.011407
+imsic_top-base,hold_slack_ns,0.014706
 imsic_top-base,max_delays_ns,0.5
 imsic_top-base,period_ns,1.176
-imsic_top-base,power_mw,136.338
-imsic_top-base,setup_slack_ns,0.009
+imsic_top-base,power_mw,136.333
+imsic_top-base,setup_slack_ns,0.012871
 imsic_top-base,synth_cells,8713
-imsic_top-base,timed_endpoints,11396
-imsic_top-base,wire_length_um,139962
+imsic_top-base,timed_endpoints,11384
+imsic_top-base,wire_length_um,139861
