@@ -173,3 +173,43 @@ without the macros.
      - 0 (router and deck)
      - 5,034
      - ``p15_cluster_final.rst``
+   * - P16
+     - ``imsic_cluster``
+     - GDS, full sign-off run
+     - +14.6
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0 (router and deck)
+     - 4,623
+     - ``p16_cluster_views.rst``
+   * - P17
+     - ``imsic_cluster`` (final revision)
+     - GDS, full sign-off run
+     - +11.2
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 (router and deck)
+     - 5,045
+     - ``p17_cluster_final.rst``
+   * - P18
+     - ``imsic_top``
+     - GDS, full sign-off run, flat timing
+     - +12.9
+     - 0
+     - +14.7 (FF)
+     - 0
+     - 0 (router and deck)
+     - 1,980
+     - ``p18_top_signoff.rst``
+   * - P19
+     - ``imsic_top`` (final revision)
+     - detailed route; first ECO round killed for memory
+     - +28.3 before the ECO rounds (flow, SS)
+     - 0
+     - not judged
+     - 0
+     - 0 (router)
+     - not recorded
+     - ``p19_top_final.rst``

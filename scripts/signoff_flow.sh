@@ -4,12 +4,13 @@
 # side (each flow keeps the thread count that its configuration pins):
 #   1. the partition of each revision
 #   2. the base revision's top, beside the partitions' sign-off runs
-#   3. the final revision's top, from the base top's floorplan, beside the
-#      base top's sign-off run and own checks
-#   4. the final top's sign-off run and own checks
-# The two tops run one after the other: the top's detailed routing and ECO
-# rounds take up to 22 GB, and with both at once on a 47 GB machine one was
-# killed for memory.
+#   3. the base top's sign-off run and own checks
+#   4. the final revision's top, from the base top's floorplan
+#   5. the final top's sign-off run and own checks
+# A top's flow runs beside nothing heavier than the partitions' sign-off
+# runs: its detailed routing and ECO rounds take up to 22 GB, and on the
+# 47 GB machine one was killed for memory beside the other top's routing,
+# and one beside the other top's sign-off run (DRC) and flat timing.
 # A step that fails stops the steps that need it; the others run on. The
 # run fails unless every step passes. Logs: build/owncheck/logs.
 set -uo pipefail
@@ -18,9 +19,9 @@ cd "$(dirname "$0")/.."
 logs=build/owncheck/logs
 mkdir -p "$logs"
 # Jobs of each signoff run: the partitions' beside a top flow, a top's
-# beside the other top's flow
+# alone or beside the other revision's partition run
 partition_jobs=${PARTITION_SIGNOFF_JOBS:-3}
-top_jobs=${TOP_SIGNOFF_JOBS:-6}
+top_jobs=${TOP_SIGNOFF_JOBS:-8}
 results=()
 
 step() {
@@ -77,6 +78,8 @@ if [ "$base_partition" -eq 0 ]; then
     top_base=0
     background signoff_top_base env REVISION=base SIGNOFF_LEVELS=imsic_top SIGNOFF_JOBS="$top_jobs" \
       scripts/signoff_all.sh
+    collect signoff_top_base
+    unset 'pids[signoff_top_base]'
   else
     results+=("FAIL top_base")
   fi

@@ -16,142 +16,141 @@ placed four times along the top's north edge.
 
 ![The routed partition](runs/imsic_cluster_base_routed.png)
 
-The picture is the routed partition of run P13 (`runs/p13_cluster_signoff.rst`):
-the four SRAMs on the south edge, the bank logic in the channels between
-them, and the file state above.
+The picture is the routed partition of run P13 (`runs/p13_cluster_signoff.rst`),
+whose floorplan, placement and routing P16 repeats in outline: the four SRAMs
+on the south edge, the bank logic in the channels between them, and the file
+state above.
 
 ## Status
 
 RTL freeze is declared: the RTL of commit `ba1f798` is frozen for the base
 revision, and the final revision is that RTL with `eco/moderation/rtl.patch`
 applied. The figures below come from these runs, each with a full recorded
-`signoff` run (`runs/signoff.csv`) and the project's own checks on the same
-data, all committed with this README:
+`signoff` run (`runs/signoff.csv`) and, for the base revision, the project's
+own checks on the same data; records in `runs/`:
 
 | run | level, revision | flow commit | verdict |
 |---|---|---|---|
-| P13 | partition, base | `1c00a2b` | **SIGNOFF PASS**, 28 checks |
-| P14 | top, base (on P13's views) | `1c00a2b`, ECO `8250a92` | SIGNOFF FAIL, 28 checks pass; port skew at SS |
-| P15 | partition, final | `ea2ec7a` | SIGNOFF FAIL, 28 checks pass; clock slew at 6 pins (pending) |
-| none | top, final | not built | not signed off |
+| P16 | partition, base | `61b88d5` | **SIGNOFF PASS**, 28 checks |
+| P17 | partition, final | `61b88d5` | **SIGNOFF PASS**, 29 checks (with the `[frozen]` table) |
+| P18 | top, base (on P16's views) | `61b88d5` | **SIGNOFF PASS**, 29 checks (`levels` among them) |
+| P19 | top, final (on P17's views) | `61b88d5` | routed with no marker; its first ECO round was killed for memory; not signed off |
 
-- Partition, base (P13): every check passes. The last hold miss of P11 is
-  gone: hold is now repaired a second time on global-route parasitics.
-- Top, base (P14): 28 checks pass, `levels` among them now that the
-  partition passes, with setup +9.0 ps at SS, hold +13.7 ps at FF, slew and
-  capacitance met, IR drop 1.44% / 1.46% and gatesim 16 of 16. One check
-  fails: port skew at SS, 65.1 ps against 58.8, on two notice-queue port
-  registers (47.4 ps in P12), which now stands in `signoff/pending`.
-- Partition, final (P15): placed on the base revision's floorplan by a
-  scripted stage, with ports, pins, pin order and outline unchanged
-  (`[frozen]` check). Everything passes but clock slew: 69.6 ps at TT on 6
-  pins behind one clock-gate clone (limit 60), which stands in
-  `signoff/pending` with its cause.
-- Own checks on the base revision's final data: scan shift through all 28
-  chains and the four-state check pass. Flat timing meets setup (+9.0 ps at
-  SS) and, in `func`, hold into the partitions at SS and TT, but fails
-  hold out of the partitions (down to −40.7 ps at FF), hold into them in
-  `shift` (down to −23.1 ps at FF), and the clock balance at SS by 4.5 ps
-  (34.5 ps, limit 30; TT 25.3, FF 24.1).
+The levels were built with the make targets of commit `61b88d5`, stage by
+stage in the build folder (a stage runs again only when its inputs' content
+changes), with the partitions side by side, not by one `make signoff` from a
+clean checkout.
 
-The partition of the base revision is signed off. The design as a whole is
-**not signed off**: the top's base revision fails sign-off on port skew,
-flat timing fails hold across the boundary, the final revision's partition
-misses clock slew, and the final revision's top is not built.
+- Partition, base (P16): every check passes; setup +14.6 ps at SS, hold
+  +11.4 ps at FF, clock slew 23.8 ps at TT (P13 50.6), port skew 18.9 ps.
+- Partition, final (P17): every check passes, with outline, ports, pins and
+  pin order unchanged against the base revision; setup +11.2 ps, hold
+  +9.7 ps, clock slew 26.2 ps (P15 missed at 69.6 ps), utilization 57.57%.
+- Top, base (P18): every check passes; setup +12.9 ps at SS, hold +14.7 ps
+  at FF, port skew 38.4 ps at SS (P14 missed at 65.1 ps), clock slew
+  46.3 ps, IR drop 1.43% / 1.46%, gatesim 16 of 16.
+- Own checks on the base revision's final data (P16 and P18): flat timing of
+  both netlists passes setup and hold in `func` and `shift` at SS, TT and FF
+  (worst hold +12.2 ps at FF; out of the partitions +48.2 ps, P14 −40.7 ps)
+  and the clock balance across the boundary (9.1, 18.6 and 23.5 ps at SS, TT
+  and FF, limit 30); scan shift through all 28 chains (564 to 991 flops a
+  chain); the four-state check of both revisions; the figures (channels
+  9.72 um, aspect 1.60, SLVT 0.4% and 0.7%, utilization 52.47%). All ran
+  in one `scripts/signoff_all.sh` for the top after the partition's run.
+
+The base revision is signed off at both levels, with flat timing met. The
+final revision is signed off at the partition; its top (P19) is not yet
+signed off, so the design as a whole is **not signed off** in the final
+revision, and no release is made.
 
 | target | specification | base revision | final revision | run |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1176 ps | partition +10.1 ps setup (sign-off); top +9.0 ps; flat +9.0 ps (own check) | partition +5.5 ps | P13, P14, P15 |
-| hold at FF, 8 ps uncertainty | met | partition +10.5 ps; top +13.7 ps; flat **−40.7 ps** out of the partitions (own check) | partition +13.8 ps | P13, P14, P15 |
+| core clock, SS 0.63 V 100 C | 1176 ps | partition +14.6 ps setup; top +12.9 ps; flat +12.9 ps (own check) | partition +11.2 ps | P16, P18, P17 |
+| hold at FF, 8 ps uncertainty | met | partition +11.4 ps; top +14.7 ps; flat +12.2 ps (own check) | partition +9.7 ps | P16, P18, P17 |
 | MSI to hart line | at most 11 cycles | 10 | 10 (moderation off) | bench `+test=latency` |
 | claim to next top identity | at most 10 cycles | 5 | 5 (moderation off) | bench `+test=latency` |
 | ingress | 1 MSI a cycle | 1.000 cycles per MSI | 1.000 | bench `+test=workload` |
 | partition, one MSI and one claim | every 4 cycles | 4.000 per MSI, 3.969 per claim | 4.000, 3.969 | bench `+test=workload` |
-| partition cells | about 24,000 | 25,807 at synthesis (`GUEST_FILES` = 3), 31,500 routed | 28,776 at synthesis, 34,585 routed | P13, P15 |
-| top's own cells | about 15,000 | 8,719 at synthesis, 14,616 routed | not built | P14 |
-| SRAMs | 18 | 18 (4 x 4 partition macros, 2 top tables) | 4 in the partition; top not built | P13, P14, P15 |
-| partition utilization | 52% base, 56% final, 2 points either way | 52.47% placed | 57.57% placed, same outline | P13, P15 |
-| top outline | about 1.6:1, partitions along the north edge | 524.99 x 328.05 um (1.60:1) | not built | P14 |
-| channels between partitions | at most 10 um | 9.72 um | not built | P14 |
-| SLVT share | at most 35% of cells | partition 0.7%, top 0.4% | partition 0.9% | P13, P14, P15 |
-| scan chains | 6 per partition, 4 at the top | 6 and 4, shift simulated through all 28 on the final databases | 6 per partition | P13, P14 |
-| routing | no overflow, no marker | 0 and 0 at both levels | 0 and 0 | P13, P14, P15 |
-| static IR drop | 3% per rail, partition 1%, top 2% | partition 0.43% / 0.24%, top 1.44% / 1.46%; 1.87% together | partition 0.50% / 0.50% | P13, P14, P15 |
-| DRC, LVS | clean | clean at both levels | clean | P13, P14, P15 |
-| slew and capacitance | Liberty's limits | met at both levels (P12: 9 pins over at the top) | met | P13, P14, P15 |
-| clock slew | at most 60 ps | partition 50.6 ps, top 47.6 ps | partition **69.6 ps** (6 pins) | P13, P14, P15 |
-| port register skew | within 5% of the period | partition 21.5 ps, top **65.1 ps** at SS (2 registers) | partition 29.9 ps | P13, P14, P15 |
-| clock balance across the boundary | within 30 ps | **34.5 ps** at SS, 25.3 at TT, 24.1 at FF (own check; P12 50.4 to 56.9) | not built | P14 |
-| gate-level simulation | every run passes | 16 of 16 at both levels  | 24 of 24 at the partition | P13, P14, P15 |
-| frozen outline, pins, pin order | unchanged between revisions | reference | partition unchanged | P15 |
+| partition cells | about 24,000 | 25,807 at synthesis (`GUEST_FILES` = 3), 31,515 routed | 28,776 at synthesis, 34,632 routed | P16, P17 |
+| top's own cells | about 15,000 | 8,713 at synthesis, 14,424 routed | not signed off | P18 |
+| SRAMs | 18 | 18 (4 x 4 partition macros, 2 top tables) | 4 in the partition | P16, P18, P17 |
+| partition utilization | 52% base, 56% final, 2 points either way | 52.47% placed | 57.57% placed, same outline | P16, P17 |
+| top outline | about 1.6:1, partitions along the north edge | 524.99 x 328.05 um (1.60:1) | same floorplan | P18 |
+| channels between partitions | at most 10 um | 9.72 um | same floorplan | P18 |
+| SLVT share | at most 35% of cells | partition 0.7%, top 0.4% | partition 0.8% | P16, P18, P17 |
+| scan chains | 6 per partition, 4 at the top | 6 and 4, shift simulated through all 28 on the final databases | 6 per partition | P16, P18 |
+| routing | no overflow, no marker | 0 and 0 at both levels | 0 and 0 at the partition | P16, P18, P17 |
+| static IR drop | 3% per rail, partition 1%, top 2% | partition 0.44% / 0.26%, top 1.43% / 1.46% (VDD / VSS); 1.87% / 1.72% together | partition 0.51% / 0.52% | P16, P18, P17 |
+| DRC, LVS | clean | clean at both levels | clean at the partition | P16, P18, P17 |
+| slew and capacitance | Liberty's limits | met at both levels | met at the partition | P16, P18, P17 |
+| clock slew | at most 60 ps | partition 23.8 ps, top 46.3 ps | partition 26.2 ps | P16, P18, P17 |
+| port register skew | within 5% of the period | partition 18.9 ps, top 38.4 ps at SS | partition 22.5 ps | P16, P18, P17 |
+| clock balance across the boundary | within 30 ps | 9.1 ps at SS, 18.6 at TT, 23.5 at FF (own check) | not measured | P18 |
+| gate-level simulation | every run passes | 16 of 16 at both levels | 24 of 24 at the partition | P16, P18, P17 |
+| frozen outline, pins, pin order | unchanged between revisions | reference | partition unchanged | P17 |
 
 ## Closed and open
 
 Closed: the specification, interface and review tables (`doc/`), the RTL of
 both levels at full size and frozen, the self-checking testbench and
 reference model (coverage 100% of lines and branches at both levels, in CI),
-the four-state reset check, the constraints by level and mode, the flow of
-both levels from RTL to GDS with an ECO stage on the routed database, the
-partition's views for the top, the bump feed points of the top, CI in five
-lanes side by side (17 steps, the final revision's function checks and
-partition mutants among them; it passed on a clean clone of commit
-`8250a92` in 47 minutes with 7 threads, on a machine busy with the top's
-routing), and the hand-off views (`make handoff`, run on copies of the
-base revision only) with the integration notes (`doc/integration.rst`).
+the four-state reset check (both revisions), the constraints by level and
+mode, the flow of both levels from RTL to GDS with an ECO stage on the
+routed database, the partition's views for the top, the bump feed points of
+the top, CI in five lanes side by side (18 steps; it passed on a clean clone
+of commit `a3c8773` in 43 minutes with 4 threads, on a machine busy with the
+top's routing), and the hand-off views (`make handoff`, run on copies of the
+base revision's P11 and P12 data only) with the integration notes
+(`doc/integration.rst`).
 
-Closed since the previous runs, each with its cause in the run records: the
-partition's last hold miss (hold is repaired again on global-route
-parasitics; P11 −14.0 ps, P13 +10.5 ps), partition port skew and slew (P11),
-the top's IR drop (P12), the top's slew and capacitance
-(a last SS round after the FF hold round; P12 9 pins), the top's hold
-(+13.7 ps at FF; P12 −4.3 ps), and flat hold into the partitions in
-`func` at SS and TT (the top's tree delayed at the ECO's first round on extracted
-parasitics, so the clock balance went from 50.4 to 34.5 ps at SS and within
-the limit at TT and FF). The ECO rounds of the top now run a round again
-from its own database when the router finds a pin without access point,
-instead of rerouting in the same session, which had left 31 markers.
+Closed by P16 to P18, each with its cause in the run records: the top's port
+skew (the first ECO round delays the clock driver of port registers clocked
+too early, counting arrivals as signoff does; P14 65.1 ps, P18 38.4 ps), flat
+hold out of the partitions (the partition's views now carry an early view
+whose output arcs come from the earliest paths, which the top's flow reads
+for hold, and derated input constraints; P14 −40.7 ps, P18 +48.2 ps at FF),
+flat hold into the partitions in `shift` (a fault of the own check, which
+took the top's mean clock arrival with the clock gates held shut; P14
+−23.1 ps, P18 +15.3 ps), the clock balance at SS (balanced to the
+partitions' mean register arrival, not their latest; P14 34.5 ps, P18
+9.1 ps), and the final partition's clock slew (clock gates sized by their
+registers' spread too; P15 69.6 ps, P17 26.2 ps).
 
 The final revision: its review (`doc/design_review.rst`), specification and
 interface are done, its RTL, model and bench patches are in
 `eco/moderation/` and pass the bench (twelve runs), coverage and mutants
-at both levels, in CI too. Its partition (P15) is placed on the base
-revision's floorplan by a scripted stage (`flow/scripts/floorplan_from_base.tcl`)
-and routed to GDS with outline, pins and pin order unchanged.
+at both levels, in CI too. Its partition (P17) is placed on the base
+revision's floorplan by a scripted stage (`flow/scripts/floorplan_from_base.tcl`),
+routed and signed off with outline, ports, pins and pin order unchanged.
 
 Open:
-- Top port skew (P14): two notice-queue port registers
-  (`u_notice_queue.write_ptr[3]` and `[4]`) are clocked 65.1 ps before the
-  mean at SS (limit 58.8; P12 47.4 ps). They sit on a short leaf beside
-  its driver, while other leaves reach their flops through repair buffers
-  on the clock wire, a likely cause of the late mean that is not yet
-  confirmed.
-- Flat hold out of the partitions (−21.3 ps at SS to −40.7 ps at FF, own
-  check), while the top's sign-off reads the same paths met. The
-  partition's Liberty view holds one delay per output, from the latest
-  path, so a partition output behind logic (`cfg_req_ready`, a NOR of a
-  flop and other logic: 265.9 ps in the fast view, 185.8 ps flat) looks
-  late to the top's hold. The fix is either outputs driven straight by
-  flops, as the specification's budgets assume, or views with early
-  delays for hold, with hold repair at the top against them.
-- Clock balance at SS, 34.5 ps (limit 30, own check): the partitions' own
-  clock pins came out 36 ps apart, and only the top's mean is balanced.
-- Final revision: the partition's clock slew (above), and the top of the
-  final revision is not built, so the final revision is not signed off at
-  either level. The tree stage sizes a clock-gate clone by its load count
-  only; sizing it by its loads' spread too changes both revisions' trees.
-- The FF hold round of the top sees only the FF corner, so its delay cells
-  cost one MSI-input path 250 ps at SS, which the last SS round recovered
-  by resizing (+9.0 ps at sign-off). A hold round with the SS corner
-  loaded for setup would avoid that; with the divided clock's latency
-  mixing across corners it has not been tried.
-- `make signoff` was not run end to end from a clean checkout. The levels
-  were built stage by stage with `make`, the top's last two ECO rounds by
-  the stage's own commands after the ECO script changed in mid-stage, and
-  each sign-off run and own check by hand on the final data. `make signoff`
-  now builds and signs off both revisions, about six hours on this machine.
-- Hand-off views (`make handoff`): the script was run on copies of the
-  base revision's P11 and P12 data, not on P13 and P14 nor on the final
-  revision.
+- The final revision's top (P19) is routed with no marker, but its first
+  ECO round was killed for memory while P18's sign-off run and flat timing
+  ran beside it (`runs/p19_top_final.rst`); it has no final database, no
+  sign-off run and no flat timing, so the final revision is not signed off.
+- `make signoff` was not run end to end from a clean checkout. It now runs
+  the two revisions' partitions side by side, then the base top beside the
+  partitions' sign-off runs, then the base top's sign-off run and own
+  checks, then the final top and its sign-off run
+  (`scripts/signoff_flow.sh`). A top runs beside nothing heavier than a
+  partition's sign-off run, because its detailed routing takes up to 22 GB
+  and one was killed for memory beside the other top's routing, and one
+  beside a top's sign-off run and flat timing. That is about five hours on
+  this machine; the ordering was tried on stand-in commands only.
+- The top's sign-off configuration times the partitions by their views,
+  which keep the latest clock-to-output arcs, so it cannot see hold out of
+  the partitions; only flat timing can, and it is part of `make signoff`.
+  The top's own hand-off Liberty has the same limit (`doc/integration.rst`).
+- The flow's final report of the top, with three corners in one session,
+  reads −58.4 ps of setup on `msi_awvalid` where sign-off, one corner a
+  session, reads +12.9 ps (the input budget's reference register is chosen
+  across the loaded corners). The flow's own figure is not used for
+  sign-off.
+- The FF hold round of the top sees only the FF corner, and the top's MSI
+  input path carries hold delay cells for its zero minimum input delay;
+  that path is the worst setup path at +12.9 ps.
+- Hand-off views (`make handoff`): the script was run on copies of the base
+  revision's P11 and P12 data, not on P16 to P18 nor on the final revision.
 - No release: `signoff run --release` was not run, and nothing is tagged.
 
 The testbench catches the mutants at both levels above the bars (at the top
@@ -183,7 +182,8 @@ read_slang, Verilator, Icarus Verilog, KLayout, Python 3 and jq.
     make cluster-check       # floorplan and scan targets of the placed partition
     make top-bumps           # bump feed points of the top's grid, as its [power] sources
     make signoff             # both revisions, both levels to GDS, signoff at each, then flat
-                             # timing, scan shift, four-state check and figures on the final data
+                             # timing, scan shift, four-state check and figures on the final data,
+                             # independent steps side by side (scripts/signoff_flow.sh)
     make moderation          # final revision's sources in build/moderation, from the
                              # frozen ones and the patches in eco/moderation
     make REVISION=final cluster-gds   # final revision, placed on the base revision's floorplan
