@@ -158,4 +158,5 @@ to fix is the margin that placement-time repair leaves at the SRAM inputs,
 which needs another implementation run.
 
 The figures above are from ``runs/signoff.csv`` (``--record``) and the run's
-report; the picture ``runs/imsic_cluster_base_routed.png`` is this layout.
+report; the picture ``runs/imsic_cluster_base_routed.png`` showed this layout
+until later runs replaced it.

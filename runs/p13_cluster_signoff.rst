@@ -126,4 +126,5 @@ pass. The P11 partition's views have the same insertion delay at SS
 this run.
 
 The figures are from ``runs/signoff.csv`` (``--record``) and the run's
-report, and ``runs/imsic_cluster_base_routed.png`` is this layout.
+report. ``runs/imsic_cluster_base_routed.png`` showed this layout until P16's
+replaced it.

@@ -145,4 +145,5 @@ revision=base -j 3 --record``) ended::
 
 The clock slew at TT fell from 50.6 to 23.8 ps with the gates sized by
 spread and the dummy loads at their drivers. The figures are from
-``runs/signoff.csv`` (``--record``) and the run's report.
+``runs/signoff.csv`` (``--record``) and the run's report, and
+``runs/imsic_cluster_base_routed.png`` is this layout.

@@ -188,3 +188,5 @@ Run by ``scripts/signoff_all.sh`` after the sign-off run:
 ``FLAT PASS func and shift at SS, TT and FF, extracted parasitics,
 propagated clocks``. Scan shift, the four-state check and the figures:
 see the README's status, which names this run.
+
+``runs/imsic_top_base_routed.png`` (macros and blocks only) is this layout.

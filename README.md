@@ -16,10 +16,9 @@ placed four times along the top's north edge.
 
 ![The routed partition](runs/imsic_cluster_base_routed.png)
 
-The picture is the routed partition of run P13 (`runs/p13_cluster_signoff.rst`),
-whose floorplan, placement and routing P16 repeats in outline: the four SRAMs
-on the south edge, the bank logic in the channels between them, and the file
-state above.
+The picture is the routed partition of run P16 (`runs/p16_cluster_views.rst`):
+the four SRAMs on the south edge, the bank logic in the channels between
+them, and the file state above.
 
 ## Status
 
