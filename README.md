@@ -98,9 +98,8 @@ mode, the flow of both levels from RTL to GDS with an ECO stage on the
 routed database, the partition's views for the top, the bump feed points of
 the top, CI in five lanes side by side (18 steps; it passed on a clean clone
 of commit `a3c8773` in 43 minutes with 4 threads, on a machine busy with the
-top's routing), and the hand-off views (`make handoff`, run on copies of the
-base revision's P11 and P12 data only) with the integration notes
-(`doc/integration.rst`).
+top's routing), and the hand-off views (`make handoff`; see Open for what
+was run) with the integration notes (`doc/integration.rst`).
 
 Closed by P16 to P18, each with its cause in the run records: the top's port
 skew (the first ECO round delays the clock driver of port registers clocked
@@ -148,8 +147,14 @@ Open:
 - The FF hold round of the top sees only the FF corner, and the top's MSI
   input path carries hold delay cells for its zero minimum input delay;
   that path is the worst setup path at +12.9 ps.
-- Hand-off views (`make handoff`): the script was run on copies of the base
-  revision's P11 and P12 data, not on P16 to P18 nor on the final revision.
+- Hand-off views: `scripts/handoff.sh` ran on the base revision's P16 and
+  P18 data (`HANDOFF_REVISIONS=base`, 5 minutes; every view written and
+  read back, the partition's early views among them), not on the final
+  revision. Its read-back timing of the top's hand-off SDC in `shift` reads
+  −384.0 ps of hold at SS, where sign-off reads +38.5 ps in that mode; the
+  written SDC has not been compared with the project's, so the top's
+  hand-off SDC for `shift` is not to be trusted until it is. In `func` it
+  reads setup +12.9 ps and hold +38.5 ps at SS, as sign-off does.
 - No release: `signoff run --release` was not run, and nothing is tagged.
 
 The testbench catches the mutants at both levels above the bars (at the top
