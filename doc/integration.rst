@@ -556,10 +556,20 @@ every view back and fails unless each passes.
 The GDS also carries the floorplan's placement blockages, which KLayout's DEF
 reader writes on layer 31/0. That layer is not drawn and can be dropped.
 
-Note that OpenSTA, reading the top's ``shift`` SDC on its own, gives
-``ctl_clk`` no source latency through the divider's gate while ``scan_en`` is
-1 by case analysis. Hold between ``ctl_clk`` and ``clk`` registers then comes
-out far short in that mode. The project's SDC read in ``shift`` mode gives
-the same in OpenSTA and OpenROAD, while the sign-off run of P12 reports no
-such miss, so the timer in use should be checked for how it propagates
-``clk`` through the gate before hold in ``shift`` is judged on these views.
+Note that OpenSTA passes no rising edge through an ICG whose ``SE`` is held
+at 1. Reading the top's ``shift`` SDC as written, it gives ``ctl_clk`` no
+source latency through the divider's gate, and the hold from ``ctl_clk``
+registers to ``clk`` registers comes out far short: -384.0 ps at SS on the
+P18 views, where sign-off reads +38.5 ps in ``shift``. The read-back check
+therefore moves the case from the ``scan_en`` port to the scan flops' ``SE``
+pins before it reports the mode's slack, as the flat timing check does; the
+SDC itself keeps the case on the port. Read so, the P18 views give setup
++429.8 ps and hold -0.9 ps at SS in ``shift``. The worst hold path is
+``scan_in[1]`` into a clock-gated register, whose input budget counts from
+the reference register's clock pin: OpenSTA removes no reconvergence
+pessimism between the reference register's clock path and the capturing
+register's, and their common path up to the root's last delay buffer
+carries 31 ps between early and late at SS. Sign-off, which reads the
+project's SDC, reports +38.5 ps for the same mode. A timer that applies
+neither workaround must be checked on these two points before hold in
+``shift`` is judged on the hand-off views.

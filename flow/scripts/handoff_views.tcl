@@ -190,6 +190,23 @@ switch $step {
       fail "${design}_$mode.sdc defines the clocks $clocks, not $::env(HANDOFF_CLOCKS)"
     }
     puts "handoff: ${design}_$mode.sdc reads back, clocks $clocks"
+    # OpenSTA passes no rising edge through an ICG whose SE is held at 1,
+    # so with the SDC's case on scan_en the clocks behind the gates lose
+    # their latency (the top's ctl_clk read -384.0 ps of hold at SS on P18,
+    # where sign-off read +38.5). For the figure the case moves to the scan
+    # flops' SE pins, as flat timing does; the SDC keeps it on the port.
+    if {$mode eq "shift"} {
+      set scan_en [get_ports scan_en]
+      if {[sta::pin_case_logic_value [sta::get_port_pin $scan_en]] ne "1"} {
+        fail "${design}_$mode.sdc does not hold scan_en at 1"
+      }
+      unset_case_analysis $scan_en
+      set scan_flops [get_cells -filter "ref_name =~ SDF*" *]
+      if {[llength $scan_flops] == 0} {
+        fail "$design.v has no scan flops to hold in shift"
+      }
+      set_case_analysis 1 [lmap flop $scan_flops {get_pins [get_full_name $flop]/SE}]
+    }
     puts [format "handoff: %s at SS, setup %.1f ps, hold %.1f ps" $mode [sta::time_sta_ui [sta::worst_slack_cmd max]] \
       [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   }
