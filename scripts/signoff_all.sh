@@ -13,6 +13,11 @@ record=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
+# SIGNOFF_RELEASE=1 applies signoff's release bars (--release), under which
+# an open item fails
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  record+=(--release)
+fi
 out=build/owncheck/signoff/$revision
 mkdir -p "$out"
 verdicts=()
