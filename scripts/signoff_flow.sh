@@ -7,10 +7,13 @@
 #   3. the base top's sign-off run and own checks
 #   4. the final revision's top, from the base top's floorplan
 #   5. the final top's sign-off run and own checks
-# A top's flow runs beside nothing heavier than the partitions' sign-off
-# runs: its detailed routing and ECO rounds take up to 22 GB, and on the
-# 47 GB machine one was killed for memory beside the other top's routing,
-# and one beside the other top's sign-off run (DRC) and flat timing.
+# A top's detailed routing and ECO rounds take up to 22 GB: on the 47 GB
+# machine without swap one was killed for memory beside the other top's
+# routing, and one beside the other top's sign-off run (DRC) and flat
+# timing. So the tops run one after the other (TOP_SCHEDULE=serial), unless
+# memory and swap together reach 64 GiB, where the final top runs beside the
+# base top once the base floorplan is written, and the two tops' sign-off
+# runs follow side by side (TOP_SCHEDULE=parallel, the default there).
 # A step that fails stops the steps that need it; the others run on. The
 # run fails unless every step passes. Logs: build/owncheck/logs.
 set -uo pipefail
@@ -21,7 +24,7 @@ mkdir -p "$logs"
 # Jobs of each signoff run: the partitions' beside a top flow, a top's
 # alone or beside the other revision's partition run
 partition_jobs=${PARTITION_SIGNOFF_JOBS:-3}
-top_jobs=${TOP_SIGNOFF_JOBS:-8}
+top_jobs=${TOP_SIGNOFF_JOBS:-7}
 results=()
 
 step() {
@@ -71,28 +74,71 @@ for revision in base final; do
   fi
 done
 
+# Memory and swap in KiB decide whether the two tops run side by side
+memory_kib=$(awk '/^(MemTotal|SwapTotal):/ {sum += $2} END {print sum + 0}' /proc/meminfo)
+schedule=${TOP_SCHEDULE:-}
+if [ -z "$schedule" ]; then
+  schedule=serial
+  [ "$memory_kib" -ge $((64 * 1024 * 1024)) ] && schedule=parallel
+fi
+echo "== tops: $schedule ($((memory_kib / 1024 / 1024)) GiB of memory and swap)"
+
 top_base=1
-if [ "$base_partition" -eq 0 ]; then
-  if step top_base make --no-print-directory REVISION=base top-gds; then
-    results+=("PASS top_base")
-    top_base=0
-    background signoff_top_base env REVISION=base SIGNOFF_LEVELS=imsic_top SIGNOFF_JOBS="$top_jobs" \
-      scripts/signoff_all.sh
-    collect signoff_top_base
-    unset 'pids[signoff_top_base]'
+case "$schedule" in
+serial)
+  if [ "$base_partition" -eq 0 ]; then
+    if step top_base make --no-print-directory REVISION=base top-gds; then
+      results+=("PASS top_base")
+      top_base=0
+      background signoff_top_base env REVISION=base SIGNOFF_LEVELS=imsic_top SIGNOFF_JOBS="$top_jobs" \
+        scripts/signoff_all.sh
+      collect signoff_top_base
+      unset 'pids[signoff_top_base]'
+    else
+      results+=("FAIL top_base")
+    fi
+  fi
+  if [ "$top_base" -eq 0 ] && [ "$final_partition" -eq 0 ]; then
+    if step top_final make --no-print-directory REVISION=final top-gds; then
+      results+=("PASS top_final")
+      background signoff_top_final env REVISION=final SIGNOFF_LEVELS=imsic_top SIGNOFF_JOBS="$top_jobs" \
+        scripts/signoff_all.sh
+    else
+      results+=("FAIL top_final")
+    fi
+  fi
+  ;;
+parallel)
+  # The final top's floorplan is read from the base top's
+  top_final=1
+  if [ "$base_partition" -eq 0 ] && step top_base_floorplan make --no-print-directory REVISION=base top-floorplan; then
+    background top_base make --no-print-directory REVISION=base top-gds
+    if [ "$final_partition" -eq 0 ]; then
+      background top_final make --no-print-directory REVISION=final top-gds
+    fi
+    collect top_base && top_base=0
+    if [ -n "${pids[top_final]:-}" ]; then
+      collect top_final && top_final=0
+    fi
+    unset 'pids[top_base]' 'pids[top_final]'
   else
     results+=("FAIL top_base")
   fi
-fi
-if [ "$top_base" -eq 0 ] && [ "$final_partition" -eq 0 ]; then
-  if step top_final make --no-print-directory REVISION=final top-gds; then
-    results+=("PASS top_final")
-    background signoff_top_final env REVISION=final SIGNOFF_LEVELS=imsic_top SIGNOFF_JOBS="$top_jobs" \
+  # The final top's frozen check reads the base top's final database
+  if [ "$top_base" -eq 0 ]; then
+    background signoff_top_base env REVISION=base SIGNOFF_LEVELS=imsic_top SIGNOFF_JOBS="$top_jobs" \
       scripts/signoff_all.sh
-  else
-    results+=("FAIL top_final")
+    if [ "$top_final" -eq 0 ]; then
+      background signoff_top_final env REVISION=final SIGNOFF_LEVELS=imsic_top SIGNOFF_JOBS="$top_jobs" \
+        scripts/signoff_all.sh
+    fi
   fi
-fi
+  ;;
+*)
+  echo "TOP_SCHEDULE is serial or parallel, not $schedule"
+  exit 2
+  ;;
+esac
 for name in signoff_partition_base signoff_partition_final signoff_top_base signoff_top_final; do
   if [ -n "${pids[$name]:-}" ]; then
     collect "$name"
