@@ -2,7 +2,8 @@
 # make signoff: both revisions of both levels to GDS, signoff at each level
 # and the own checks, with the steps that do not wait for each other side by
 # side (each flow keeps the thread count that its configuration pins):
-#   1. the partition of each revision
+#   1. the partition of each revision, once the base partition's floorplan
+#      is written, since the final one is read from it
 #   2. the base revision's top, beside the partitions' sign-off runs
 #   3. the base top's sign-off run and own checks
 #   4. the final revision's top, from the base top's floorplan
@@ -58,12 +59,20 @@ collect() {
   return 1
 }
 
-background partition_base make --no-print-directory REVISION=base cluster-gds cluster-views
-background partition_final make --no-print-directory REVISION=final cluster-gds cluster-views
-collect partition_base
-base_partition=$?
-collect partition_final
-final_partition=$?
+# The final partition's floorplan is read from the base partition's
+base_partition=1
+final_partition=1
+if step partition_base_floorplan make --no-print-directory REVISION=base cluster-floorplan; then
+  background partition_base make --no-print-directory REVISION=base cluster-gds cluster-views
+  background partition_final make --no-print-directory REVISION=final cluster-gds cluster-views
+  collect partition_base
+  base_partition=$?
+  collect partition_final
+  final_partition=$?
+  unset 'pids[partition_base]' 'pids[partition_final]'
+else
+  results+=("FAIL partition_base_floorplan")
+fi
 
 for revision in base final; do
   partition_status=$base_partition
