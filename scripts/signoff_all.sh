@@ -13,11 +13,11 @@ record=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
-# SIGNOFF_RELEASE=1 applies signoff's release bars (--release), under which
-# an open item fails
-if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
-  record+=(--release)
-fi
+# SIGNOFF_RELEASE=1 adds a second run of each level with signoff's release
+# bars (--release), under which an open item fails. signoff refuses
+# --release with --record (a release compares its figures with the record),
+# so it is a run of its own, after the recorded one, in a folder of its own.
+release=${SIGNOFF_RELEASE:-0}
 out=build/owncheck/signoff/$revision
 mkdir -p "$out"
 verdicts=()
@@ -48,6 +48,16 @@ run_signoff() {
       ;;
   esac
   verdicts+=("signoff $level: ${verdict:-no verdict, see $log}")
+  if [ "$release" = 1 ]; then
+    local release_log=$out/$level.release.log
+    echo "== signoff $level --release"
+    signoff run "$config" -D "revision=$revision" -j "$jobs" --release --out "$out/release_$level" 2>&1 \
+      | tee "$release_log"
+    local release_verdict
+    release_verdict=$(tail -n 1 "$release_log" | grep -E '^SIGNOFF ')
+    [[ "$release_verdict" == "SIGNOFF PASS"* ]] || failed=1
+    verdicts+=("signoff $level --release: ${release_verdict:-no verdict, see $release_log}")
+  fi
 }
 
 # An own check passes only with exit 0 and a last verdict line of PASS
