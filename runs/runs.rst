@@ -213,3 +213,43 @@ without the macros.
      - 0 (router)
      - not recorded
      - ``p19_top_final.rst``
+   * - P20
+     - ``imsic_cluster`` (base)
+     - GDS, full sign-off run, from one ``make signoff`` in a clean clone
+     - +14.6
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0 (router and deck)
+     - 4,623
+     - ``p20_make_signoff.rst``
+   * - P20
+     - ``imsic_cluster`` (final revision)
+     - GDS, full sign-off run, from one ``make signoff`` in a clean clone
+     - +11.2
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 (router and deck)
+     - 5,045
+     - ``p20_make_signoff.rst``
+   * - P20
+     - ``imsic_top`` (base)
+     - detailed route; stopped at 60% of its first optimization pass
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not recorded
+     - ``p20_make_signoff.rst``
+   * - P20
+     - ``imsic_top`` (final revision)
+     - detailed route (0 markers); cut off in the ECO rounds
+     - +28.3 after the Vt swaps (flow, SS)
+     - 0
+     - −6.9 before hold repair (flow, FF)
+     - 0
+     - 0 (router)
+     - not recorded
+     - ``p20_make_signoff.rst``

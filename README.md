@@ -30,21 +30,26 @@ own checks on the same data; records in `runs/`:
 
 | run | level, revision | flow commit | verdict |
 |---|---|---|---|
-| P16 | partition, base | `61b88d5` | **SIGNOFF PASS**, 28 checks |
-| P17 | partition, final | `61b88d5` | **SIGNOFF PASS**, 29 checks (with the `[frozen]` table) |
+| P16, P20 | partition, base | `61b88d5`, `ebecdf9` | **SIGNOFF PASS**, 28 checks; P20 equal to P16 in every figure |
+| P17, P20 | partition, final | `61b88d5`, `ebecdf9` | **SIGNOFF PASS**, 29 checks (with the `[frozen]` table); P20 equal to P17 |
 | P18 | top, base (on P16's views) | `61b88d5` | **SIGNOFF PASS**, 29 checks (`levels` among them) |
-| P19 | top, final (on P17's views) | `61b88d5` | routed with no marker; its first ECO round was killed for memory; not signed off |
+| P20 | top, final (on P17's views) | `ebecdf9` | routed with no marker; cut off in its ECO rounds; no sign-off run |
 
-The levels were built with the make targets of commit `61b88d5`, stage by
+P16 to P18 were built with the make targets of commit `61b88d5`, stage by
 stage in the build folder (a stage runs again only when its inputs' content
-changes), with the partitions side by side, not by one `make signoff` from a
-clean checkout.
+changes). P20 is `SIGNOFF_RECORD=1 make signoff` in a fresh clone with an
+empty build folder (`runs/p20_make_signoff.rst`): it rebuilt both
+partitions from RTL and signed them off with every figure equal to P16's
+and P17's, and was cut off in the tops (below), so it is not yet the one
+complete `make signoff` that sign-off asks for. Its third invocation, at
+commit `ebecdf9`, reused the partition stages of the second one (same
+inputs, after a fix to `scripts/signoff_all.sh` only).
 
-- Partition, base (P16): every check passes; setup +14.6 ps at SS, hold
-  +11.4 ps at FF, clock slew 23.8 ps at TT (P13 50.6), port skew 18.9 ps.
-- Partition, final (P17): every check passes, with outline, ports, pins and
-  pin order unchanged against the base revision; setup +11.2 ps, hold
-  +9.7 ps, clock slew 26.2 ps (P15 missed at 69.6 ps), utilization 57.57%.
+- Partition, base (P16, P20): every check passes; setup +14.6 ps at SS,
+  hold +11.4 ps at FF, clock slew 23.8 ps at TT, port skew 18.9 ps at SS.
+- Partition, final (P17, P20): every check passes, with outline, ports,
+  pins and pin order unchanged against the base revision; setup +11.2 ps,
+  hold +9.7 ps, clock slew 26.2 ps, utilization 57.57%.
 - Top, base (P18): every check passes; setup +12.9 ps at SS, hold +14.7 ps
   at FF, port skew 38.4 ps at SS (P14 missed at 65.1 ps), clock slew
   46.3 ps, IR drop 1.43% / 1.46%, gatesim 16 of 16.
@@ -56,11 +61,15 @@ clean checkout.
   chain); the four-state check of both revisions; the figures (channels
   9.72 um, aspect 1.60, SLVT 0.4% and 0.7%, utilization 52.47%). All ran
   in one `scripts/signoff_all.sh` for the top after the partition's run.
+- Top, final (P20): detailed routing with no marker; the flow's ECO rounds
+  brought setup at SS from −78.5 ps after routing to +28.3 ps; P20 was cut
+  off in the ECO rounds, before a final database.
 
-The base revision is signed off at both levels, with flat timing met. The
-final revision is signed off at the partition; its top (P19) is not yet
-signed off, so the design as a whole is **not signed off** in the final
-revision, and no release is made.
+The base revision is signed off at both levels, with flat timing met, by
+runs built stage by stage (P16, P18), not by one `make signoff`. The final
+revision is signed off at the partition only; its top has no full sign-off
+run, so the design as a whole is **not signed off** in the final revision,
+and no release is made.
 
 | target | specification | base revision | final revision | run |
 |---|---|---|---|---|
@@ -97,8 +106,8 @@ the four-state reset check (both revisions), the constraints by level and
 mode, the flow of both levels from RTL to GDS with an ECO stage on the
 routed database, the partition's views for the top, the bump feed points of
 the top, CI in five lanes side by side (18 steps; it passed on a clean clone
-of commit `a3c8773` in 43 minutes with 4 threads, on a machine busy with the
-top's routing), and the hand-off views (`make handoff`; see Open for what
+of commit `438ded2` in 65 minutes with 4 threads, beside the two
+partitions' flows of a `make signoff`), and the hand-off views (`make handoff`; see Open for what
 was run) with the integration notes (`doc/integration.rst`).
 
 Closed by P16 to P18, each with its cause in the run records: the top's port
@@ -122,19 +131,22 @@ revision's floorplan by a scripted stage (`flow/scripts/floorplan_from_base.tcl`
 routed and signed off with outline, ports, pins and pin order unchanged.
 
 Open:
-- The final revision's top (P19) is routed with no marker, but its first
-  ECO round was killed for memory while P18's sign-off run and flat timing
-  ran beside it (`runs/p19_top_final.rst`); it has no final database, no
-  sign-off run and no flat timing, so the final revision is not signed off.
-- `make signoff` was not run end to end from a clean checkout. It now runs
-  the two revisions' partitions side by side, then the base top beside the
-  partitions' sign-off runs, then the base top's sign-off run and own
-  checks, then the final top and its sign-off run
-  (`scripts/signoff_flow.sh`). A top runs beside nothing heavier than a
-  partition's sign-off run, because its detailed routing takes up to 22 GB
-  and one was killed for memory beside the other top's routing, and one
-  beside a top's sign-off run and flat timing. That is about five hours on
-  this machine; the ordering was tried on stand-in commands only.
+- The final revision's top has no full sign-off run. In P20 it was routed
+  with no marker and cut off in its ECO rounds (`runs/p20_make_signoff.rst`). Its
+  `[frozen]` check needs the base top's final database, which P20 did not
+  reach, so it was not run.
+- One complete `make signoff` from a clean checkout has not been run. P20
+  ran both partitions through sign-off and was cut off in the tops: with
+  the tops side by side (`TOP_SCHEDULE=parallel`, chosen with a 40 GiB swap
+  file), their two detailed routings took 21 to 23 GB each and swapped;
+  the first pass took 43 minutes and the whole final top's routing 88
+  (P18's, alone, 37.6). The base top was stopped in its routing so that
+  the final top could run alone. From an empty build folder `make signoff`
+  needs, on this machine, about 1 h 20 for the partitions (beside CI), over
+  2 h for the two tops side by side and about 1 h for their sign-off runs.
+- The final partition's surviving mutant (above) has no test of its own.
+- CI takes 65 minutes with 4 threads on a busy machine (the top's mutants
+  lane, 41 minutes, is the longest); it has not been brought to about 20.
 - The top's sign-off configuration times the partitions by their views,
   which keep the latest clock-to-output arcs, so it cannot see hold out of
   the partitions; only flat timing can, and it is part of `make signoff`.
@@ -147,26 +159,33 @@ Open:
 - The FF hold round of the top sees only the FF corner, and the top's MSI
   input path carries hold delay cells for its zero minimum input delay;
   that path is the worst setup path at +12.9 ps.
-- Hand-off views: `scripts/handoff.sh` ran on the base revision's P16 and
-  P18 data (`HANDOFF_REVISIONS=base`, 5 minutes; every view written and
-  read back, the partition's early views among them), not on the final
-  revision. Its read-back timing of the top's hand-off SDC in `shift` reads
-  −384.0 ps of hold at SS, where sign-off reads +38.5 ps in that mode; the
-  written SDC has not been compared with the project's, so the top's
-  hand-off SDC for `shift` is not to be trusted until it is. In `func` it
-  reads setup +12.9 ps and hold +38.5 ps at SS, as sign-off does.
-- No release: `signoff run --release` was not run, and nothing is tagged.
+- Hand-off views: the read-back timing of the top's hand-off SDC in
+  `shift` reads hold −0.9 ps at SS on P18, where sign-off reads +38.5 ps:
+  with the case on the scan flops' SE pins, as flat timing does, the rest
+  of the gap is clock reconvergence pessimism (a common clock path of about
+  31 ps) that OpenSTA does not remove through the SDC's `-reference_pin`
+  budgets (`doc/integration.rst`). In `func` it reads setup +12.9 ps and
+  hold +38.5 ps at SS, as sign-off does.
+- No release: the final top has no sign-off, so nothing is tagged. The
+  partitions' release runs (`signoff run --release`, by hand on P20's
+  data) both end in SIGNOFF PASS (base 29 checks, final 30, the
+  `record` check among them).
 
 The testbench catches the mutants at both levels above the bars (at the top
 29 of 30 over all modules and 19 of 20 in control logic, at the partition 30
 of 30 and 18 of 20 in the base revision, 29 of 30 and 20 of 20 in the final
-revision, with the default draw). The survivors change nothing that
-a port can show: a ready of the configuration port that the top never uses
-while a request is stalled, top-identity reloads that write the value already
-held or that happen in reset, before the sweep reloads every file, and a
-sweep condition on hart requests that cannot wait during the sweep. The
-reset-time reload (bank `changed_valid`, at the top's draw) was reasoned
-about, not shown by a test. Its eight runs take about 32 s together.
+revision, with the default draw). The base revision's survivors are argued
+to change nothing that a port can show: a ready of the configuration port
+that the top never uses while a request is stalled, top-identity reloads
+that write the value already held or that happen in reset, before the sweep
+reloads every file, and a sweep condition on hart requests that cannot wait
+during the sweep. The reset-time reload (bank `changed_valid`, at the top's
+draw) was reasoned about, not shown by a test. Its eight runs take about
+32 s together. The final partition's survivor (P17 and P20: the clock at
+pin CLK of hart 6's holdoff-timer clock gate, `u_moderation.u_holdoff_gate`,
+inverted) is not caught by the bench and has no test of its own yet; that
+a port cannot show it has not been shown, so it stands as a weakness of the
+final revision's bench.
 
 ## Tools
 
@@ -187,10 +206,12 @@ read_slang, Verilator, Icarus Verilog, KLayout, Python 3 and jq.
     make top-bumps           # bump feed points of the top's grid, as its [power] sources
     make signoff             # both revisions, both levels to GDS, signoff at each, then flat
                              # timing, scan shift, four-state check and figures on the final data,
-                             # independent steps side by side (scripts/signoff_flow.sh)
+                             # independent steps side by side (scripts/signoff_flow.sh);
+                             # SIGNOFF_RECORD=1 records, SIGNOFF_RELEASE=1 adds release runs
     make moderation          # final revision's sources in build/moderation, from the
                              # frozen ones and the patches in eco/moderation
     make REVISION=final cluster-gds   # final revision, placed on the base revision's floorplan
+                                      # (after make cluster-floorplan, which writes that)
     make handoff             # hand-off views of both levels and revisions in build/handoff
     scripts/scan_shift.py --level imsic_cluster --odb build/imsic_cluster/base/5_4_detail_place.odb
 
