@@ -246,7 +246,7 @@ without the macros.
    * - P20
      - ``imsic_top`` (final revision)
      - detailed route (0 markers); cut off in the ECO rounds
-     - +28.3 after the Vt swaps (flow, SS)
+     - +8.3 after the Vt swaps (flow, SS)
      - 0
      - −6.9 before hold repair (flow, FF)
      - 0

@@ -30,7 +30,7 @@ own checks on the same data; records in `runs/`:
 
 | run | level, revision | flow commit | verdict |
 |---|---|---|---|
-| P16, P20 | partition, base | `61b88d5`, `ebecdf9` | **SIGNOFF PASS**, 28 checks; P20 equal to P16 in every figure |
+| P16, P20 | partition, base | `61b88d5`, `ebecdf9` | **SIGNOFF PASS**, 28 checks; P20 equal to P16 in every recorded figure |
 | P17, P20 | partition, final | `61b88d5`, `ebecdf9` | **SIGNOFF PASS**, 29 checks (with the `[frozen]` table); P20 equal to P17 |
 | P18 | top, base (on P16's views) | `61b88d5` | **SIGNOFF PASS**, 29 checks (`levels` among them) |
 | P20 | top, final (on P17's views) | `ebecdf9` | routed with no marker; cut off in its ECO rounds; no sign-off run |
@@ -61,9 +61,9 @@ inputs, after a fix to `scripts/signoff_all.sh` only).
   chain); the four-state check of both revisions; the figures (channels
   9.72 um, aspect 1.60, SLVT 0.4% and 0.7%, utilization 52.47%). All ran
   in one `scripts/signoff_all.sh` for the top after the partition's run.
-- Top, final (P20): detailed routing with no marker; the flow's ECO rounds
-  brought setup at SS from −78.5 ps after routing to +28.3 ps; P20 was cut
-  off in the ECO rounds, before a final database.
+- Top, final (P20): detailed routing with no marker; Vt swaps (33 cells to
+  SLVT) brought the flow's setup at SS from −78.5 ps after routing to
+  +8.3 ps; P20 was cut off in the ECO rounds, before a final database.
 
 The base revision is signed off at both levels, with flat timing met, by
 runs built stage by stage (P16, P18), not by one `make signoff`. The final
