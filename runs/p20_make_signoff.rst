@@ -165,12 +165,15 @@ Final top, flow figures (the flow's own timing, not sign-off's):
    * - ECO round 1 routed (0 markers); round 2, FF, before / at global route
      - +239.4 / +247.8 (FF session)
      - −6.9 / −16.3 (43 hold buffers)
+   * - ECO round 2 routed (0 markers); round 3, SS, before / at global route
+     - −40.6 / +35.6
+     - +23.1 / −10.9 (SS session)
 
 ECO round 1 balanced the partitions' flops, which came 36.5 ps after the
 top's registers, with two root buffers.The path of the −78.5 ps after detailed
 routing was not read in this run.
 
-P20 was cut off in the final top's second ECO round, before its final
-database: the final top has no sign-off run, no flat timing and no scan
+P20 was cut off in the detailed routing of the final top's third ECO round
+(at 19:37, 30% of its first pass), before its final database: the final top has no sign-off run, no flat timing and no scan
 shift on its data.
 

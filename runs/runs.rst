@@ -245,7 +245,7 @@ without the macros.
      - ``p20_make_signoff.rst``
    * - P20
      - ``imsic_top`` (final revision)
-     - detailed route (0 markers); cut off in the ECO rounds
+     - detailed route (0 markers), ECO rounds 1 and 2 routed (0 markers); cut off in round 3
      - +8.3 after the Vt swaps (flow, SS)
      - 0
      - −6.9 before hold repair (flow, FF)
