@@ -144,7 +144,8 @@ Open:
   the final top could run alone. From an empty build folder `make signoff`
   needs, on this machine, about 1 h 20 for the partitions (beside CI), over
   2 h for the two tops side by side and about 1 h for their sign-off runs.
-- The final partition's surviving mutant (above) has no test of its own.
+- The final partition's surviving mutant (above) has no test of its own;
+  it is argued, not proved, to change no port.
 - CI takes 65 minutes with 4 threads on a busy machine (the top's mutants
   lane, 41 minutes, is the longest); it has not been brought to about 20.
 - The top's sign-off configuration times the partitions by their views,
@@ -182,10 +183,18 @@ reloads every file, and a sweep condition on hart requests that cannot wait
 during the sweep. The reset-time reload (bank `changed_valid`, at the top's
 draw) was reasoned about, not shown by a test. Its eight runs take about
 32 s together. The final partition's survivor (P17 and P20: the clock at
-pin CLK of hart 6's holdoff-timer clock gate, `u_moderation.u_holdoff_gate`,
-inverted) is not caught by the bench and has no test of its own yet; that
-a port cannot show it has not been shown, so it stands as a weakness of the
-final revision's bench.
+pin CLK of the clock gate of hart 6's HOLDOFF register,
+`u_moderation.u_holdoff_gate`, inverted) is not caught by the bench and has
+no test of its own. Read from the RTL, and not shown by a test or a proof
+(the tool's proof did not decide it), it changes nothing that a port can
+show in cycle-based simulation: the gate opens only in reset and in the
+cycle after a HOLDOFF write is served (the staged load), and inverted it
+makes the register take the same staged value half a cycle early, at the
+falling edge of that cycle. Only two things read HOLDOFF, and neither in
+that cycle: the control port takes a request at most every other cycle, so
+a read is served two cycles after the write at the earliest, and a claim in
+the load cycle finds the timer cleared by the write, not loaded. It stands
+as a weakness of the final revision's bench: by this argument no test can kill it.
 
 ## Tools
 
