@@ -253,3 +253,43 @@ without the macros.
      - 0 (router)
      - not recorded
      - ``p20_make_signoff.rst``
+   * - P21
+     - ``imsic_cluster`` (base)
+     - GDS, full sign-off run and release run, from ``make signoff`` in P20's clone (stages up to date)
+     - +14.6
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0 (router and deck)
+     - 4,623
+     - ``p21_make_signoff.rst``
+   * - P21
+     - ``imsic_cluster`` (final revision)
+     - GDS, full sign-off run and release run, from ``make signoff`` in P20's clone (stages up to date)
+     - +11.2
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 (router and deck)
+     - 5,045
+     - ``p21_make_signoff.rst``
+   * - P21
+     - ``imsic_top`` (base)
+     - detailed route (0 markers, 102 min); stopped in its first ECO round
+     - +27.4 before the ECO rounds (flow, SS)
+     - 0
+     - −37.3 before hold repair (flow, FF)
+     - 0
+     - 0 (router)
+     - not recorded
+     - ``p21_make_signoff.rst``
+   * - P21
+     - ``imsic_top`` (final revision)
+     - GDS; sign-off run of every check but ``frozen``: FAIL ``electrical`` (slew at SS)
+     - +11.4
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0 (router); deck running at the time of writing
+     - not recorded
+     - ``p21_make_signoff.rst``

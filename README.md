@@ -30,10 +30,10 @@ own checks on the same data; records in `runs/`:
 
 | run | level, revision | flow commit | verdict |
 |---|---|---|---|
-| P16, P20 | partition, base | `61b88d5`, `ebecdf9` | **SIGNOFF PASS**, 28 checks; P20 equal to P16 in every recorded figure |
-| P17, P20 | partition, final | `61b88d5`, `ebecdf9` | **SIGNOFF PASS**, 29 checks (with the `[frozen]` table); P20 equal to P17 |
+| P16, P20, P21 | partition, base | `61b88d5`, `ebecdf9`, `41bf72c` | **SIGNOFF PASS**, 28 checks; P20 and P21 equal to P16 in every recorded figure; release run PASS (P20, P21) |
+| P17, P20, P21 | partition, final | `61b88d5`, `ebecdf9`, `41bf72c` | **SIGNOFF PASS**, 29 checks (with the `[frozen]` table); P20 and P21 equal to P17; release run PASS (P20, P21) |
 | P18 | top, base (on P16's views) | `61b88d5` | **SIGNOFF PASS**, 29 checks (`levels` among them) |
-| P20 | top, final (on P17's views) | `ebecdf9` | routed with no marker; cut off in its ECO rounds; no sign-off run |
+| P21 | top, final (on P17's views) | `41bf72c` | routed through its ECO rounds to a final database and GDS; a run of every check but `[frozen]`: **FAIL** `electrical` (2 pins' slew at SS); flat timing's clock balance missed at TT and FF; **not signed off** |
 
 P16 to P18 were built with the make targets of commit `61b88d5`, stage by
 stage in the build folder (a stage runs again only when its inputs' content
@@ -43,7 +43,13 @@ partitions from RTL and signed them off with every figure equal to P16's
 and P17's, and was cut off in the tops (below), so it is not yet the one
 complete `make signoff` that sign-off asks for. Its third invocation, at
 commit `ebecdf9`, reused the partition stages of the second one (same
-inputs, after a fix to `scripts/signoff_all.sh` only).
+inputs, after a fix to `scripts/signoff_all.sh` only). P21
+(`runs/p21_make_signoff.rst`) is `SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1 make
+signoff` again in P20's clone at commit `41bf72c`, with P20's build folder
+kept (so again not from an empty folder): both partitions signed off and
+passed their release runs with the same figures, and the final top reached
+its first final database; the base top was stopped in its ECO rounds, so
+that invocation ran neither top's sign-off (`make signoff` exit 1).
 
 - Partition, base (P16, P20): every check passes; setup +14.6 ps at SS,
   hold +11.4 ps at FF, clock slew 23.8 ps at TT, port skew 18.9 ps at SS.
@@ -61,20 +67,30 @@ inputs, after a fix to `scripts/signoff_all.sh` only).
   chain); the four-state check of both revisions; the figures (channels
   9.72 um, aspect 1.60, SLVT 0.4% and 0.7%, utilization 52.47%). All ran
   in one `scripts/signoff_all.sh` for the top after the partition's run.
-- Top, final (P20): detailed routing with no marker; Vt swaps (33 cells to
-  SLVT) brought the flow's setup at SS from −78.5 ps after routing to
-  +8.3 ps; P20 was cut off in the ECO rounds, before a final database.
+- Top, final (P21): routed with no marker through its three ECO rounds to a
+  final database and GDS. A `signoff` run of every check but `[frozen]`
+  (which needs the base top's final database, not rebuilt in P21) passes
+  all but `electrical`: two pins' slew at SS, 400.7 and 408.1 ps against
+  320, behind a weak hold-buffer cell (`HB1xp67`) that the last ECO
+  round's slew repair inserted while it judged new nets without their wire
+  (no parasitics for them in the SPEF that the round reads). Timing is met:
+  setup +11.4 ps at SS, hold +7.2 ps at FF. Own checks: flat timing meets
+  setup and hold in both modes at all corners (+11.0 ps, +6.3 ps), but the
+  clock balance across the boundary is 15.8 / 30.7 / 36.5 ps at SS / TT /
+  FF against 30 (the first ECO round balances at SS alone); scan shift
+  through all 28 chains, the four-state check and the partition's figures
+  pass.
 
 The base revision is signed off at both levels, with flat timing met, by
 runs built stage by stage (P16, P18), not by one `make signoff`. The final
-revision is signed off at the partition only; its top has no full sign-off
-run, so the design as a whole is **not signed off** in the final revision,
-and no release is made.
+revision is signed off at the partition only; its top fails `electrical`
+and the own clock-balance check (P21), so the design as a whole is **not
+signed off** in the final revision, and no release is made.
 
 | target | specification | base revision | final revision | run |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1176 ps | partition +14.6 ps setup; top +12.9 ps; flat +12.9 ps (own check) | partition +11.2 ps | P16, P18, P17 |
-| hold at FF, 8 ps uncertainty | met | partition +11.4 ps; top +14.7 ps; flat +12.2 ps (own check) | partition +9.7 ps | P16, P18, P17 |
+| core clock, SS 0.63 V 100 C | 1176 ps | partition +14.6 ps setup; top +12.9 ps; flat +12.9 ps (own check) | partition +11.2 ps; top +11.4 ps (run without `[frozen]`); flat +11.0 ps (own check) | P16, P18, P17, P21 |
+| hold at FF, 8 ps uncertainty | met | partition +11.4 ps; top +14.7 ps; flat +12.2 ps (own check) | partition +9.7 ps; top +7.2 ps; flat +6.3 ps (own check) | P16, P18, P17, P21 |
 | MSI to hart line | at most 11 cycles | 10 | 10 (moderation off) | bench `+test=latency` |
 | claim to next top identity | at most 10 cycles | 5 | 5 (moderation off) | bench `+test=latency` |
 | ingress | 1 MSI a cycle | 1.000 cycles per MSI | 1.000 | bench `+test=workload` |
@@ -83,19 +99,19 @@ and no release is made.
 | top's own cells | about 15,000 | 8,713 at synthesis, 14,424 routed | not signed off | P18 |
 | SRAMs | 18 | 18 (4 x 4 partition macros, 2 top tables) | 4 in the partition | P16, P18, P17 |
 | partition utilization | 52% base, 56% final, 2 points either way | 52.47% placed | 57.57% placed, same outline | P16, P17 |
-| top outline | about 1.6:1, partitions along the north edge | 524.99 x 328.05 um (1.60:1) | same floorplan | P18 |
+| top outline | about 1.6:1, partitions along the north edge | 524.99 x 328.05 um (1.60:1) | same floorplan (read from the base top's) | P18, P21 |
 | channels between partitions | at most 10 um | 9.72 um | same floorplan | P18 |
-| SLVT share | at most 35% of cells | partition 0.7%, top 0.4% | partition 0.8% | P16, P18, P17 |
-| scan chains | 6 per partition, 4 at the top | 6 and 4, shift simulated through all 28 on the final databases | 6 per partition | P16, P18 |
+| SLVT share | at most 35% of cells | partition 0.7%, top 0.4% | partition 0.8%, top 0.6% | P16, P18, P17, P21 |
+| scan chains | 6 per partition, 4 at the top | 6 and 4, shift simulated through all 28 on the final databases | 6 and 4, shift simulated through all 28 on P21's databases | P16, P18, P21 |
 | routing | no overflow, no marker | 0 and 0 at both levels | 0 and 0 at the partition | P16, P18, P17 |
 | static IR drop | 3% per rail, partition 1%, top 2% | partition 0.44% / 0.26%, top 1.43% / 1.46% (VDD / VSS); 1.87% / 1.72% together | partition 0.51% / 0.52% | P16, P18, P17 |
 | DRC, LVS | clean | clean at both levels | clean at the partition | P16, P18, P17 |
-| slew and capacitance | Liberty's limits | met at both levels | met at the partition | P16, P18, P17 |
+| slew and capacitance | Liberty's limits | met at both levels | met at the partition; **missed at the top**: 2 pins at SS, 408.1 ps against 320 | P16, P18, P17, P21 |
 | clock slew | at most 60 ps | partition 23.8 ps, top 46.3 ps | partition 26.2 ps | P16, P18, P17 |
 | port register skew | within 5% of the period | partition 18.9 ps, top 38.4 ps at SS | partition 22.5 ps | P16, P18, P17 |
-| clock balance across the boundary | within 30 ps | 9.1 ps at SS, 18.6 at TT, 23.5 at FF (own check) | not measured | P18 |
-| gate-level simulation | every run passes | 16 of 16 at both levels | 24 of 24 at the partition | P16, P18, P17 |
-| frozen outline, pins, pin order | unchanged between revisions | reference | partition unchanged | P17 |
+| clock balance across the boundary | within 30 ps | 9.1 ps at SS, 18.6 at TT, 23.5 at FF (own check) | 15.8 ps at SS, **30.7 at TT, 36.5 at FF: missed** (own check) | P18, P21 |
+| gate-level simulation | every run passes | 16 of 16 at both levels | 24 of 24 at both levels | P16, P18, P17, P21 |
+| frozen outline, pins, pin order | unchanged between revisions | reference | partition unchanged; top not checked (the base top was not rebuilt in P21) | P17 |
 
 ## Closed and open
 
@@ -131,23 +147,34 @@ revision's floorplan by a scripted stage (`flow/scripts/floorplan_from_base.tcl`
 routed and signed off with outline, ports, pins and pin order unchanged.
 
 Open:
-- The final revision's top has no full sign-off run. In P20 it was routed
-  with no marker and cut off in its ECO rounds (`runs/p20_make_signoff.rst`). Its
-  `[frozen]` check needs the base top's final database, which P20 did not
-  reach, so it was not run.
+- The final revision's top is not signed off (P21, `runs/p21_make_signoff.rst`):
+  - `electrical` fails: two pins' slew at SS (408.1 ps against 320) behind
+    an `HB1xp67` that the last SS ECO round's `repair_design` inserted. That
+    round reads the last routing's SPEF, which has no parasitics for the
+    nets that the repair creates, and the kit has no wire load model, so it
+    judged them without their wire. Fix, not yet made: estimate the new
+    nets' parasitics in the SS rounds and keep the hold cells out of slew
+    repair.
+  - The clock balance across the boundary misses at TT (30.7 ps) and FF
+    (36.5 ps): the first ECO round balances at SS alone. Fix, not yet made:
+    judge the balance by the largest of the three corners' differences.
+  - Its `[frozen]` check needs the base top's final database, which P21 did
+    not rebuild, so it has not been run; neither have the tops' release runs.
 - One complete `make signoff` from a clean checkout has not been run. P20
-  ran both partitions through sign-off and was cut off in the tops: with
-  the tops side by side (`TOP_SCHEDULE=parallel`, chosen with a 40 GiB swap
-  file), their two detailed routings took 21 to 23 GB each and swapped;
-  the first pass took 43 minutes and the whole final top's routing 88
-  (P18's, alone, 37.6). The base top was stopped in its routing so that
-  the final top could run alone. From an empty build folder `make signoff`
-  needs, on this machine, about 1 h 20 for the partitions (beside CI), over
-  2 h for the two tops side by side and about 1 h for their sign-off runs.
+  and P21 signed off both partitions (with their release runs in P21) and
+  did not finish the tops. The cause is the tops' ECO rounds: each round's
+  detailed routing reroutes the whole top (7.4 to 7.6 CPU hours a round,
+  64 to 90 minutes, against 8.6 CPU hours for the first routing), three
+  rounds a top, and two tops side by side take 21 to 23 GB each, so they
+  swap beside the sign-off runs. P21's base top took 102 minutes to
+  route; it was stopped in its first ECO round so that the final top could
+  finish. Planned change: one detailed routing after the three repair
+  sessions of a top, not one per round.
 - The final partition's surviving mutant (above) has no test of its own;
   it is argued, not proved, to change no port.
-- CI takes 65 minutes with 4 threads on a busy machine (the top's mutants
-  lane, 41 minutes, is the longest); it has not been brought to about 20.
+- CI took 27 minutes on commit `41bf72c` (65 minutes with 4 threads on a
+  busy machine at `438ded2`, where the top's mutants lane, 41 minutes, was
+  the longest); it has not been brought to about 20.
 - The top's sign-off configuration times the partitions by their views,
   which keep the latest clock-to-output arcs, so it cannot see hold out of
   the partitions; only flat timing can, and it is part of `make signoff`.
@@ -167,10 +194,12 @@ Open:
   31 ps) that OpenSTA does not remove through the SDC's `-reference_pin`
   budgets (`doc/integration.rst`). In `func` it reads setup +12.9 ps and
   hold +38.5 ps at SS, as sign-off does.
-- No release: the final top has no sign-off, so nothing is tagged. The
-  partitions' release runs (`signoff run --release`, by hand on P20's
-  data) both end in SIGNOFF PASS (base 29 checks, final 30, the
-  `record` check among them).
+- No release: the final top is not signed off, so nothing is tagged. The
+  partitions' release runs (`signoff run --release`, by hand on P20's data
+  and within `make signoff` in P21) end in SIGNOFF PASS (base 29 checks,
+  final 30, the `record` check among them); the tops have had none.
+- Hand-off views were not rebuilt in P20 or P21: `make handoff` needs both
+  tops' final databases.
 
 The testbench catches the mutants at both levels above the bars (at the top
 29 of 30 over all modules and 19 of 20 in control logic, at the partition 30
