@@ -146,9 +146,27 @@ verdicts::
     PASS  gatesim      24 of 24 items passed, 1614 s
     PASS  rtl          6 of 6 items passed, 1649 s
     PASS  ir           2 of 2 items passed, 2107 s
+    PASS  routing      6 of 6 items passed, 2924 s
+    PASS  mutants      2 of 2 items passed, 3634 s
+    PASS  drc          3 of 3 items passed, 4588 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL imsic_top-final (not signed off): 28 passed; failed: electrical, record; not applicable: antenna, rebuilt, faults; not run: frozen
 
-Still running when this record was written (01:16): ``routing``,
-``drc``, ``mutants``, ``levels``, ``goals``, ``faults`` and ``record``.
+It took 4,590 s with 10 jobs. ``record`` errs because ``runs/signoff.csv``
+has no row for ``imsic_top-final`` yet: the top's final revision has never
+had a recorded run, and this one, with ``--only``, could not be one. Its
+figures: 8,713 cells at synthesis (the top's own logic is the base
+revision's; moderation is in the partition), 1,966.2 um2 of standard
+cells, setup +11.45 ps, hold +7.20 ps, 136.94 mW on the workload.
+
+At this draw the mutants check passes (29 of 30 over all modules, 18 of 20
+in control logic) with three survivors that have no test yet, listed in the
+README as weaknesses: ``u_cluster1.g_hart[8].u_moderation.count[3]`` stuck
+at 0, hart 6's arrival match in ``u_cluster1`` stuck at 1, and
+``u_cluster2``'s bank 0 ``active_writes`` stuck at 1 in reset.
 
 The failed check::
 

@@ -290,6 +290,6 @@ without the macros.
      - 0
      - +7.2 (FF)
      - 0
-     - 0 (router); deck running at the time of writing
-     - not recorded
+     - 0 (router and deck)
+     - 1,966
      - ``p21_make_signoff.rst``

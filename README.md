@@ -33,7 +33,7 @@ own checks on the same data; records in `runs/`:
 | P16, P20, P21 | partition, base | `61b88d5`, `ebecdf9`, `41bf72c` | **SIGNOFF PASS**, 28 checks; P20 and P21 equal to P16 in every recorded figure; release run PASS (P20, P21) |
 | P17, P20, P21 | partition, final | `61b88d5`, `ebecdf9`, `41bf72c` | **SIGNOFF PASS**, 29 checks (with the `[frozen]` table); P20 and P21 equal to P17; release run PASS (P20, P21) |
 | P18 | top, base (on P16's views) | `61b88d5` | **SIGNOFF PASS**, 29 checks (`levels` among them) |
-| P21 | top, final (on P17's views) | `41bf72c` | routed through its ECO rounds to a final database and GDS; a run of every check but `[frozen]`: **FAIL** `electrical` (2 pins' slew at SS); flat timing's clock balance missed at TT and FF; **not signed off** |
+| P21 | top, final (on P17's views) | `41bf72c` | routed through its ECO rounds to a final database and GDS; a run of every check but `[frozen]`: **SIGNOFF FAIL**, 28 passed, failed `electrical` (2 pins' slew at SS) and `record` (no recorded row yet); flat timing's clock balance missed at TT and FF; **not signed off** |
 
 P16 to P18 were built with the make targets of commit `61b88d5`, stage by
 stage in the build folder (a stage runs again only when its inputs' content
@@ -70,7 +70,7 @@ that invocation ran neither top's sign-off (`make signoff` exit 1).
 - Top, final (P21): routed with no marker through its three ECO rounds to a
   final database and GDS. A `signoff` run of every check but `[frozen]`
   (which needs the base top's final database, not rebuilt in P21) passes
-  all but `electrical`: two pins' slew at SS, 400.7 and 408.1 ps against
+  all but `record` (no recorded row of the final top yet) and `electrical`: two pins' slew at SS, 400.7 and 408.1 ps against
   320, behind a weak hold-buffer cell (`HB1xp67`) that the last ECO
   round's slew repair inserted while it judged new nets without their wire
   (no parasitics for them in the SPEF that the round reads). Timing is met:
@@ -96,19 +96,19 @@ signed off** in the final revision, and no release is made.
 | ingress | 1 MSI a cycle | 1.000 cycles per MSI | 1.000 | bench `+test=workload` |
 | partition, one MSI and one claim | every 4 cycles | 4.000 per MSI, 3.969 per claim | 4.000, 3.969 | bench `+test=workload` |
 | partition cells | about 24,000 | 25,807 at synthesis (`GUEST_FILES` = 3), 31,515 routed | 28,776 at synthesis, 34,632 routed | P16, P17 |
-| top's own cells | about 15,000 | 8,713 at synthesis, 14,424 routed | not signed off | P18 |
+| top's own cells | about 15,000 | 8,713 at synthesis, 14,424 routed | 8,713 at synthesis, 14,262 routed | P18, P21 |
 | SRAMs | 18 | 18 (4 x 4 partition macros, 2 top tables) | 4 in the partition | P16, P18, P17 |
 | partition utilization | 52% base, 56% final, 2 points either way | 52.47% placed | 57.57% placed, same outline | P16, P17 |
 | top outline | about 1.6:1, partitions along the north edge | 524.99 x 328.05 um (1.60:1) | same floorplan (read from the base top's) | P18, P21 |
 | channels between partitions | at most 10 um | 9.72 um | same floorplan | P18 |
 | SLVT share | at most 35% of cells | partition 0.7%, top 0.4% | partition 0.8%, top 0.6% | P16, P18, P17, P21 |
 | scan chains | 6 per partition, 4 at the top | 6 and 4, shift simulated through all 28 on the final databases | 6 and 4, shift simulated through all 28 on P21's databases | P16, P18, P21 |
-| routing | no overflow, no marker | 0 and 0 at both levels | 0 and 0 at the partition | P16, P18, P17 |
-| static IR drop | 3% per rail, partition 1%, top 2% | partition 0.44% / 0.26%, top 1.43% / 1.46% (VDD / VSS); 1.87% / 1.72% together | partition 0.51% / 0.52% | P16, P18, P17 |
-| DRC, LVS | clean | clean at both levels | clean at the partition | P16, P18, P17 |
+| routing | no overflow, no marker | 0 and 0 at both levels | 0 and 0 at both levels | P16, P18, P17, P21 |
+| static IR drop | 3% per rail, partition 1%, top 2% | partition 0.44% / 0.26%, top 1.43% / 1.46% (VDD / VSS); 1.87% / 1.72% together | partition 0.51% / 0.52%, top 1.44% / 1.47% | P16, P18, P17, P21 |
+| DRC, LVS | clean | clean at both levels | clean at both levels | P16, P18, P17, P21 |
 | slew and capacitance | Liberty's limits | met at both levels | met at the partition; **missed at the top**: 2 pins at SS, 408.1 ps against 320 | P16, P18, P17, P21 |
-| clock slew | at most 60 ps | partition 23.8 ps, top 46.3 ps | partition 26.2 ps | P16, P18, P17 |
-| port register skew | within 5% of the period | partition 18.9 ps, top 38.4 ps at SS | partition 22.5 ps | P16, P18, P17 |
+| clock slew | at most 60 ps | partition 23.8 ps, top 46.3 ps | partition 26.2 ps, top 47.1 ps | P16, P18, P17, P21 |
+| port register skew | within 5% of the period | partition 18.9 ps, top 38.4 ps at SS | partition 22.5 ps, top 35.8 ps at SS | P16, P18, P17, P21 |
 | clock balance across the boundary | within 30 ps | 9.1 ps at SS, 18.6 at TT, 23.5 at FF (own check) | 15.8 ps at SS, **30.7 at TT, 36.5 at FF: missed** (own check) | P18, P21 |
 | gate-level simulation | every run passes | 16 of 16 at both levels | 24 of 24 at both levels | P16, P18, P17, P21 |
 | frozen outline, pins, pin order | unchanged between revisions | reference | partition unchanged; top not checked (the base top was not rebuilt in P21) | P17 |
@@ -223,7 +223,14 @@ falling edge of that cycle. Only two things read HOLDOFF, and neither in
 that cycle: the control port takes a request at most every other cycle, so
 a read is served two cycles after the write at the earliest, and a claim in
 the load cycle finds the timer cleared by the write, not loaded. It stands
-as a weakness of the final revision's bench: by this argument no test can kill it.
+as a weakness of the final revision's bench: by this argument no test can kill it. At the final
+top (P21, default draw) the bench catches 29 of 30 over all modules and 18
+of 20 in control logic; three survivors have no test yet and stand as
+weaknesses of the final revision's bench: bit 3 of hart 8's arrival count
+in `u_cluster1` stuck at 0,
+hart 6's arrival match in `u_cluster1` stuck at 1 (an arrival for another
+hart counted for hart 6), and a bank's `active_writes` stuck at 1 in reset
+(`u_cluster2`). They were read, not analysed further.
 
 ## Tools
 
