@@ -194,6 +194,52 @@ session).
 Timing itself is met in sign-off: setup +11.4 ps at SS and hold +7.2 ps at
 FF in ``func`` (``shift``: +384.6 ps and +7.2 ps), ``slack`` 42 of 42.
 
+Before and after the moderation drop, top
+-----------------------------------------
+
+The final top's figures are from P21's run without ``[frozen]``, which is
+not a sign-off; the base top's from P18's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base revision (P18)
+     - final revision (P21)
+     - limit
+   * - utilization
+     - the specification sets none for the top (1.7% of its core is standard cells)
+     - same
+     -
+   * - cells at synthesis / routed
+     - 8,713 / 14,424
+     - 8,713 / 14,262
+     - about 15,000
+   * - setup WNS at SS (``func``)
+     - +12.9 ps
+     - +11.4 ps
+     - 0
+   * - hold WNS at FF
+     - +14.7 ps
+     - +7.2 ps
+     - 0
+   * - TNS
+     - 0
+     - 0
+     - 0
+   * - SLVT share
+     - 0.4%
+     - 0.6%
+     - 35%
+   * - static IR drop, VDD / VSS
+     - 1.43% / 1.46%
+     - 1.44% / 1.47%
+     - 2%
+   * - clock balance at SS / TT / FF (own check)
+     - 9.1 / 18.6 / 23.5 ps
+     - 15.8 / 30.7 / 36.5 ps
+     - 30 ps
+
 Own checks on the final revision's data
 ---------------------------------------
 
