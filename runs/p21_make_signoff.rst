@@ -208,7 +208,7 @@ not a sign-off; the base top's from P18's sign-off run.
      - final revision (P21)
      - limit
    * - utilization
-     - the specification sets none for the top (1.7% of its core is standard cells)
+     - the specification sets none for the top (the figures check reads 1.73% placed)
      - same
      -
    * - cells at synthesis / routed
