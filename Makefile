@@ -156,30 +156,40 @@ drt: fill
 	  $(OPENROAD) flow/scripts/detail_route.tcl
 	@cat $(RUN)/reports/7_3_drt.summary
 
-# At the top, repair rounds with incremental routing follow the swaps
-# (eco_round.tcl), setup and slew at SS, then hold at FF, because the
-# partition pins' hold is met before routing and missed after it, and two
-# MSI-input paths are out of reach of swaps. The hold buffers of the FF
-# round load nets that the SS round had sized, so a last SS round mends slew
-# and capacitance after them. A round that ends with code 3 had a pin
-# without access point, and runs again from its database with that pin's
-# net routed from scratch. The partition has no round: its hold is repaired
-# on global routes before detailed routing.
+# At the top, repair rounds follow the swaps (eco_round.tcl), setup and
+# slew at SS, then hold at FF, because the partition pins' hold is met
+# before routing and missed after it, and two MSI-input paths are out of
+# reach of swaps. The hold buffers of the FF round load nets that the SS
+# round had sized, so a last SS round mends slew and capacitance after
+# them. The first round balances the clock across the partition boundary
+# at SS, TT and FF, from the arrivals that one session a corner writes
+# first. The rounds route globally; the level is routed in detail once,
+# after them (eco_route.tcl). A routing session that ends with code 3 had a
+# pin without access point, and runs again with that pin's net routed from
+# scratch. The partition has no round: its hold is repaired on global
+# routes before detailed routing.
 ECO_ROUND_CORNERS := $(if $(filter imsic_top,$(LEVEL)),SS FF SS)
+ECO_ARRIVAL_CORNERS := $(if $(filter imsic_top,$(LEVEL)),TT FF)
 eco: drt
-	@$(STAGE) $(RUN)/8_eco.stamp $(RUN)/logs/8_eco.log $(RUN)/7_3_drt.odb flow/scripts/eco.tcl flow/scripts/eco_round.tcl flow/scripts/clock_balance.tcl $(LOAD) -- \
+	@$(STAGE) $(RUN)/8_eco.stamp $(RUN)/logs/8_eco.log $(RUN)/7_3_drt.odb flow/scripts/eco.tcl flow/scripts/eco_round.tcl \
+	  flow/scripts/eco_route.tcl flow/scripts/clock_balance.tcl $(LOAD) -- \
 	  sh -c 'from=7_3_drt; for corners in $(REPAIR_SESSIONS); do \
 	    export LIB_CORNERS="$$(echo $$corners | tr , " ")" ECO_FROM=$$from; \
 	    $(OPENROAD) flow/scripts/eco.tcl || exit 1; \
 	    ECO_PHASE=apply $(OPENROAD) flow/scripts/eco.tcl || exit 1; \
 	    from=8_eco; done; \
-	    rm -f $(RUN)/8_eco_round_*.reroute; \
+	    unset LIB_CORNERS ECO_FROM; \
+	    rm -f $(RUN)/8_eco_arrivals_*.tcl $(RUN)/8_eco_route.reroute; \
+	    for corner in $(ECO_ARRIVAL_CORNERS); do \
+	      ECO_PHASE=arrivals ECO_ROUND_CORNER=$$corner $(OPENROAD) flow/scripts/eco_round.tcl || exit 1; done; \
 	    round=1; for corner in $(ECO_ROUND_CORNERS); do \
-	      for attempt in 1 2 3; do \
-	        ECO_ROUND=$$round ECO_ROUND_CORNER=$$corner $(OPENROAD) flow/scripts/eco_round.tcl; status=$$?; \
-	        [ $$status -eq 3 ] || break; done; \
-	      [ $$status -eq 0 ] || exit 1; \
-	      round=$$((round + 1)); done'
+	      ECO_ROUND=$$round ECO_ROUND_CORNER=$$corner $(OPENROAD) flow/scripts/eco_round.tcl || exit 1; \
+	      round=$$((round + 1)); done; \
+	    [ -n "$(ECO_ROUND_CORNERS)" ] || exit 0; \
+	    for attempt in 1 2 3; do \
+	      LIB_CORNERS="SS FF" $(OPENROAD) flow/scripts/eco_route.tcl; status=$$?; \
+	      [ $$status -eq 3 ] || break; done; \
+	    exit $$status'
 	@cat $(RUN)/reports/8_eco.summary
 
 # Final database and DEF, parasitics and timing at every corner

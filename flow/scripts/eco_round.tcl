@@ -1,7 +1,8 @@
-# Repair rounds on the routed level, after the Vt swaps of eco.tcl, with
-# incremental global and detailed routing, one corner a session
-# (ECO_ROUND_CORNER, the round's number in ECO_ROUND): SS mends slew and
-# setup by sizing and buffering, FF mends hold with hold buffers.
+# Repair rounds on the routed level, after the Vt swaps of eco.tcl, one
+# corner a session (ECO_ROUND_CORNER, the round's number in ECO_ROUND): SS
+# mends slew and setup by sizing and buffering, FF mends hold with hold
+# buffers. A round routes what it changed globally and places it;
+# eco_route.tcl routes the level in detail once, after the last round.
 #
 # The top's hold into the partition pins was met at the clock-tree stage
 # and missed by up to 4.3 ps once routed and extracted (three hart request
@@ -12,31 +13,106 @@
 # sign-off does not see. The hold buffers of an FF round load nets that the
 # SS round before it had sized (a wire buffer then broke the slew and
 # capacitance limits at SS), so a top ends on another SS round.
+#
+# Until P21 each round routed the level in detail, and each of those
+# routings rerouted the whole top: 64 to 90 minutes and 7.5 CPU hours a
+# round beside the other top, three rounds a top.
+#
+# Parasitics: every round reads the extraction of the routed level
+# (8_eco.spef, which eco.tcl writes after its swaps). A net that an earlier
+# round split keeps the extracted wire of its old route, and a net that a
+# round made has none; P21's three rounds inserted 67 buffers into the top.
+# Estimates do not stand in: on P21's final top, global-route estimates put
+# the top registers' mean clock arrival 68 ps later than extraction at SS
+# and setup 28 ps worse, and once a session has estimated parasitics on a
+# database read from disk, buffer insertion stops (EST-0104, placement
+# estimates too). A new net judged without wire let P21's last SS round
+# insert an HB1xp67 as a wire buffer that drove 86 um, and a register input
+# behind it reached 408 ps of slew at SS (limit 320), so the SS rounds leave
+# the weak cells out of repair.
+#
+# ECO_PHASE=arrivals writes the clock arrivals of one corner for the first
+# round's clock balance (8_eco_arrivals_CORNER.tcl) and changes nothing.
 
 set ::env(SDC_MODE) func
 set round_corner $::env(ECO_ROUND_CORNER)
-set round_name 8_eco_round_$::env(ECO_ROUND)_$round_corner
+set phase round
+if {[info exists ::env(ECO_PHASE)]} {
+  set phase $::env(ECO_PHASE)
+}
+if {$phase eq "arrivals"} {
+  set round_name 8_eco_arrivals_$round_corner
+} else {
+  set round_name 8_eco_round_$::env(ECO_ROUND)_$round_corner
+}
 set ::env(LIB_CORNER) $round_corner
 unset -nocomplain ::env(LIB_CORNERS)
 source $::env(FLOW_SCRIPTS)/load.tcl
 read_db $run_dir/8_eco.odb
 source $platform_dir/setRC.tcl
-# The parasitics that the last ECO session extracted from this database,
-# read ahead of the SDC: the port budgets count from the registers' mean
-# clock arrival, which the SDC measures as it is read. Read the other way
-# round, the mean came out 17 ps early at FF and the partition pins' hold
-# 17 ps worse than sign-off's (-21.6 against -4.3 ps).
+set block [ord::get_db_block]
+
+# The parasitics go in ahead of the SDC: the port budgets count from the
+# registers' mean clock arrival, which the SDC measures as it is read. Read
+# the other way round, the mean came out 17 ps early at FF and the partition
+# pins' hold 17 ps worse than sign-off's (-21.6 against -4.3 ps).
 read_spef $run_dir/8_eco.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+
+# Clock balance across corners
+# The step of the balance is a BUFx12, measured at each corner on the pads
+# and root delay buffers that the clock-tree stage placed.
+proc balance_step {} {
+  set delays {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match BUFx12_* [[$inst getMaster] getName]]
+        || !([string match clkbuf_partition_pad_* $name] || [string match clkbuf_top_delay_* $name])} {
+      continue
+    }
+    set pin_name [string map {\\ {}} $name]
+    lappend delays [expr {[rise_arrival [get_pins $pin_name/Y]] - [rise_arrival [get_pins $pin_name/A]]}]
+  }
+  if {![llength $delays]} {
+    error "balance: no pad or root delay buffer to measure a step on"
+  }
+  return [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+}
+
+# Mean arrival at one partition's flops at the session's corner: its clock
+# pin plus the mean arrival at its registers from the view of that corner
+proc corner_partition_arrival {inst corner} {
+  set lib $::env(PARTITION_VIEWS)/[[$inst getMaster] getName]_$corner.lib
+  return [expr {[rise_arrival [get_pins [$inst getName]/clk]] + [view_register_arrival $lib]}]
+}
+
+# The arrivals that the balance weighs at one corner
+proc corner_arrivals {lib_corner} {
+  set corner [dict get {SS slow TT typical FF fast} $lib_corner]
+  set arrivals [dict create top [mean_register_arrival] step [balance_step]]
+  foreach inst [partition_instances] {
+    dict set arrivals partition [$inst getName] [corner_partition_arrival $inst $corner]
+  }
+  return $arrivals
+}
+
+if {$phase eq "arrivals"} {
+  set measured [corner_arrivals $round_corner]
+  set channel [open $run_dir/$round_name.tcl w]
+  puts $channel [list set arrivals($round_corner) $measured]
+  close $channel
+  puts "eco_round: arrivals at $round_corner: $measured"
+  exit
+}
 report_corner_timing ${round_name}_before
 
 set max_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 
 remove_fillers
-set block [ord::get_db_block]
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -46,25 +122,28 @@ global_route -start_incremental
 # Clock balance, on extracted parasitics
 # On P12's routed database, placement parasitics read the top's tree 65 ps
 # later than extraction did, and global-route parasitics 43 ps, so the
-# balance is set here, in the first round, with a BUFx12 (23 ps at SS) as
-# its step:
+# balance is set here, in the first round, with a BUFx12 as its step:
 # - Port registers: a register on a port path that is clocked more than
 #   0.75 of the port skew limit before its clock's mean gets its clock
 #   driver delayed. P14 clocked two notice-queue port registers 65.1 ps
 #   before the mean (limit 58.8), on a leaf beside its branch buffer.
 # - The top's own tree: buffers at its root, added or taken out, bring the
-#   top's registers to the partitions' mean.
+#   top's registers to the partitions' flops.
 # - Each partition: pads at its clock pin, added or taken out, bring its
-#   flops to the top's registers. P14's partitions' flops came out 36 ps
-#   apart at SS, where the balance allows 30.
-# All of them are judged on this session's arrivals: a buffer shifts all
-# that lie behind it alike.
+#   flops to the top's registers.
+# The port registers are judged at SS. The root buffers and pads are chosen
+# at once for SS, TT and FF, from this session's arrivals and those that
+# the arrivals sessions wrote: P21's first round balanced at SS alone, and
+# the flat timing of its final top found the partitions' flops 15.8 ps from
+# the top's at SS, but 30.7 at TT and 36.5 at FF (limit 30), since the
+# partitions' clock feeds do not scale alike across corners (the latest
+# partition's flops 25.8 ps after the earliest at SS, 41.3 at FF).
 if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
-  source $::env(FLOW_SCRIPTS)/clock_balance.tcl
-  set step 23.0
   set dbu [$block getDbUnitsPerMicron]
   set period [expr {[get_property [get_clocks clk] period]}]
   set early_limit [expr {0.75 * 0.05 * $period}]
+  set step [balance_step]
+  set top_before [mean_register_arrival]
 
   # Port registers, by the clock driver that they share: a driver is
   # delayed by as many steps as its earliest port register needs, and no
@@ -120,13 +199,102 @@ if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
       $key $needed $earliest_name [expr {-$earliest}]]
   }
 
-  # The top's own tree against the partitions' mean
-  set top [mean_register_arrival]
+  # Arrivals at each corner. The port delays just made move the top's mean
+  # at SS; at TT and FF, which the arrivals sessions measured before them,
+  # the mean moves by the same share of a step.
+  set arrivals(SS) [corner_arrivals SS]
+  set port_shift [expr {([dict get $arrivals(SS) top] - $top_before) / $step}]
+  set corners {SS}
+  foreach corner {TT FF} {
+    set file $run_dir/8_eco_arrivals_$corner.tcl
+    if {![file exists $file]} {
+      error "balance: no arrivals of $corner in $file"
+    }
+    source $file
+    dict set arrivals($corner) top \
+      [expr {[dict get $arrivals($corner) top] + $port_shift * [dict get $arrivals($corner) step]}]
+    lappend corners $corner
+  }
   set partitions [partition_instances]
-  set arrivals [lmap inst $partitions {partition_flop_arrival $inst}]
-  set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $top}]
-  set buffers [expr {round($late / $step)}]
-  puts [format "balance: partitions' flops %.1f ps after the top's registers, %+d root buffers" $late $buffers]
+  foreach corner $corners {
+    puts [format "balance: %s step %.1f ps, top %.1f ps, partitions %s" $corner [dict get $arrivals($corner) step] \
+      [dict get $arrivals($corner) top] [join [lmap inst $partitions {format "%s %.1f" [$inst getName] \
+        [dict get $arrivals($corner) partition [$inst getName]]}] ", "]]
+  }
+
+  # Buffers that can come out: the root's delay buffers, and each
+  # partition's pads, each alone on its net
+  set root_removable 0
+  set net [[$block findBTerm clk] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match clkbuf_top_delay_* [[$iterm getInst] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    incr root_removable
+    set net $next
+  }
+  set pads_removable {}
+  foreach inst $partitions {
+    set count 0
+    set pin_net [[$inst findITerm clk] getNet]
+    while {1} {
+      set buffer ""
+      foreach iterm [$pin_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set buffer [$iterm getInst]
+        }
+      }
+      if {$buffer eq "" || ![string match clkbuf_partition_pad_* [$buffer getName]]
+          || [llength [$pin_net getITerms]] != 2} {
+        break
+      }
+      incr count
+      set pin_net [[$buffer findITerm A] getNet]
+    }
+    dict set pads_removable [$inst getName] $count
+  }
+
+  # The root buffers and each partition's pads that bring the widest gap
+  # between a partition's flops and the top's registers, over the three
+  # corners, to its least; ties go to fewer buffers changed.
+  set best ""
+  for {set root [expr {-$root_removable}]} {$root <= 4} {incr root} {
+    set worst 0.0
+    set choice {}
+    foreach inst $partitions {
+      set name [$inst getName]
+      set pick ""
+      for {set pads [expr {-[dict get $pads_removable $name]}]} {$pads <= 8} {incr pads} {
+        set gap 0.0
+        foreach corner $corners {
+          set s [dict get $arrivals($corner) step]
+          set gap [expr {max($gap, abs([dict get $arrivals($corner) partition $name] + $pads * $s
+            - [dict get $arrivals($corner) top] - $root * $s))}]
+        }
+        if {$pick eq "" || $gap < [lindex $pick 1] - 0.05
+            || (abs($gap - [lindex $pick 1]) <= 0.05 && abs($pads) < abs([lindex $pick 0]))} {
+          set pick [list $pads $gap]
+        }
+      }
+      dict set choice $name [lindex $pick 0]
+      set worst [expr {max($worst, [lindex $pick 1])}]
+    }
+    set changes [expr {abs($root) + [tcl::mathop::+ {*}[lmap {name pads} $choice {expr {abs($pads)}}]]}]
+    if {$best eq "" || $worst < [lindex $best 1] - 0.05
+        || (abs($worst - [lindex $best 1]) <= 0.05 && $changes < [lindex $best 3])} {
+      set best [list $root $worst $choice $changes]
+    }
+  }
+  lassign $best buffers worst pad_choice
+  puts [format "balance: %+d root buffers, pads %s: widest gap over SS, TT and FF %.1f ps" $buffers \
+    $pad_choice $worst]
+
   for {set added 0} {$added < $buffers} {incr added} {
     set root [top_tree_root_net]
     set loads {}
@@ -168,11 +336,9 @@ if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $root
   }
-  set top [expr {$top + $buffers * $step}]
 
-  # Each partition against the top's registers
-  foreach inst $partitions arrival $arrivals {
-    set pads [expr {round(($top - $arrival) / $step)}]
+  foreach inst $partitions {
+    set pads [dict get $pad_choice [$inst getName]]
     set clock_iterm [$inst findITerm clk]
     for {set added 0} {$added < $pads} {incr added} {
       lassign [lrange [$clock_iterm getAvgXY] 1 2] x y
@@ -190,8 +356,7 @@ if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
       }
       if {$buffer eq "" || ![string match clkbuf_partition_pad_* [$buffer getName]]
           || [llength [$pin_net getITerms]] != 2} {
-        puts "balance: no pad left at [$inst getName]/clk to take out"
-        break
+        error "balance: no pad left at [$inst getName]/clk to take out"
       }
       set input [[$buffer findITerm A] getNet]
       $clock_iterm disconnect
@@ -203,12 +368,16 @@ if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $pin_net
     }
-    puts [format "balance: %s flops at %.1f ps against the top's %.1f ps, %+d pads" \
-      [$inst getName] $arrival $top $pads]
   }
+  set after [corner_arrivals SS]
+  puts [format "balance: at SS now, top %.1f ps, partitions %s" [dict get $after top] \
+    [join [lmap inst $partitions {format "%s %.1f" [$inst getName] [dict get $after partition [$inst getName]]}] ", "]]
 }
 
 if {$round_corner eq "SS"} {
+  # Weak cells, which synthesis leaves out too, are not a repair at SS: the
+  # wire buffer that broke P21's slew limit was an HB1xp67.
+  set_dont_use [get_lib_cells {*/*x1p*_ASAP7_* */*xp*_ASAP7_*}]
   # scan_en is constant in func, where repair would leave its tree alone,
   # so it switches for the electrical repair only.
   unset_case_analysis [get_ports scan_en]
@@ -256,78 +425,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-# Nets whose pin the router found without an access point in an earlier
-# attempt of this round are routed again from scratch.
-set reroute_file $run_dir/${round_name}.reroute
-if {[file exists $reroute_file]} {
-  set channel [open $reroute_file]
-  foreach net_name [split [string trim [read $channel]] "\n"] {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} {
-      error "eco_round: no net $net_name to route again"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco_round: routing $net_name again from scratch"
-  }
-  close $channel
-}
 global_route -end_incremental
-estimate_parasitics -global_routing
-report_corner_timing ${round_name}_grt
 
-# The router can stop on a pin of an untouched net that it finds without
-# an access point (DRT-1231 on a scan input or scan enable, nowhere near the
-# new cells). Routing that net again in the same session turned into a full
-# reroute that kept 31 shorts (P11, P14), so the net is written down and the
-# session ends with code 3, and the stage runs the round again from its
-# database, with that net's wires destroyed before routing.
-if {[catch {detailed_route -output_drc $run_dir/reports/${round_name}.drc.rpt -verbose 1} message]} {
-  # The error carries only its code, and the pin stands in the stage's log.
-  set found ""
-  if {[info exists ::env(STAGE_LOG)] && [file readable $::env(STAGE_LOG)]} {
-    set channel [open $::env(STAGE_LOG)]
-    set found [lrange [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} [read $channel]] end-2 end]
-    close $channel
-  }
-  if {[llength $found] != 3} {
-    error $message
-  }
-  lassign $found -> inst_name pin_name
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  set channel [open $reroute_file a]
-  puts $channel [$net getName]
-  close $channel
-  puts "eco_round: $inst_name/$pin_name had no access point; [$net getName] goes to $reroute_file"
-  exit 3
-}
-
-set fillers {}
-foreach vt {L SL} {
-  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
-    lappend fillers ${size}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-check_placement -verbose
-
-# The router's own markers, none allowed
-set markers 0
-if {[file exists $run_dir/reports/${round_name}.drc.rpt]} {
-  set channel [open $run_dir/reports/${round_name}.drc.rpt]
-  foreach line [split [read $channel] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $channel
-}
-puts "eco_round $::env(ECO_ROUND) $round_corner: $markers router markers"
-if {$markers > 0} {
-  error "the $round_corner round's detailed route left $markers markers"
-}
 check_slvt_share
 write_stage 8_eco
-# The next session's parasitics, from this database as written
-extract_routed_parasitics $run_dir/8_eco.spef
