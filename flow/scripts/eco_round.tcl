@@ -143,7 +143,8 @@ if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
   set period [expr {[get_property [get_clocks clk] period]}]
   set early_limit [expr {0.75 * 0.05 * $period}]
   set step [balance_step]
-  set top_before [mean_register_arrival]
+  set start(SS) [corner_arrivals SS]
+  set top_before [dict get $start(SS) top]
 
   # Port registers, by the clock driver that they share: a driver is
   # delayed by as many steps as its earliest port register needs, and no
@@ -199,48 +200,25 @@ if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
       $key $needed $earliest_name [expr {-$earliest}]]
   }
 
-  # Arrivals at each corner. The port delays just made move the top's mean
-  # at SS; at TT and FF, which the arrivals sessions measured before them,
-  # the mean moves by the same share of a step.
-  set arrivals(SS) [corner_arrivals SS]
-  set port_shift [expr {([dict get $arrivals(SS) top] - $top_before) / $step}]
-  set corners {SS}
-  foreach corner {TT FF} {
-    set file $run_dir/8_eco_arrivals_$corner.tcl
-    if {![file exists $file]} {
-      error "balance: no arrivals of $corner in $file"
-    }
-    source $file
-    dict set arrivals($corner) top \
-      [expr {[dict get $arrivals($corner) top] + $port_shift * [dict get $arrivals($corner) step]}]
-    lappend corners $corner
-  }
-  set partitions [partition_instances]
-  foreach corner $corners {
-    puts [format "balance: %s step %.1f ps, top %.1f ps, partitions %s" $corner [dict get $arrivals($corner) step] \
-      [dict get $arrivals($corner) top] [join [lmap inst $partitions {format "%s %.1f" [$inst getName] \
-        [dict get $arrivals($corner) partition [$inst getName]]}] ", "]]
-  }
-
-  # Buffers that can come out: the root's delay buffers, and each
-  # partition's pads, each alone on its net
-  set root_removable 0
-  set net [[$block findBTerm clk] getNet]
-  while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match clkbuf_top_delay_* [[$iterm getInst] getName]]} {
-        set next [[[$iterm getInst] findITerm Y] getNet]
+  # Root delay buffers and partition pads in place
+  proc root_delays {block} {
+    set count 0
+    set net [[$block findBTerm clk] getNet]
+    while {1} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match clkbuf_top_delay_* [[$iterm getInst] getName]]} {
+          set next [[[$iterm getInst] findITerm Y] getNet]
+        }
       }
+      if {$next eq ""} {
+        return $count
+      }
+      incr count
+      set net $next
     }
-    if {$next eq ""} {
-      break
-    }
-    incr root_removable
-    set net $next
   }
-  set pads_removable {}
-  foreach inst $partitions {
+  proc partition_pads {inst} {
     set count 0
     set pin_net [[$inst findITerm clk] getNet]
     while {1} {
@@ -252,101 +230,72 @@ if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
       }
       if {$buffer eq "" || ![string match clkbuf_partition_pad_* [$buffer getName]]
           || [llength [$pin_net getITerms]] != 2} {
-        break
+        return $count
       }
       incr count
       set pin_net [[$buffer findITerm A] getNet]
     }
-    dict set pads_removable [$inst getName] $count
   }
 
-  # The root buffers and each partition's pads that bring the widest gap
-  # between a partition's flops and the top's registers, over the three
-  # corners, to its least; ties go to fewer buffers changed.
-  set best ""
-  for {set root [expr {-$root_removable}]} {$root <= 4} {incr root} {
-    set worst 0.0
-    set choice {}
-    foreach inst $partitions {
-      set name [$inst getName]
-      set pick ""
-      for {set pads [expr {-[dict get $pads_removable $name]}]} {$pads <= 8} {incr pads} {
-        set gap 0.0
-        foreach corner $corners {
-          set s [dict get $arrivals($corner) step]
-          set gap [expr {max($gap, abs([dict get $arrivals($corner) partition $name] + $pads * $s
-            - [dict get $arrivals($corner) top] - $root * $s))}]
-        }
-        if {$pick eq "" || $gap < [lindex $pick 1] - 0.05
-            || (abs($gap - [lindex $pick 1]) <= 0.05 && abs($pads) < abs([lindex $pick 0]))} {
-          set pick [list $pads $gap]
+  # Root buffers: a positive count goes in, a negative one comes out by
+  # joining the last buffer's loads to its input net.
+  set inserted 0
+  proc change_root {block count} {
+    global dbu inserted
+    for {set added 0} {$added < $count} {incr added} {
+      set root [top_tree_root_net]
+      set loads {}
+      foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        } elseif {[$iterm isOutputSignal]} {
+          lassign [lrange [$iterm getAvgXY] 1 2] x y
         }
       }
-      dict set choice $name [lindex $pick 0]
-      set worst [expr {max($worst, [lindex $pick 1])}]
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2.0}]] \
+        -buffer_name clkbuf_top_delay_eco_$inserted -net_name clknet_top_delay_eco_$inserted
+      incr inserted
     }
-    set changes [expr {abs($root) + [tcl::mathop::+ {*}[lmap {name pads} $choice {expr {abs($pads)}}]]}]
-    if {$best eq "" || $worst < [lindex $best 1] - 0.05
-        || (abs($worst - [lindex $best 1]) <= 0.05 && $changes < [lindex $best 3])} {
-      set best [list $root $worst $choice $changes]
-    }
-  }
-  lassign $best buffers worst pad_choice
-  puts [format "balance: %+d root buffers, pads %s: widest gap over SS, TT and FF %.1f ps" $buffers \
-    $pad_choice $worst]
-
-  for {set added 0} {$added < $buffers} {incr added} {
-    set root [top_tree_root_net]
-    set loads {}
-    foreach iterm [$root getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-      } elseif {[$iterm isOutputSignal]} {
-        lassign [lrange [$iterm getAvgXY] 1 2] x y
+    for {set removed 0} {$removed < -$count} {incr removed} {
+      set root [top_tree_root_net]
+      set buffer ""
+      foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set buffer [$iterm getInst]
+        }
       }
-    }
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2.0}]] \
-      -buffer_name clkbuf_top_delay_eco_$added -net_name clknet_top_delay_eco_$added
-  }
-  # A buffer comes out of the delay by joining its output's loads to its
-  # input net.
-  for {set removed 0} {$removed < -$buffers} {incr removed} {
-    set root [top_tree_root_net]
-    set buffer ""
-    foreach iterm [$root getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set buffer [$iterm getInst]
+      if {$buffer eq "" || ![string match clkbuf_top_delay_* [$buffer getName]]} {
+        error "balance: no delay buffer left at the root of the top's tree"
       }
-    }
-    if {$buffer eq "" || ![string match clkbuf_top_delay_* [$buffer getName]]} {
-      error "balance: no delay buffer left at the root of the top's tree"
-    }
-    set input [[$buffer findITerm A] getNet]
-    foreach iterm [$root getITerms] {
-      if {[$iterm getInst] ne $buffer} {
-        $iterm disconnect
-        $iterm connect $input
+      set input [[$buffer findITerm A] getNet]
+      foreach iterm [$root getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+          $iterm disconnect
+          $iterm connect $input
+        }
       }
+      if {[$input getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input getWire]
+      }
+      puts "balance: [$buffer getName] taken out of the root delay"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $root
     }
-    if {[$input getWire] ne "NULL"} {
-      odb::dbWire_destroy [$input getWire]
-    }
-    puts "balance: [$buffer getName] taken out of the root delay"
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $root
   }
 
-  foreach inst $partitions {
-    set pads [dict get $pad_choice [$inst getName]]
+  # Pads at a partition's clock pin, in or out alike
+  proc change_pads {inst count} {
+    global dbu inserted
     set clock_iterm [$inst findITerm clk]
-    for {set added 0} {$added < $pads} {incr added} {
+    for {set added 0} {$added < $count} {incr added} {
       lassign [lrange [$clock_iterm getAvgXY] 1 2] x y
       insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list [get_pins [$inst getName]/clk]] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 3.0}]] \
-        -buffer_name clkbuf_partition_pad_eco_[$inst getName] -net_name clknet_partition_pad_eco_[$inst getName]
+        -buffer_name clkbuf_partition_pad_eco_$inserted -net_name clknet_partition_pad_eco_$inserted
+      incr inserted
     }
-    for {set removed 0} {$removed < -$pads} {incr removed} {
+    for {set removed 0} {$removed < -$count} {incr removed} {
       set pin_net [$clock_iterm getNet]
       set buffer ""
       foreach iterm [$pin_net getITerms] {
@@ -369,9 +318,144 @@ if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
       odb::dbNet_destroy $pin_net
     }
   }
+
+  # Every partition's clock pin gets a pad beside it. The partition's view
+  # gives its flops one arrival from the pin whatever the edge there, and
+  # flat timing of P21's final top found that a pin fed straight from a tree
+  # buffer over a long wire (u_cluster3: 41.8 ps of slew at the driver at
+  # SS, against 23.6 at the pads) had its flops 250 ps after the driver's
+  # output, where the padded partitions had theirs 213 to 214 ps after
+  # their pads' outputs.
+  set partitions [partition_instances]
+  foreach inst $partitions {
+    if {[partition_pads $inst] == 0} {
+      change_pads $inst 1
+      puts "balance: [$inst getName]/clk had no pad, one added"
+    }
+  }
+
+  # TT and FF are the arrivals sessions' figures, from before this round,
+  # moved by what this session moves at SS, scaled by the ratio of the
+  # BUFx12 delays at the two corners.
+  foreach corner {TT FF} {
+    set file $run_dir/8_eco_arrivals_$corner.tcl
+    if {![file exists $file]} {
+      error "balance: no arrivals of $corner in $file"
+    }
+    source $file
+    set start($corner) $arrivals($corner)
+  }
+  set corners {SS TT FF}
+  proc predicted {corner} {
+    global start step top_before partitions
+    set now [corner_arrivals SS]
+    set scale [expr {[dict get $start($corner) step] / $step}]
+    set result [dict create top [expr {[dict get $start($corner) top] + $scale * ([dict get $now top] - $top_before)}]]
+    foreach inst $partitions {
+      set name [$inst getName]
+      set shift [expr {[dict get $now partition $name] - [dict get $start(SS) partition $name]}]
+      dict set result partition $name [expr {[dict get $start($corner) partition $name] + $scale * $shift}]
+    }
+    return $result
+  }
+
+  # Steps at SS, each from a trial buffer that stays: a root buffer
+  # relieves the driver ahead of it, and added 15.8 to 17.0 ps where the
+  # BUFx12 itself takes 24.5 ps, and a pad about 21 ps.
+  set before [corner_arrivals SS]
+  change_root $block 1
   set after [corner_arrivals SS]
-  puts [format "balance: at SS now, top %.1f ps, partitions %s" [dict get $after top] \
-    [join [lmap inst $partitions {format "%s %.1f" [$inst getName] [dict get $after partition [$inst getName]]}] ", "]]
+  set root_step [expr {[dict get $after top] - [dict get $before top]}]
+  set earliest [lindex [lsort -real -index 1 [lmap inst $partitions {
+    list $inst [dict get $after partition [$inst getName]]}]] 0 0]
+  change_pads $earliest 1
+  set pad_step [expr {[dict get [corner_arrivals SS] partition [$earliest getName]]
+    - [dict get $after partition [$earliest getName]]}]
+  puts [format "balance: trial buffers at SS, root %.1f ps, pad at %s %.1f ps" $root_step [$earliest getName] $pad_step]
+
+  # Root buffers and pads, added or taken out: the fewest changes that
+  # keep every partition's flops within 20 ps of the top's registers at
+  # SS, TT and FF (10 ps under the limit for what the views do not show),
+  # else the smallest widest gap. The second pass corrects the first with
+  # the steps that its buffers really made, by one buffer each at most.
+  set target 20.0
+  proc key_less {a b} {
+    foreach x $a y $b {
+      if {$x < $y - 0.05} {
+        return 1
+      }
+      if {$x > $y + 0.05} {
+        return 0
+      }
+    }
+    return 0
+  }
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    foreach corner $corners {
+      set moved($corner) [predicted $corner]
+    }
+    set reach [expr {$pass == 1 ? 4 : 1}]
+    set best ""
+    for {set root [expr {max(-$reach, -[root_delays $block])}]} {$root <= $reach} {incr root} {
+      set worst 0.0
+      set changes [expr {abs($root)}]
+      set choice {}
+      foreach inst $partitions {
+        set name [$inst getName]
+        set pick ""
+        for {set pads [expr {max(-$reach, 1 - [partition_pads $inst])}]} {$pads <= $reach} {incr pads} {
+          set gap 0.0
+          foreach corner $corners {
+            set scale [expr {[dict get $start($corner) step] / $step}]
+            set gap [expr {max($gap, abs([dict get $moved($corner) partition $name] + $pads * $scale * $pad_step
+              - [dict get $moved($corner) top] - $root * $scale * $root_step))}]
+          }
+          set key [list [expr {$gap > $target ? $gap : 0.0}] [expr {abs($pads)}] $gap]
+          if {$pick eq "" || [key_less $key [lindex $pick 1]]} {
+            set pick [list $pads $key]
+          }
+        }
+        dict set choice $name [lindex $pick 0]
+        set worst [expr {max($worst, [lindex $pick 1 2])}]
+        incr changes [lindex $pick 1 1]
+      }
+      set key [list [expr {$worst > $target ? $worst : 0.0}] $changes $worst]
+      if {$best eq "" || [key_less $key [lindex $best 1]]} {
+        set best [list $root $key $choice]
+      }
+    }
+    lassign $best buffers key pad_choice
+    puts [format "balance: pass %d, %+d root buffers, pads %s: widest gap over SS, TT and FF %.1f ps" \
+      $pass $buffers $pad_choice [lindex $key 2]]
+
+    set before [corner_arrivals SS]
+    change_root $block $buffers
+    foreach inst $partitions {
+      change_pads $inst [dict get $pad_choice [$inst getName]]
+    }
+    set after [corner_arrivals SS]
+    if {$buffers != 0} {
+      set root_step [expr {([dict get $after top] - [dict get $before top]) / $buffers}]
+    }
+    set shifts {}
+    foreach inst $partitions {
+      set name [$inst getName]
+      set pads [dict get $pad_choice $name]
+      if {$pads != 0} {
+        lappend shifts [expr {([dict get $after partition $name] - [dict get $before partition $name]) / $pads}]
+      }
+    }
+    if {[llength $shifts]} {
+      set pad_step [expr {[tcl::mathop::+ {*}$shifts] / [llength $shifts]}]
+    }
+    puts [format "balance: pass %d made at SS, root step %.1f ps, pad step %.1f ps" $pass $root_step $pad_step]
+  }
+  foreach corner $corners {
+    set final [predicted $corner]
+    puts [format "balance: %s, top %.1f ps, partitions %s" $corner [dict get $final top] \
+      [join [lmap inst $partitions {format "%s %+.1f" [$inst getName] \
+        [expr {[dict get $final partition [$inst getName]] - [dict get $final top]}]}] ", "]]
+  }
 }
 
 if {$round_corner eq "SS"} {
