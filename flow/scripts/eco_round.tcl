@@ -392,7 +392,7 @@ if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
   }
   for {set pass 1} {$pass <= 2} {incr pass} {
     foreach corner $corners {
-      set moved($corner) [predicted $corner]
+      set expected($corner) [predicted $corner]
     }
     set reach [expr {$pass == 1 ? 4 : 1}]
     set best ""
@@ -407,8 +407,8 @@ if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
           set gap 0.0
           foreach corner $corners {
             set scale [expr {[dict get $start($corner) step] / $step}]
-            set gap [expr {max($gap, abs([dict get $moved($corner) partition $name] + $pads * $scale * $pad_step
-              - [dict get $moved($corner) top] - $root * $scale * $root_step))}]
+            set gap [expr {max($gap, abs([dict get $expected($corner) partition $name] + $pads * $scale * $pad_step
+              - [dict get $expected($corner) top] - $root * $scale * $root_step))}]
           }
           set key [list [expr {$gap > $target ? $gap : 0.0}] [expr {abs($pads)}] $gap]
           if {$pick eq "" || [key_less $key [lindex $pick 1]]} {
