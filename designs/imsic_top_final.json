@@ -62,7 +62,7 @@
       "+test=latency",
       "+test=workload",
       "+test=random +seed=1",
-      "+test=moderation_holdoff,moderation_edges,moderation_race",
+      "+test=moderation_holdoff,moderation_edges,moderation_race,moderation_harts",
       "+test=moderation_empty_claim,moderation_count,moderation_release",
       "+test=moderation_reset,moderation_registers",
       "+test=moderation_workload"

@@ -224,13 +224,26 @@ that cycle: the control port takes a request at most every other cycle, so
 a read is served two cycles after the write at the earliest, and a claim in
 the load cycle finds the timer cleared by the write, not loaded. It stands
 as a weakness of the final revision's bench: by this argument no test can kill it. At the final
-top (P21, default draw) the bench catches 29 of 30 over all modules and 18
-of 20 in control logic; three survivors have no test yet and stand as
-weaknesses of the final revision's bench: bit 3 of hart 8's arrival count
-in `u_cluster1` stuck at 0,
-hart 6's arrival match in `u_cluster1` stuck at 1 (an arrival for another
-hart counted for hart 6), and a bank's `active_writes` stuck at 1 in reset
-(`u_cluster2`). They were read, not analysed further.
+top (default draw) the bench catches 30 of 30 over all modules and 19 of 20
+in control logic. P21's draw left bit 3 of hart 8's arrival count in
+`u_cluster1` stuck at 0 and hart 6's arrival match in `u_cluster1` stuck at
+1 (an arrival for another hart counted for hart 6); `+test=moderation_harts`,
+in the run of `moderation_holdoff`, now catches both. It holds every hart of
+every partition with HOLDOFF 1023 and COUNT_THRESHOLD 8 after a claim and
+sends each hart eight arrivals, one route per hart in bank 0 or 1: each hart
+must stay held until its own eighth arrival and be released by it, at least
+491 cycles before its timer ends. The one survivor, `active_writes` stuck at
+1 at the reset of `changed_valid` in `u_cluster2`'s bank 0, is not a change
+in reset: out of reset it holds `changed_valid` high, so the file that bank
+0 wrote last reloads its top identity in every cycle. Read from the RTL, and
+not shown by a proof, it changes no port. A row summary changes only at a
+write-back, and the writing bank reloads that file's top identity in the
+next cycle, so an extra reload writes the value already held. Before the
+sweep has reloaded every file both ports refuse requests and DELIVERY is 0,
+so no line shows a top identity. Like the base revision's reset-time reload
+above, it stands as a weakness that no test can remove. The new test adds
+4,730 cycles to the final revision's runs (106,168 in all); they took 78 s
+together on a busy machine, before it and after, against signoff's 40 s.
 
 ## Tools
 
