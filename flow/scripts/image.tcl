@@ -9,12 +9,13 @@ if {[info exists ::env(IMAGE_STAGE)]} {
 read_db $run_dir/$stage.odb
 set ::routed [expr {$stage ne "5_4_detail_place"}]
 
-# The viewer leaves out cells smaller than about a pixel, so a level wider
-# than the picture is shown by its placement density instead.
+# The viewer leaves out cells and wires smaller than about a pixel, so a
+# level wider than the picture is shown by its placement density instead,
+# routed or not.
 set width 600
 set die [[ord::get_db_block] getDieArea]
 set microns_per_pixel [expr {double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron] / $width}]
-set ::density [expr {$microns_per_pixel > 0.25 && !$::routed}]
+set ::density [expr {$microns_per_pixel > 0.25}]
 
 # The display controls take effect only in a GUI session, here a hidden one.
 gui::show {
