@@ -12,7 +12,10 @@ Placement, pin, grid and scan-chain figures come from run P11 (partition)
 and run P12 (top) of the base revision, which later runs keep (outline,
 macros, pins and pin order are frozen). Timing, clock, IR-drop and power
 figures come from runs P16 (partition) and P18 (top) of the base revision,
-from their sign-off runs or, where stated, from the project's own checks. The final revision keeps the outline,
+from their sign-off runs or, where stated, from the project's own checks.
+Run P22 signed off both revisions at both levels with the same floorplan;
+its figures, which the hand-off views of ``make handoff`` now come from,
+are in its run record. The final revision keeps the outline,
 macros and pins (Specification, section "Final revision"), so everything here
 about placement and pins holds for it too.
 
@@ -564,7 +567,8 @@ P18 views, where sign-off reads +38.5 ps in ``shift``. The read-back check
 therefore moves the case from the ``scan_en`` port to the scan flops' ``SE``
 pins before it reports the mode's slack, as the flat timing check does; the
 SDC itself keeps the case on the port. Read so, the P18 views give setup
-+429.8 ps and hold -0.9 ps at SS in ``shift``. The worst hold path is
++429.8 ps and hold -0.9 ps at SS in ``shift``, and the P22 views hold
+-19.3 ps (base) and -15.3 ps (final). The worst hold path is
 ``scan_in[1]`` into a clock-gated register, whose input budget counts from
 the reference register's clock pin: OpenSTA removes no reconvergence
 pessimism between the reference register's clock path and the capturing

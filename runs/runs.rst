@@ -293,3 +293,43 @@ without the macros.
      - 0 (router and deck)
      - 1,966
      - ``p21_make_signoff.rst``
+   * - P22
+     - ``imsic_cluster`` (base)
+     - GDS and full sign-off run, from ``make signoff`` in P21's clone (stages up to date)
+     - +14.6
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0 (router and deck)
+     - 4,623
+     - ``p22_make_signoff.rst``
+   * - P22
+     - ``imsic_cluster`` (final revision)
+     - GDS and full sign-off run, from ``make signoff`` in P21's clone (stages up to date)
+     - +11.2
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 (router and deck)
+     - 5,045
+     - ``p22_make_signoff.rst``
+   * - P22
+     - ``imsic_top`` (base)
+     - GDS and full sign-off run; ECO stage with one detailed routing
+     - +32.8
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0 (router and deck)
+     - 1,982
+     - ``p22_make_signoff.rst``
+   * - P22
+     - ``imsic_top`` (final revision)
+     - GDS and full sign-off run, ``[frozen]`` among its checks
+     - +17.2
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 (router and deck)
+     - 1,968
+     - ``p22_make_signoff.rst``

@@ -40,16 +40,34 @@ imsic_top-base,bench_cluster_cycles_per_claim,3.969
 imsic_top-base,bench_cluster_cycles_per_msi,4
 imsic_top-base,bench_ingress_cycles_per_msi,1
 imsic_top-base,bench_msi_to_irq_cycles,10
-imsic_top-base,cell_area_um2,1980.47
+imsic_top-base,cell_area_um2,1981.68
 imsic_top-base,core_area_um2,171302
 imsic_top-base,die_area_um2,172222
 imsic_top-base,excepted_endpoints,40
 imsic_top-base,exceptions,3
-imsic_top-base,hold_slack_ns,0.014706
+imsic_top-base,hold_slack_ns,0.007506
 imsic_top-base,max_delays_ns,0.5
 imsic_top-base,period_ns,1.176
-imsic_top-base,power_mw,136.333
-imsic_top-base,setup_slack_ns,0.012871
+imsic_top-base,power_mw,136.341
+imsic_top-base,setup_slack_ns,0.032753
 imsic_top-base,synth_cells,8713
 imsic_top-base,timed_endpoints,11384
-imsic_top-base,wire_length_um,139861
+imsic_top-base,wire_length_um,139883
+imsic_top-final,bench_claim_to_top_cycles,5
+imsic_top-final,bench_cluster_cycles_per_claim,3.969
+imsic_top-final,bench_cluster_cycles_per_msi,4
+imsic_top-final,bench_ingress_cycles_per_msi,1
+imsic_top-final,bench_msi_to_irq_cycles,10
+imsic_top-final,cell_area_um2,1967.51
+imsic_top-final,core_area_um2,171302
+imsic_top-final,die_area_um2,172222
+imsic_top-final,excepted_endpoints,40
+imsic_top-final,exceptions,3
+imsic_top-final,hold_slack_ns,0.006916
+imsic_top-final,max_delays_ns,0.5
+imsic_top-final,period_ns,1.176
+imsic_top-final,power_mw,136.968
+imsic_top-final,setup_slack_ns,0.017248
+imsic_top-final,synth_cells,8713
+imsic_top-final,timed_endpoints,11400
+imsic_top-final,wire_length_um,139904

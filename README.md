@@ -24,94 +24,78 @@ them, and the file state above.
 
 RTL freeze is declared: the RTL of commit `ba1f798` is frozen for the base
 revision, and the final revision is that RTL with `eco/moderation/rtl.patch`
-applied. The figures below come from these runs, each with a full recorded
-`signoff` run (`runs/signoff.csv`) and, for the base revision, the project's
-own checks on the same data; records in `runs/`:
+applied. The figures below come from P22 (`runs/p22_make_signoff.rst`), one
+`SIGNOFF_RECORD=1 make signoff` at commit `e3901a4` that signed off both
+revisions at both levels and ran the project's own checks, with every
+`signoff` run recorded in `runs/signoff.csv`:
 
 | run | level, revision | flow commit | verdict |
 |---|---|---|---|
-| P16, P20, P21 | partition, base | `61b88d5`, `ebecdf9`, `41bf72c` | **SIGNOFF PASS**, 28 checks; P20 and P21 equal to P16 in every recorded figure; release run PASS (P20, P21) |
-| P17, P20, P21 | partition, final | `61b88d5`, `ebecdf9`, `41bf72c` | **SIGNOFF PASS**, 29 checks (with the `[frozen]` table); P20 and P21 equal to P17; release run PASS (P20, P21) |
-| P18 | top, base (on P16's views) | `61b88d5` | **SIGNOFF PASS**, 29 checks (`levels` among them) |
-| P21 | top, final (on P17's views) | `41bf72c` | routed through its ECO rounds to a final database and GDS; a run of every check but `[frozen]`: **SIGNOFF FAIL**, 28 passed, failed `electrical` (2 pins' slew at SS) and `record` (no recorded row yet); flat timing's clock balance missed at TT and FF; **not signed off** |
+| P22 | partition, base | `e3901a4` | **SIGNOFF PASS**, 28 checks; every recorded figure equal to P16's, P20's and P21's |
+| P22 | partition, final | `e3901a4` | **SIGNOFF PASS**, 29 checks (the `[frozen]` table among them); equal to P17, P20 and P21 |
+| P22 | top, base (on the base partition's views) | `e3901a4` | **SIGNOFF PASS**, 29 checks (`levels` among them) |
+| P22 | top, final (on the final partition's views) | `e3901a4` | **SIGNOFF PASS**, 30 checks (`[frozen]` and `levels` among them) |
 
-P16 to P18 were built with the make targets of commit `61b88d5`, stage by
-stage in the build folder (a stage runs again only when its inputs' content
-changes). P20 is `SIGNOFF_RECORD=1 make signoff` in a fresh clone with an
-empty build folder (`runs/p20_make_signoff.rst`): it rebuilt both
-partitions from RTL and signed them off with every figure equal to P16's
-and P17's, and was cut off in the tops (below), so it is not yet the one
-complete `make signoff` that sign-off asks for. Its third invocation, at
-commit `ebecdf9`, reused the partition stages of the second one (same
-inputs, after a fix to `scripts/signoff_all.sh` only). P21
-(`runs/p21_make_signoff.rst`) is `SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1 make
-signoff` again in P20's clone at commit `41bf72c`, with P20's build folder
-kept (so again not from an empty folder): both partitions signed off and
-passed their release runs with the same figures, and the final top reached
-its first final database; the base top was stopped in its ECO rounds, so
-that invocation ran neither top's sign-off (`make signoff` exit 1).
+P22 ran in the clone of P20 and P21 with their build folder kept, so the
+stages whose inputs had not changed were reused (every partition stage and
+each top up to detailed routing); it is not a run from an empty build
+folder. The tops' ECO stages ran again from their start, with the changes
+that P21 called for: one detailed routing after the three repair sessions
+instead of one per session, a clock balance across the boundary chosen for
+SS, TT and FF at once, with a pad at every partition's clock pin, and no
+weak cells in the SS repair sessions. Both tops routed with no marker,
+side by side: the whole ECO stage took 102 minutes (base) and 101 (final), of which the one detailed routing 92 and 91.
 
-- Partition, base (P16, P20): every check passes; setup +14.6 ps at SS,
-  hold +11.4 ps at FF, clock slew 23.8 ps at TT, port skew 18.9 ps at SS.
-- Partition, final (P17, P20): every check passes, with outline, ports,
-  pins and pin order unchanged against the base revision; setup +11.2 ps,
-  hold +9.7 ps, clock slew 26.2 ps, utilization 57.57%.
-- Top, base (P18): every check passes; setup +12.9 ps at SS, hold +14.7 ps
-  at FF, port skew 38.4 ps at SS (P14 missed at 65.1 ps), clock slew
-  46.3 ps, IR drop 1.43% / 1.46%, gatesim 16 of 16.
-- Own checks on the base revision's final data (P16 and P18): flat timing of
-  both netlists passes setup and hold in `func` and `shift` at SS, TT and FF
-  (worst hold +12.2 ps at FF; out of the partitions +48.2 ps, P14 −40.7 ps)
-  and the clock balance across the boundary (9.1, 18.6 and 23.5 ps at SS, TT
-  and FF, limit 30); scan shift through all 28 chains (564 to 991 flops a
-  chain); the four-state check of both revisions; the figures (channels
-  9.72 um, aspect 1.60, SLVT 0.4% and 0.7%, utilization 52.47%). All ran
-  in one `scripts/signoff_all.sh` for the top after the partition's run.
-- Top, final (P21): routed with no marker through its three ECO rounds to a
-  final database and GDS. A `signoff` run of every check but `[frozen]`
-  (which needs the base top's final database, not rebuilt in P21) passes
-  all but `record` (no recorded row of the final top yet) and `electrical`: two pins' slew at SS, 400.7 and 408.1 ps against
-  320, behind a weak hold-buffer cell (`HB1xp67`) that the last ECO
-  round's slew repair inserted while it judged new nets without their wire
-  (no parasitics for them in the SPEF that the round reads). Timing is met:
-  setup +11.4 ps at SS, hold +7.2 ps at FF. Own checks: flat timing meets
-  setup and hold in both modes at all corners (+11.0 ps, +6.3 ps), but the
-  clock balance across the boundary is 15.8 / 30.7 / 36.5 ps at SS / TT /
-  FF against 30 (the first ECO round balances at SS alone); scan shift
-  through all 28 chains, the four-state check and the partition's figures
-  pass.
+- Partition, base: every check passes; setup +14.6 ps at SS, hold +11.4 ps
+  at FF, clock slew 23.8 ps at TT, port skew 18.9 ps at SS.
+- Partition, final: every check passes, with outline, ports, pins and pin
+  order unchanged against the base revision; setup +11.2 ps, hold
+  +9.7 ps, clock slew 26.2 ps, utilization 57.57%.
+- Top, base: every check passes; setup +32.8 ps at SS, hold +7.5 ps at FF,
+  port skew 43.4 ps at SS, clock slew 46.3 ps at TT, IR drop 1.43% / 1.46%
+  (VDD / VSS), slew 281.9 ps at worst against 320, gatesim 16 of 16.
+- Top, final: every check passes, with outline, pins and pin order
+  unchanged against the base top (`[frozen]`); setup +17.2 ps at SS, hold
+  +6.9 ps at FF, port skew 35.4 ps at SS, clock slew 47.0 ps at TT, IR
+  drop 1.44% / 1.47%, slew 279.4 ps at worst, gatesim 24 of 24.
+- Own checks (`scripts/signoff_all.sh` after each top's run): flat timing
+  of both netlists meets setup and hold in `func` and `shift` at SS, TT and
+  FF (base +14.7 ps and +7.8 ps, final +11.2 ps and +6.9 ps), and the clock
+  balance across the boundary (base 29.4 / 12.2 / 6.8 ps, final 26.5 / 17.0
+  / 16.3 ps at SS / TT / FF, limit 30); scan shift through all 28 chains;
+  the four-state check; the figures of both levels. `make signoff` ended
+  with all eight of its steps passed, in 4 hours 21 minutes.
 
-The base revision is signed off at both levels, with flat timing met, by
-runs built stage by stage (P16, P18), not by one `make signoff`. The final
-revision is signed off at the partition only; its top fails `electrical`
-and the own clock-balance check (P21), so the design as a whole is **not
-signed off** in the final revision, and no release is made.
+Both revisions are signed off at both levels by one `make signoff`, with
+the own checks passing (P22). It is not a release: the tops have had no
+release run, no run started from an empty build folder, and nothing is
+tagged (Open, below).
 
 | target | specification | base revision | final revision | run |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1176 ps | partition +14.6 ps setup; top +12.9 ps; flat +12.9 ps (own check) | partition +11.2 ps; top +11.4 ps (run without `[frozen]`); flat +11.0 ps (own check) | P16, P18, P17, P21 |
-| hold at FF, 8 ps uncertainty | met | partition +11.4 ps; top +14.7 ps; flat +12.2 ps (own check) | partition +9.7 ps; top +7.2 ps; flat +6.3 ps (own check) | P16, P18, P17, P21 |
+| core clock, SS 0.63 V 100 C | 1176 ps | partition +14.6 ps setup; top +32.8 ps; flat +14.7 ps (own check) | partition +11.2 ps; top +17.2 ps; flat +11.2 ps (own check) | P22 |
+| hold at FF, 8 ps uncertainty | met | partition +11.4 ps; top +7.5 ps; flat +7.8 ps (own check) | partition +9.7 ps; top +6.9 ps; flat +6.9 ps (own check) | P22 |
 | MSI to hart line | at most 11 cycles | 10 | 10 (moderation off) | bench `+test=latency` |
 | claim to next top identity | at most 10 cycles | 5 | 5 (moderation off) | bench `+test=latency` |
 | ingress | 1 MSI a cycle | 1.000 cycles per MSI | 1.000 | bench `+test=workload` |
 | partition, one MSI and one claim | every 4 cycles | 4.000 per MSI, 3.969 per claim | 4.000, 3.969 | bench `+test=workload` |
 | partition cells | about 24,000 | 25,807 at synthesis (`GUEST_FILES` = 3), 31,515 routed | 28,776 at synthesis, 34,632 routed | P16, P17 |
-| top's own cells | about 15,000 | 8,713 at synthesis, 14,424 routed | 8,713 at synthesis, 14,262 routed | P18, P21 |
+| top's own cells | about 15,000 | 8,713 at synthesis, 14,433 routed | 8,713 at synthesis, 14,265 routed | P22 |
 | SRAMs | 18 | 18 (4 x 4 partition macros, 2 top tables) | 4 in the partition | P16, P18, P17 |
 | partition utilization | 52% base, 56% final, 2 points either way | 52.47% placed | 57.57% placed, same outline | P16, P17 |
-| top outline | about 1.6:1, partitions along the north edge | 524.99 x 328.05 um (1.60:1) | same floorplan (read from the base top's) | P18, P21 |
+| top outline | about 1.6:1, partitions along the north edge | 524.99 x 328.05 um (1.60:1) | same floorplan (read from the base top's), `[frozen]` check passed | P22 |
 | channels between partitions | at most 10 um | 9.72 um | same floorplan | P18 |
-| SLVT share | at most 35% of cells | partition 0.7%, top 0.4% | partition 0.8%, top 0.6% | P16, P18, P17, P21 |
-| scan chains | 6 per partition, 4 at the top | 6 and 4, shift simulated through all 28 on the final databases | 6 and 4, shift simulated through all 28 on P21's databases | P16, P18, P21 |
-| routing | no overflow, no marker | 0 and 0 at both levels | 0 and 0 at both levels | P16, P18, P17, P21 |
-| static IR drop | 3% per rail, partition 1%, top 2% | partition 0.44% / 0.26%, top 1.43% / 1.46% (VDD / VSS); 1.87% / 1.72% together | partition 0.51% / 0.52%, top 1.44% / 1.47% | P16, P18, P17, P21 |
-| DRC, LVS | clean | clean at both levels | clean at both levels | P16, P18, P17, P21 |
-| slew and capacitance | Liberty's limits | met at both levels | met at the partition; **missed at the top**: 2 pins at SS, 408.1 ps against 320 | P16, P18, P17, P21 |
-| clock slew | at most 60 ps | partition 23.8 ps, top 46.3 ps | partition 26.2 ps, top 47.1 ps | P16, P18, P17, P21 |
-| port register skew | within 5% of the period | partition 18.9 ps, top 38.4 ps at SS | partition 22.5 ps, top 35.8 ps at SS | P16, P18, P17, P21 |
-| clock balance across the boundary | within 30 ps | 9.1 ps at SS, 18.6 at TT, 23.5 at FF (own check) | 15.8 ps at SS, **30.7 at TT, 36.5 at FF: missed** (own check) | P18, P21 |
-| gate-level simulation | every run passes | 16 of 16 at both levels | 24 of 24 at both levels | P16, P18, P17, P21 |
-| frozen outline, pins, pin order | unchanged between revisions | reference | partition unchanged; top not checked (the base top was not rebuilt in P21) | P17 |
+| SLVT share | at most 35% of cells | partition 0.7%, top 0.4% | partition 0.8%, top 0.6% | P22 |
+| scan chains | 6 per partition, 4 at the top | 6 and 4, shift simulated through all 28 on the final databases | 6 and 4, shift simulated through all 28 on the final databases | P22 |
+| routing | no overflow, no marker | 0 and 0 at both levels | 0 and 0 at both levels | P22 |
+| static IR drop | 3% per rail, partition 1%, top 2% | partition 0.44% / 0.26%, top 1.43% / 1.46% (VDD / VSS); 1.87% / 1.72% together | partition 0.51% / 0.52%, top 1.44% / 1.47%; 1.95% / 1.99% together | P22 |
+| DRC, LVS | clean | clean at both levels | clean at both levels | P22 |
+| slew and capacitance | Liberty's limits | met at both levels (top worst 281.9 ps at SS against 320) | met at both levels (top worst 279.4 ps) | P22 |
+| clock slew | at most 60 ps | partition 23.8 ps, top 46.3 ps | partition 26.2 ps, top 47.0 ps | P22 |
+| port register skew | within 5% of the period | partition 18.9 ps, top 43.4 ps at SS | partition 22.5 ps, top 35.4 ps at SS | P22 |
+| clock balance across the boundary | within 30 ps | 29.4 ps at SS, 12.2 at TT, 6.8 at FF (own check) | 26.5 ps at SS, 17.0 at TT, 16.3 at FF (own check) | P22 |
+| gate-level simulation | every run passes | 16 of 16 at both levels | 24 of 24 at both levels | P22 |
+| frozen outline, pins, pin order | unchanged between revisions | reference | unchanged at both levels (`[frozen]` passed) | P22 |
 
 ## Closed and open
 
@@ -121,10 +105,11 @@ reference model (coverage 100% of lines and branches at both levels, in CI),
 the four-state reset check (both revisions), the constraints by level and
 mode, the flow of both levels from RTL to GDS with an ECO stage on the
 routed database, the partition's views for the top, the bump feed points of
-the top, CI in five lanes side by side (18 steps; it passed on a clean clone
-of commit `438ded2` in 65 minutes with 4 threads, beside the two
-partitions' flows of a `make signoff`), and the hand-off views (`make handoff`; see Open for what
-was run) with the integration notes (`doc/integration.rst`).
+the top, CI in five lanes side by side (18 steps), the hand-off views of both
+levels and revisions (`make handoff`, built in P22's clone from P22's
+databases) with the integration notes (`doc/integration.rst`), and the
+sign-off of both revisions at both levels with the own checks, in one
+`make signoff` (P22).
 
 Closed by P16 to P18, each with its cause in the run records: the top's port
 skew (the first ECO round delays the clock driver of port registers clocked
@@ -139,67 +124,64 @@ partitions' mean register arrival, not their latest; P14 34.5 ps, P18
 9.1 ps), and the final partition's clock slew (clock gates sized by their
 registers' spread too; P15 69.6 ps, P17 26.2 ps).
 
+Closed by P22: the final top's slew at SS (P21 408.1 ps behind an
+`HB1xp67` wire buffer that an SS repair session judged without its wire;
+P22 279.4 ps at worst, with the weak cells out of the SS sessions), the
+clock balance across the boundary at TT and FF (P21 30.7 and 36.5 ps; the
+balance is now chosen for all three corners, and every partition's clock
+pin gets a pad, since the view cannot show a slow edge at the pin), and the
+time of the tops' ECO stage (one detailed routing after the three repair
+sessions: 101 to 102 minutes a top beside the other, where P21's rounds
+took 64 to 90 minutes each).
+
 The final revision: its review (`doc/design_review.rst`), specification and
 interface are done, its RTL, model and bench patches are in
-`eco/moderation/` and pass the bench (twelve runs), coverage and mutants
-at both levels, in CI too. Its partition (P17) is placed on the base
-revision's floorplan by a scripted stage (`flow/scripts/floorplan_from_base.tcl`),
-routed and signed off with outline, ports, pins and pin order unchanged.
+`eco/moderation/` and pass the bench, coverage and mutants at both levels,
+in CI too. Its partition is placed on the base revision's floorplan by a
+scripted stage (`flow/scripts/floorplan_from_base.tcl`), and both of its
+levels are signed off with outline, ports, pins and pin order unchanged.
 
 Open:
-- The final revision's top is not signed off (P21, `runs/p21_make_signoff.rst`):
-  - `electrical` fails: two pins' slew at SS (408.1 ps against 320) behind
-    an `HB1xp67` that the last SS ECO round's `repair_design` inserted. That
-    round reads the last routing's SPEF, which has no parasitics for the
-    nets that the repair creates, and the kit has no wire load model, so it
-    judged them without their wire. Fix, not yet made: estimate the new
-    nets' parasitics in the SS rounds and keep the hold cells out of slew
-    repair.
-  - The clock balance across the boundary misses at TT (30.7 ps) and FF
-    (36.5 ps): the first ECO round balances at SS alone. Fix, not yet made:
-    judge the balance by the largest of the three corners' differences.
-  - Its `[frozen]` check needs the base top's final database, which P21 did
-    not rebuild, so it has not been run; neither have the tops' release runs.
-- One complete `make signoff` from a clean checkout has not been run. P20
-  and P21 signed off both partitions (with their release runs in P21) and
-  did not finish the tops. The cause is the tops' ECO rounds: each round's
-  detailed routing reroutes the whole top (7.4 to 7.6 CPU hours a round,
-  64 to 90 minutes, against 8.6 CPU hours for the first routing), three
-  rounds a top, and two tops side by side take 21 to 23 GB each, so they
-  swap beside the sign-off runs. P21's base top took 102 minutes to
-  route; it was stopped in its first ECO round so that the final top could
-  finish. Planned change: one detailed routing after the three repair
-  sessions of a top, not one per round.
-- The final partition's surviving mutant (above) has no test of its own;
-  it is argued, not proved, to change no port.
-- CI took 27 minutes on commit `41bf72c` (65 minutes with 4 threads on a
-  busy machine at `438ded2`, where the top's mutants lane, 41 minutes, was
-  the longest); it has not been brought to about 20.
+- P22 is not a `make signoff` from an empty build folder: it reused P21's
+  stages up to the tops' detailed routing. A run from an empty folder takes
+  longer than this project's sessions allow on one machine (partitions
+  about 80 minutes, each top's first routing 38 to 102 minutes and its ECO
+  stage about 100, the sign-off runs 76 to 131 minutes), and every stop
+  ends the runs in progress.
+- No release: the tops' release runs (`signoff run --release`) were not run
+  for lack of time, so nothing is tagged. The partitions' release runs at
+  this commit are in `runs/p22_make_signoff.rst`.
+- The base top's clock balance across the boundary is 29.4 ps at SS
+  against 30 (own check, flat timing). The ECO session that sets it reads
+  a new buffer at the far end of a long wire without that wire's delay
+  (the extraction it reads has no wire for a new net), and so put the
+  top's registers 16 to 18 ps earlier than flat timing found them, and
+  the final top's `u_cluster3`, behind its new pad, 18 ps earlier. Not yet
+  changed: insert the root delay buffers ahead of the chain beside the
+  clock port, and a new pad at its driver's end of the wire.
+- CI took 27 minutes on commit `41bf72c`; it has not been brought to about
+  20. Most of each function step is building simulation models (13 of
+  14 minutes of the top's, on one thread); the lanes were not rebalanced
+  because the new split could not be timed on a free machine.
 - The top's sign-off configuration times the partitions by their views,
   which keep the latest clock-to-output arcs, so it cannot see hold out of
   the partitions; only flat timing can, and it is part of `make signoff`.
   The top's own hand-off Liberty has the same limit (`doc/integration.rst`).
 - The flow's final report of the top, with three corners in one session,
-  reads −58.4 ps of setup on `msi_awvalid` where sign-off, one corner a
-  session, reads +12.9 ps (the input budget's reference register is chosen
-  across the loaded corners). The flow's own figure is not used for
-  sign-off.
-- The FF hold round of the top sees only the FF corner, and the top's MSI
-  input path carries hold delay cells for its zero minimum input delay;
-  that path is the worst setup path at +12.9 ps.
+  reads setup and hold that sign-off does not (P22: −38.5 ps setup at SS on
+  the base top, hold −124.7 ps), because the input budget's reference
+  register and the `ctl_clk` latency are taken across the loaded corners.
+  The flow's own figures are not used for sign-off.
 - Hand-off views: the read-back timing of the top's hand-off SDC in
-  `shift` reads hold −0.9 ps at SS on P18, where sign-off reads +38.5 ps:
-  with the case on the scan flops' SE pins, as flat timing does, the rest
-  of the gap is clock reconvergence pessimism (a common clock path of about
-  31 ps) that OpenSTA does not remove through the SDC's `-reference_pin`
-  budgets (`doc/integration.rst`). In `func` it reads setup +12.9 ps and
-  hold +38.5 ps at SS, as sign-off does.
-- No release: the final top is not signed off, so nothing is tagged. The
-  partitions' release runs (`signoff run --release`, by hand on P20's data
-  and within `make signoff` in P21) end in SIGNOFF PASS (base 29 checks,
-  final 30, the `record` check among them); the tops have had none.
-- Hand-off views were not rebuilt in P20 or P21: `make handoff` needs both
-  tops' final databases.
+  `shift` reads hold −19.3 ps (base) and −15.3 ps (final) at SS, where
+  sign-off's worst hold in either mode is +7.5 ps and +6.9 ps: with the case on
+  the scan flops' SE pins, as flat timing does, the rest of the gap is
+  clock reconvergence pessimism that OpenSTA does not remove through the
+  SDC's `-reference_pin` budgets (`doc/integration.rst`). In `func` the
+  read-back agrees with sign-off.
+- The final top's bench (106,168 cycles) takes 78 s for all its runs
+  against signoff's guide of 40 s, which makes gate-level simulation and
+  mutants slow.
 
 The testbench catches the mutants at both levels above the bars (at the top
 29 of 30 over all modules and 19 of 20 in control logic, at the partition 30
@@ -224,11 +206,14 @@ that cycle: the control port takes a request at most every other cycle, so
 a read is served two cycles after the write at the earliest, and a claim in
 the load cycle finds the timer cleared by the write, not loaded. It stands
 as a weakness of the final revision's bench: by this argument no test can kill it. At the final
-top (default draw) the bench catches 30 of 30 over all modules and 19 of 20
-in control logic. P21's draw left bit 3 of hart 8's arrival count in
-`u_cluster1` stuck at 0 and hart 6's arrival match in `u_cluster1` stuck at
-1 (an arrival for another hart counted for hart 6); `+test=moderation_harts`,
-in the run of `moderation_holdoff`, now catches both. It holds every hart of
+top, P21's and P22's recorded runs (default draw) caught 29 of 30 over all
+modules and 18 of 20 in control logic, and left bit 3 of hart 8's arrival
+count in `u_cluster1` stuck at 0 and hart 6's arrival match in `u_cluster1`
+stuck at 1 (an arrival for another hart counted for hart 6).
+`+test=moderation_harts`, in the run of `moderation_holdoff`, was added
+after P22 and catches both: a `signoff run --only
+design,bench,mutants,coverage` of the final top with it gives 30 of 30 and
+19 of 20 (not a recorded run). It holds every hart of
 every partition with HOLDOFF 1023 and COUNT_THRESHOLD 8 after a claim and
 sends each hart eight arrivals, one route per hart in bank 0 or 1: each hart
 must stay held until its own eighth arrival and be released by it, at least
