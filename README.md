@@ -159,10 +159,13 @@ Open:
   the final top's `u_cluster3`, behind its new pad, 18 ps earlier. Not yet
   changed: insert the root delay buffers ahead of the chain beside the
   clock port, and a new pad at its driver's end of the wire.
-- CI took 27 minutes on commit `41bf72c`; it has not been brought to about
-  20. Most of each function step is building simulation models (13 of
-  14 minutes of the top's, on one thread); the lanes were not rebalanced
-  because the new split could not be timed on a free machine.
+- CI has not been brought to about 20 minutes. On a clean clone of commit
+  `4096204`, on this machine with nothing else running, `.ci/run` passed
+  all 18 steps in about 28 minutes. The longest lanes were the partition
+  flow followed by the base top's and the final partition's function checks
+  (1,669 s), and the final partition's mutants followed by the final top's
+  function checks (1,637 s). The shortest, the base top's mutants, took
+  835 s. Most of a function step is spent building simulation models.
 - The top's sign-off configuration times the partitions by their views,
   which keep the latest clock-to-output arcs, so it cannot see hold out of
   the partitions; only flat timing can, and it is part of `make signoff`.
