@@ -56,10 +56,31 @@ floorplan_self_test() {
   fi
 }
 
+# Function and mutants of one configuration in one run
+# The run puts its checks side by side on its threads, so the lane waits for
+# the longer part only. A merged step fails unless every group that it asks
+# for stands in the report as passed, open or not applicable.
+run_groups() {
+  local name=$1 config=$2 groups=$3 jobs=$4
+  run_signoff "$name" "$config" --only "$groups" -j "$jobs" --out "$out/$name" || return 1
+  local group status
+  for group in ${groups//,/ }; do
+    status=$(jq -r --arg group "$group" '.checks[$group].status // "missing"' "$out/$name/report.json") || return 1
+    case $status in
+      pass | open | n/a) ;;
+      *)
+        echo "$name: $group is $status"
+        return 1
+        ;;
+    esac
+  done
+}
+
 # Threads of each lane
 # The shares add up to the CI machine's 15 cores. CI_CORES scales them down
 # on a shared machine, each lane keeping at least one. The partition flow
-# takes as long on one thread as on six, so its lane gets few.
+# takes as long on one thread as on six, and with the short steps after it
+# still ends well before the function runs, so that lane gets one.
 # The final revision's top mutants are left out, because their 4,600
 # thread-seconds would take CI from about 20 minutes to about 25.
 cores=${CI_CORES:-15}
@@ -67,48 +88,41 @@ share() {
   local threads=$(($1 * cores / 15))
   echo $((threads > 0 ? threads : 1))
 }
-top_mutants_jobs=$(share 5)
-final_jobs=$(share 4)
-cluster_jobs=$(share 2)
-flow_jobs=$(share 3)
-small_jobs=$(share 1)
+top_jobs=$(share 5)
+cluster_final_jobs=$(share 4)
+cluster_jobs=$(share 3)
+top_final_jobs=$(share 2)
+flow_jobs=$(share 1)
 
 # Final revision's sources, read by its steps in the lanes below
 step moderation make --no-print-directory moderation
 
-# Top mutants
-step top_mutants run_signoff top_mutants signoff/imsic_top.toml --only mutants -j "$top_mutants_jobs" --out "$out/top_mutants" &
+# Top function and mutants
+function_mutants=lock,design,bench,coverage,mutants
+step top_function_mutants run_groups top_function_mutants signoff/imsic_top.toml "$function_mutants" "$top_jobs" &
 
-# Final revision: partition mutants, then top function
-{
-  after moderation cluster_final_mutants run_signoff cluster_final_mutants signoff/imsic_cluster_final.toml --only mutants -j "$final_jobs" --out "$out/cluster_final_mutants"
-  after moderation top_final_function run_signoff top_final_function signoff/imsic_top_final.toml --only lock,design,bench,coverage -j "$final_jobs" --out "$out/top_final_function"
-} &
+# Final partition function and mutants
+after moderation cluster_final_function_mutants run_groups cluster_final_function_mutants signoff/imsic_cluster_final.toml \
+  "$function_mutants" "$cluster_final_jobs" &
 
-# Partition mutants and function
-{
-  step cluster_mutants run_signoff cluster_mutants signoff/imsic_cluster.toml --only mutants -j "$cluster_jobs" --out "$out/cluster_mutants"
-  step cluster_function run_signoff cluster_function signoff/imsic_cluster.toml --only lock,design,bench,coverage -j "$cluster_jobs" --out "$out/cluster_function"
-} &
+# Partition function and mutants
+step cluster_function_mutants run_groups cluster_function_mutants signoff/imsic_cluster.toml "$function_mutants" "$cluster_jobs" &
 
-# Partition flow, then top function and the final revision's partition function
+# Final top function
+after moderation top_final_function run_groups top_final_function signoff/imsic_top_final.toml lock,design,bench,coverage "$top_final_jobs" &
+
+# Partition flow, then lock, four-state and top synthesis
 {
   step cluster_flow make NUM_CORES="$flow_jobs" cluster-ci
   after cluster_flow cluster_place make NUM_CORES="$flow_jobs" cluster-place
   after cluster_place cluster_floorplan make --no-print-directory -s cluster-check
   after cluster_place floorplan_self_test floorplan_self_test
   after cluster_place cluster_early run_signoff cluster_early signoff/imsic_cluster.toml --early build/imsic_cluster/base/5_4_detail_place.odb -j "$flow_jobs" --out "$out/cluster_early"
-  step top_function run_signoff top_function signoff/imsic_top.toml --only lock,design,bench,coverage -j "$flow_jobs" --out "$out/top_function"
-  after moderation cluster_final_function run_signoff cluster_final_function signoff/imsic_cluster_final.toml --only lock,design,bench,coverage -j "$flow_jobs" --out "$out/cluster_final_function"
-} &
-
-# Lock, four-state, top synthesis
-{
   step lock signoff lock
   step fourstate scripts/fourstate.sh --self-test
   step early_arcs tests/cases/early_arcs_bad_inputs.sh
-  step top_synth make NUM_CORES="$small_jobs" top-synth
-  after top_synth top_early run_signoff top_early signoff/imsic_top.toml --early build/imsic_top/base/1_2_yosys.v -j "$small_jobs" --out "$out/top_early"
+  step top_synth make NUM_CORES="$flow_jobs" top-synth
+  after top_synth top_early run_signoff top_early signoff/imsic_top.toml --early build/imsic_top/base/1_2_yosys.v -j "$flow_jobs" --out "$out/top_early"
 } &
 
 wait
@@ -116,9 +130,9 @@ wait
 # Verdicts in a fixed order
 passed=0
 failed=0
-for name in lock top_function cluster_function top_mutants cluster_mutants fourstate early_arcs \
+for name in lock top_function_mutants cluster_function_mutants fourstate early_arcs \
   cluster_flow cluster_place cluster_floorplan floorplan_self_test top_synth cluster_early top_early \
-  moderation top_final_function cluster_final_function cluster_final_mutants; do
+  moderation top_final_function cluster_final_function_mutants; do
   if [ ! -f "$out/$name.result" ]; then
     failed=$((failed + 1))
     echo "FAIL $name (did not report)"
