@@ -13,9 +13,10 @@ and run P12 (top) of the base revision, which later runs keep (outline,
 macros, pins and pin order are frozen). Timing, clock, IR-drop and power
 figures come from runs P16 (partition) and P18 (top) of the base revision,
 from their sign-off runs or, where stated, from the project's own checks.
-Run P22 signed off both revisions at both levels with the same floorplan;
-its figures, which the hand-off views of ``make handoff`` now come from,
-are in its run record. The final revision keeps the outline,
+Run P22 signed off both revisions at both levels with the same floorplan,
+and run P23 rebuilt both from an empty build folder with the same figures
+(release 1.0). The hand-off views of ``make handoff`` come from P23's
+databases, and the figures are in its run record. The final revision keeps the outline,
 macros and pins (Specification, section "Final revision"), so everything here
 about placement and pins holds for it too.
 

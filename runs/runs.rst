@@ -333,3 +333,43 @@ without the macros.
      - 0 (router and deck)
      - 1,968
      - ``p22_make_signoff.rst``
+   * - P23
+     - ``imsic_cluster`` (base)
+     - GDS and full sign-off run from ``make signoff`` in a fresh clone with an empty build folder; release run passed
+     - +14.6
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0 (router and deck)
+     - 4,623
+     - ``p23_make_signoff.rst``
+   * - P23
+     - ``imsic_cluster`` (final revision)
+     - GDS and full sign-off run from ``make signoff`` in a fresh clone with an empty build folder; release run passed
+     - +11.2
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 (router and deck)
+     - 5,045
+     - ``p23_make_signoff.rst``
+   * - P23
+     - ``imsic_top`` (base)
+     - GDS and full sign-off run from ``make signoff`` in a fresh clone with an empty build folder; release run passed
+     - +32.8
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0 (router and deck)
+     - 1,982
+     - ``p23_make_signoff.rst``
+   * - P23
+     - ``imsic_top`` (final revision)
+     - GDS and full sign-off run from ``make signoff`` in a fresh clone with an empty build folder; release run passed
+     - +17.2
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 (router and deck)
+     - 1,968
+     - ``p23_make_signoff.rst``

@@ -18,84 +18,86 @@ placed four times along the top's north edge.
 
 The picture is the routed partition of run P16 (`runs/p16_cluster_views.rst`):
 the four SRAMs on the south edge, the bank logic in the channels between
-them, and the file state above.
+them, and the file state above. P23 rebuilt the same database.
+
+Release 1.0 (tag `v1.0`) ships both revisions: the base revision and the
+final revision with per-hart interrupt moderation, on one floorplan. Both
+are signed off at both levels by one `make signoff` from a clean checkout
+with an empty build folder (P23, `runs/p23_make_signoff.rst`, at commit
+`7191626`), and each level's `signoff run --release` passed. The commits
+from `7191626` to the tag change only the README, `runs/`, a note in
+`doc/integration.rst` and the test command's lanes (`scripts/ci.sh`), none
+of which `make signoff` reads. The targets and what P23 measured against
+them:
+
+| target | specification | base revision | final revision | run |
+|---|---|---|---|---|
+| core clock, SS 0.63 V 100 C | 1176 ps | partition +14.6 ps setup; top +32.8 ps; flat +14.7 ps (own check) | partition +11.2 ps; top +17.2 ps; flat +11.2 ps (own check) | P23 |
+| hold at FF, 8 ps uncertainty | met | partition +11.4 ps; top +7.5 ps; flat +7.8 ps (own check) | partition +9.7 ps; top +6.9 ps; flat +6.9 ps (own check) | P23 |
+| MSI to hart line | at most 11 cycles | 10 | 10 (moderation off) | bench `+test=latency` |
+| claim to next top identity | at most 10 cycles | 5 | 5 (moderation off) | bench `+test=latency` |
+| ingress | 1 MSI a cycle | 1.000 cycles per MSI | 1.000 | bench `+test=workload` |
+| partition, one MSI and one claim | every 4 cycles | 4.000 per MSI, 3.969 per claim | 4.000, 3.969 | bench `+test=workload` |
+| partition cells | about 24,000 | 25,807 at synthesis (`GUEST_FILES` = 3), 31,515 routed | 28,776 at synthesis, 34,632 routed | P16, P17, P23 |
+| top's own cells | about 15,000 | 8,713 at synthesis, 14,433 routed | 8,713 at synthesis, 14,265 routed | P23 |
+| SRAMs | 18 | 18 (4 x 4 partition macros, 2 top tables) | 4 in the partition | P16, P18, P17 |
+| partition utilization | 52% base, 56% final, 2 points either way | 52.47% placed | 57.57% placed, same outline | P16, P17, P23 |
+| top outline | about 1.6:1, partitions along the north edge | 524.99 x 328.05 um (1.60:1) | same floorplan (read from the base top's), `[frozen]` check passed | P23 |
+| channels between partitions | at most 10 um | 9.72 um | same floorplan | P18 |
+| SLVT share | at most 35% of cells | partition 0.7%, top 0.4% | partition 0.8%, top 0.6% | P23 |
+| scan chains | 6 per partition, 4 at the top | 6 and 4, shift simulated through all 28 on the final databases | 6 and 4, shift simulated through all 28 on the final databases | P23 |
+| routing | no overflow, no marker | 0 and 0 at both levels | 0 and 0 at both levels | P23 |
+| static IR drop | 3% per rail, partition 1%, top 2% | partition 0.44% / 0.26%, top 1.43% / 1.46% (VDD / VSS); 1.87% / 1.72% together | partition 0.51% / 0.52%, top 1.44% / 1.47%; 1.95% / 1.99% together | P23 |
+| DRC, LVS | clean | clean at both levels | clean at both levels | P23 |
+| slew and capacitance | Liberty's limits | met at both levels (top worst 281.9 ps at SS against 320) | met at both levels (top worst 279.4 ps) | P23 |
+| clock slew | at most 60 ps | partition 23.8 ps, top 46.3 ps | partition 26.2 ps, top 47.0 ps | P23 |
+| port register skew | within 5% of the period | partition 18.9 ps, top 43.4 ps at SS | partition 22.5 ps, top 35.4 ps at SS | P23 |
+| clock balance across the boundary | within 30 ps | 29.4 ps at SS, 12.2 at TT, 6.8 at FF (own check) | 26.5 ps at SS, 17.0 at TT, 16.3 at FF (own check) | P23 |
+| gate-level simulation | every run passes | 16 of 16 at both levels | 24 of 24 at both levels | P23 |
+| frozen outline, pins, pin order | unchanged between revisions | reference | unchanged at both levels (`[frozen]` passed) | P23 |
 
 ## Status
 
 RTL freeze is declared: the RTL of commit `ba1f798` is frozen for the base
 revision, and the final revision is that RTL with `eco/moderation/rtl.patch`
-applied. The figures below come from P22 (`runs/p22_make_signoff.rst`), one
-`SIGNOFF_RECORD=1 make signoff` at commit `e3901a4` that signed off both
-revisions at both levels and ran the project's own checks, with every
-`signoff` run recorded in `runs/signoff.csv`:
+applied. The figures above come from P23, one `SIGNOFF_RECORD=1 make
+signoff` in a fresh clone of commit `7191626` with `build/` linked to an
+empty folder, on a 15-core machine with 47 GiB of memory and 40 GiB of
+swap. It built both revisions of both levels from synthesis, ran `signoff`
+at each level with every run recorded in `runs/signoff.csv`, and ran the
+project's own checks, in 3 hours 25 minutes, with all eight of its steps
+passed. Every flow figure and every recorded figure of both revisions
+equals P22's, so the flow repeats exactly at its pinned 8 threads on a new
+machine.
 
-| run | level, revision | flow commit | verdict |
+| run | level, revision | verdict | release run |
 |---|---|---|---|
-| P22 | partition, base | `e3901a4` | **SIGNOFF PASS**, 28 checks; every recorded figure equal to P16's, P20's and P21's |
-| P22 | partition, final | `e3901a4` | **SIGNOFF PASS**, 29 checks (the `[frozen]` table among them); equal to P17, P20 and P21 |
-| P22 | top, base (on the base partition's views) | `e3901a4` | **SIGNOFF PASS**, 29 checks (`levels` among them) |
-| P22 | top, final (on the final partition's views) | `e3901a4` | **SIGNOFF PASS**, 30 checks (`[frozen]` and `levels` among them) |
+| P23 | partition, base | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks (`record` among them) |
+| P23 | partition, final | **SIGNOFF PASS**, 29 checks (the `[frozen]` table among them) | **SIGNOFF PASS**, 30 checks |
+| P23 | top, base (on the base partition's views) | **SIGNOFF PASS**, 29 checks (`levels` among them) | **SIGNOFF PASS**, 30 checks |
+| P23 | top, final (on the final partition's views) | **SIGNOFF PASS**, 30 checks (`[frozen]` and `levels` among them) | **SIGNOFF PASS**, 31 checks |
 
-P22 ran in the clone of P20 and P21 with their build folder kept, so the
-stages whose inputs had not changed were reused (every partition stage and
-each top up to detailed routing); it is not a run from an empty build
-folder. The tops' ECO stages ran again from their start, with the changes
-that P21 called for: one detailed routing after the three repair sessions
-instead of one per session, a clock balance across the boundary chosen for
-SS, TT and FF at once, with a pad at every partition's clock pin, and no
-weak cells in the SS repair sessions. Both tops routed with no marker,
-side by side: the whole ECO stage took 102 minutes (base) and 101 (final), of which the one detailed routing 92 and 91.
-
-- Partition, base: every check passes; setup +14.6 ps at SS, hold +11.4 ps
-  at FF, clock slew 23.8 ps at TT, port skew 18.9 ps at SS.
-- Partition, final: every check passes, with outline, ports, pins and pin
-  order unchanged against the base revision; setup +11.2 ps, hold
-  +9.7 ps, clock slew 26.2 ps, utilization 57.57%.
-- Top, base: every check passes; setup +32.8 ps at SS, hold +7.5 ps at FF,
-  port skew 43.4 ps at SS, clock slew 46.3 ps at TT, IR drop 1.43% / 1.46%
-  (VDD / VSS), slew 281.9 ps at worst against 320, gatesim 16 of 16.
-- Top, final: every check passes, with outline, pins and pin order
-  unchanged against the base top (`[frozen]`); setup +17.2 ps at SS, hold
-  +6.9 ps at FF, port skew 35.4 ps at SS, clock slew 47.0 ps at TT, IR
-  drop 1.44% / 1.47%, slew 279.4 ps at worst, gatesim 24 of 24.
+- Partition, base: setup +14.6 ps at SS, hold +11.4 ps at FF, clock slew
+  23.8 ps at TT, port skew 18.9 ps at SS, mutants 30 of 30 and 18 of 20
+  in control logic.
+- Partition, final: outline, ports, pins and pin order unchanged against
+  the base revision; setup +11.2 ps, hold +9.7 ps, clock slew 26.2 ps,
+  utilization 57.57%, mutants 29 of 30 and 20 of 20.
+- Top, base: setup +32.8 ps at SS, hold +7.5 ps at FF, port skew 43.4 ps
+  at SS, clock slew 46.3 ps at TT, IR drop 1.43% / 1.46% (VDD / VSS), slew
+  281.9 ps at worst against 320, gatesim 16 of 16, mutants 29 of 30 and 19
+  of 20.
+- Top, final: outline, pins and pin order unchanged against the base top
+  (`[frozen]`); setup +17.2 ps at SS, hold +6.9 ps at FF, port skew
+  35.4 ps at SS, clock slew 47.0 ps at TT, IR drop 1.44% / 1.47%, slew
+  279.4 ps at worst, gatesim 24 of 24, mutants 30 of 30 and 19 of 20 (with
+  `+test=moderation_harts`, which P22's recorded run did not yet have).
 - Own checks (`scripts/signoff_all.sh` after each top's run): flat timing
   of both netlists meets setup and hold in `func` and `shift` at SS, TT and
   FF (base +14.7 ps and +7.8 ps, final +11.2 ps and +6.9 ps), and the clock
   balance across the boundary (base 29.4 / 12.2 / 6.8 ps, final 26.5 / 17.0
   / 16.3 ps at SS / TT / FF, limit 30); scan shift through all 28 chains;
-  the four-state check; the figures of both levels. `make signoff` ended
-  with all eight of its steps passed, in 4 hours 21 minutes.
-
-Both revisions are signed off at both levels by one `make signoff`, with
-the own checks passing (P22). It is not a release: the tops have had no
-release run, no run started from an empty build folder, and nothing is
-tagged (Open, below).
-
-| target | specification | base revision | final revision | run |
-|---|---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1176 ps | partition +14.6 ps setup; top +32.8 ps; flat +14.7 ps (own check) | partition +11.2 ps; top +17.2 ps; flat +11.2 ps (own check) | P22 |
-| hold at FF, 8 ps uncertainty | met | partition +11.4 ps; top +7.5 ps; flat +7.8 ps (own check) | partition +9.7 ps; top +6.9 ps; flat +6.9 ps (own check) | P22 |
-| MSI to hart line | at most 11 cycles | 10 | 10 (moderation off) | bench `+test=latency` |
-| claim to next top identity | at most 10 cycles | 5 | 5 (moderation off) | bench `+test=latency` |
-| ingress | 1 MSI a cycle | 1.000 cycles per MSI | 1.000 | bench `+test=workload` |
-| partition, one MSI and one claim | every 4 cycles | 4.000 per MSI, 3.969 per claim | 4.000, 3.969 | bench `+test=workload` |
-| partition cells | about 24,000 | 25,807 at synthesis (`GUEST_FILES` = 3), 31,515 routed | 28,776 at synthesis, 34,632 routed | P16, P17 |
-| top's own cells | about 15,000 | 8,713 at synthesis, 14,433 routed | 8,713 at synthesis, 14,265 routed | P22 |
-| SRAMs | 18 | 18 (4 x 4 partition macros, 2 top tables) | 4 in the partition | P16, P18, P17 |
-| partition utilization | 52% base, 56% final, 2 points either way | 52.47% placed | 57.57% placed, same outline | P16, P17 |
-| top outline | about 1.6:1, partitions along the north edge | 524.99 x 328.05 um (1.60:1) | same floorplan (read from the base top's), `[frozen]` check passed | P22 |
-| channels between partitions | at most 10 um | 9.72 um | same floorplan | P18 |
-| SLVT share | at most 35% of cells | partition 0.7%, top 0.4% | partition 0.8%, top 0.6% | P22 |
-| scan chains | 6 per partition, 4 at the top | 6 and 4, shift simulated through all 28 on the final databases | 6 and 4, shift simulated through all 28 on the final databases | P22 |
-| routing | no overflow, no marker | 0 and 0 at both levels | 0 and 0 at both levels | P22 |
-| static IR drop | 3% per rail, partition 1%, top 2% | partition 0.44% / 0.26%, top 1.43% / 1.46% (VDD / VSS); 1.87% / 1.72% together | partition 0.51% / 0.52%, top 1.44% / 1.47%; 1.95% / 1.99% together | P22 |
-| DRC, LVS | clean | clean at both levels | clean at both levels | P22 |
-| slew and capacitance | Liberty's limits | met at both levels (top worst 281.9 ps at SS against 320) | met at both levels (top worst 279.4 ps) | P22 |
-| clock slew | at most 60 ps | partition 23.8 ps, top 46.3 ps | partition 26.2 ps, top 47.0 ps | P22 |
-| port register skew | within 5% of the period | partition 18.9 ps, top 43.4 ps at SS | partition 22.5 ps, top 35.4 ps at SS | P22 |
-| clock balance across the boundary | within 30 ps | 29.4 ps at SS, 12.2 at TT, 6.8 at FF (own check) | 26.5 ps at SS, 17.0 at TT, 16.3 at FF (own check) | P22 |
-| gate-level simulation | every run passes | 16 of 16 at both levels | 24 of 24 at both levels | P22 |
-| frozen outline, pins, pin order | unchanged between revisions | reference | unchanged at both levels (`[frozen]` passed) | P22 |
+  the four-state check; the figures of both levels.
 
 ## Closed and open
 
@@ -105,11 +107,11 @@ reference model (coverage 100% of lines and branches at both levels, in CI),
 the four-state reset check (both revisions), the constraints by level and
 mode, the flow of both levels from RTL to GDS with an ECO stage on the
 routed database, the partition's views for the top, the bump feed points of
-the top, CI in five lanes side by side (18 steps), the hand-off views of both
-levels and revisions (`make handoff`, built in P22's clone from P22's
-databases) with the integration notes (`doc/integration.rst`), and the
-sign-off of both revisions at both levels with the own checks, in one
-`make signoff` (P22).
+the top, CI in five lanes side by side (15 steps), the hand-off views of
+both levels and revisions (`make handoff`, built in P23's clone from P23's databases) with the integration
+notes (`doc/integration.rst`), and release 1.0: both revisions signed off
+at both levels with the own checks passing, by one `make signoff` from an
+empty build folder (P23), and a release run passing at each level.
 
 Closed by P16 to P18, each with its cause in the run records: the top's port
 skew (the first ECO round delays the clock driver of port registers clocked
@@ -134,6 +136,19 @@ time of the tops' ECO stage (one detailed routing after the three repair
 sessions: 101 to 102 minutes a top beside the other, where P21's rounds
 took 64 to 90 minutes each).
 
+Closed by P23: the run from an empty build folder (3 hours 25 minutes on
+this machine, where P20 to P22 had needed more than one session on the
+last one) and the release runs of all four sign-off configurations.
+
+CI takes about 10 minutes. On this machine with nothing else running, a
+clean clone's `.ci/run` passed its 15 steps in 622 s at commit `f035e1d`,
+where the lanes of commit `7191626` (18 steps) took 707 s. Function and
+mutants of a configuration now run in one signoff run, whose groups run
+side by side on its threads, and the short steps follow the partition flow
+in its lane. Most of the fall from the 28 minutes measured at `4096204` is
+the machine, which runs about three times as fast as that one. The longest
+lane is the final partition's function and mutants (622 s).
+
 The final revision: its review (`doc/design_review.rst`), specification and
 interface are done, its RTL, model and bench patches are in
 `eco/moderation/` and pass the bench, coverage and mutants at both levels,
@@ -142,15 +157,6 @@ scripted stage (`flow/scripts/floorplan_from_base.tcl`), and both of its
 levels are signed off with outline, ports, pins and pin order unchanged.
 
 Open:
-- P22 is not a `make signoff` from an empty build folder: it reused P21's
-  stages up to the tops' detailed routing. A run from an empty folder takes
-  longer than this project's sessions allow on one machine (partitions
-  about 80 minutes, each top's first routing 38 to 102 minutes and its ECO
-  stage about 100, the sign-off runs 76 to 131 minutes), and every stop
-  ends the runs in progress.
-- No release: the tops' release runs (`signoff run --release`) were not run
-  for lack of time, so nothing is tagged. The partitions' release runs at
-  this commit are in `runs/p22_make_signoff.rst`.
 - The base top's clock balance across the boundary is 29.4 ps at SS
   against 30 (own check, flat timing). The ECO session that sets it reads
   a new buffer at the far end of a long wire without that wire's delay
@@ -159,20 +165,22 @@ Open:
   the final top's `u_cluster3`, behind its new pad, 18 ps earlier. Not yet
   changed: insert the root delay buffers ahead of the chain beside the
   clock port, and a new pad at its driver's end of the wire.
-- CI has not been brought to about 20 minutes. On a clean clone of commit
-  `4096204`, on this machine with nothing else running, `.ci/run` passed
-  all 18 steps in about 28 minutes. The longest lanes were the partition
-  flow followed by the base top's and the final partition's function checks
-  (1,669 s), and the final partition's mutants followed by the final top's
-  function checks (1,637 s). The shortest, the base top's mutants, took
-  835 s. Most of a function step is spent building simulation models.
+- `make signoff` does not keep the two tops' detailed routers apart. Each
+  takes 21 to 23 GB from its first iteration, so two at once put the
+  47 GiB machine into swap; in P23 a watcher outside the project held
+  each router that started while another ran (`runs/p23_make_signoff.rst`).
+  Not yet changed: a lock around the tops' routing stages in the flow.
+- The ECO stage's detailed routing costs almost as much as the first
+  routing (2.5 against 2.8 CPU hours in P23), since the router's first
+  iteration routes every net again, not only the nets that the ECO
+  changed.
 - The top's sign-off configuration times the partitions by their views,
   which keep the latest clock-to-output arcs, so it cannot see hold out of
   the partitions; only flat timing can, and it is part of `make signoff`.
   The top's own hand-off Liberty has the same limit (`doc/integration.rst`).
 - The flow's final report of the top, with three corners in one session,
-  reads setup and hold that sign-off does not (P22: −38.5 ps setup at SS on
-  the base top, hold −124.7 ps), because the input budget's reference
+  reads setup and hold that sign-off does not (P22 and P23: −38.5 ps setup at SS
+  on the base top, hold −124.7 ps), because the input budget's reference
   register and the `ctl_clk` latency are taken across the loaded corners.
   The flow's own figures are not used for sign-off.
 - Hand-off views: the read-back timing of the top's hand-off SDC in
@@ -182,9 +190,9 @@ Open:
   clock reconvergence pessimism that OpenSTA does not remove through the
   SDC's `-reference_pin` budgets (`doc/integration.rst`). In `func` the
   read-back agrees with sign-off.
-- The final top's bench (106,168 cycles) takes 78 s for all its runs
-  against signoff's guide of 40 s, which makes gate-level simulation and
-  mutants slow.
+- The final top's bench (106,168 cycles) takes 45.5 s for all its runs in
+  P23 (78 s on P22's busy machine) against signoff's guide of 40 s, which
+  makes gate-level simulation and mutants slow.
 
 The testbench catches the mutants at both levels above the bars (at the top
 29 of 30 over all modules and 19 of 20 in control logic, at the partition 30
@@ -214,9 +222,8 @@ modules and 18 of 20 in control logic, and left bit 3 of hart 8's arrival
 count in `u_cluster1` stuck at 0 and hart 6's arrival match in `u_cluster1`
 stuck at 1 (an arrival for another hart counted for hart 6).
 `+test=moderation_harts`, in the run of `moderation_holdoff`, was added
-after P22 and catches both: a `signoff run --only
-design,bench,mutants,coverage` of the final top with it gives 30 of 30 and
-19 of 20 (not a recorded run). It holds every hart of
+after P22 and catches both: P23's recorded run of the final top, the
+first with it, caught 30 of 30 and 19 of 20. It holds every hart of
 every partition with HOLDOFF 1023 and COUNT_THRESHOLD 8 after a claim and
 sends each hart eight arrivals, one route per hart in bank 0 or 1: each hart
 must stay held until its own eighth arrival and be released by it, at least
@@ -231,7 +238,8 @@ sweep has reloaded every file both ports refuse requests and DELIVERY is 0,
 so no line shows a top identity. Like the base revision's reset-time reload
 above, it stands as a weakness that no test can remove. The new test adds
 4,730 cycles to the final revision's runs (106,168 in all); they took 78 s
-together on a busy machine, before it and after, against signoff's 40 s.
+together on P22's busy machine and 45.5 s in P23's sign-off run of the
+final top, against signoff's guide of 40 s.
 
 ## Tools
 
