@@ -151,8 +151,12 @@ fill: grt
 	@$(STAGE) $(RUN)/7_2_fill.stamp $(RUN)/logs/7_2_fill.log $(RUN)/7_1_grt.odb flow/scripts/fill.tcl $(LOAD) -- \
 	  $(OPENROAD) flow/scripts/fill.tcl
 
+# A top's detailed routing and its ECO stage each take up to 23 GB, so at
+# the top they hold the memory lock (run_stage.sh), which the top's sign-off
+# run holds too (scripts/signoff_all.sh).
+MEMORY_LOCK := $(if $(filter imsic_top,$(LEVEL)),$(PROJECT_ROOT)/build/.memory.lock)
 drt: fill
-	@$(STAGE) $(RUN)/7_3_drt.stamp $(RUN)/logs/7_3_drt.log $(RUN)/7_2_fill.odb flow/scripts/detail_route.tcl $(LOAD) -- \
+	@STAGE_LOCK=$(MEMORY_LOCK) $(STAGE) $(RUN)/7_3_drt.stamp $(RUN)/logs/7_3_drt.log $(RUN)/7_2_fill.odb flow/scripts/detail_route.tcl $(LOAD) -- \
 	  $(OPENROAD) flow/scripts/detail_route.tcl
 	@cat $(RUN)/reports/7_3_drt.summary
 
@@ -171,7 +175,7 @@ drt: fill
 ECO_ROUND_CORNERS := $(if $(filter imsic_top,$(LEVEL)),SS FF SS)
 ECO_ARRIVAL_CORNERS := $(if $(filter imsic_top,$(LEVEL)),TT FF)
 eco: drt
-	@$(STAGE) $(RUN)/8_eco.stamp $(RUN)/logs/8_eco.log $(RUN)/7_3_drt.odb flow/scripts/eco.tcl flow/scripts/eco_round.tcl \
+	@STAGE_LOCK=$(MEMORY_LOCK) $(STAGE) $(RUN)/8_eco.stamp $(RUN)/logs/8_eco.log $(RUN)/7_3_drt.odb flow/scripts/eco.tcl flow/scripts/eco_round.tcl \
 	  flow/scripts/eco_route.tcl flow/scripts/clock_balance.tcl $(LOAD) -- \
 	  sh -c 'from=7_3_drt; for corners in $(REPAIR_SESSIONS); do \
 	    export LIB_CORNERS="$$(echo $$corners | tr , " ")" ECO_FROM=$$from; \
@@ -192,10 +196,16 @@ eco: drt
 	    exit $$status'
 	@cat $(RUN)/reports/8_eco.summary
 
-# Final database and DEF, parasitics and timing at every corner
+# Final database and DEF, parasitics, and the timing of both sign-off modes
+# at every corner, a session each
 final: eco
-	@LIB_CORNERS="SS TT FF" $(STAGE) $(RUN)/final.stamp $(RUN)/logs/final.log $(RUN)/8_eco.odb flow/scripts/final.tcl $(LOAD) -- \
-	  $(OPENROAD) flow/scripts/final.tcl
+	@$(STAGE) $(RUN)/final.stamp $(RUN)/logs/final.log $(RUN)/8_eco.odb flow/scripts/final.tcl $(LOAD) -- \
+	  sh -c '$(OPENROAD) flow/scripts/final.tcl || exit 1; \
+	    for mode in func shift; do for corner in SS TT FF; do \
+	      FINAL_PHASE=timing SDC_MODE=$$mode LIB_CORNER=$$corner $(OPENROAD) flow/scripts/final.tcl || exit 1; \
+	    done; done; \
+	    cat $(foreach mode,func shift,$(foreach corner,SS TT FF,$(RUN)/reports/final_$(mode)_$(corner).summary)) \
+	      > $(RUN)/reports/final.summary'
 	@cat $(RUN)/reports/final.summary
 
 gds: final

@@ -31,7 +31,15 @@ run_signoff() {
   if [ "$revision" != base ]; then
     config=signoff/${level}_$revision.toml
   fi
-  signoff run "$config" -D "revision=$revision" -j "$jobs" "${record[@]}" 2>&1 | tee "$log"
+  # The top's run (its DRC most of all) holds the memory lock that the top's
+  # detailed routing and ECO stages take.
+  local lock=()
+  if [ "$level" = imsic_top ]; then
+    lock=(flock build/.memory.lock)
+  fi
+  /usr/bin/time -f %M -o "$out/$level.peak" "${lock[@]}" \
+    signoff run "$config" -D "revision=$revision" -j "$jobs" "${record[@]}" 2>&1 | tee "$log"
+  echo "signoff $level: largest process $(( $(tail -n 1 "$out/$level.peak") / 1024 )) MiB"
   local verdict
   verdict=$(tail -n 1 "$log" | grep -E '^SIGNOFF ')
   case "$verdict" in
@@ -51,7 +59,7 @@ run_signoff() {
   if [ "$release" = 1 ]; then
     local release_log=$out/$level.release.log
     echo "== signoff $level --release"
-    signoff run "$config" -D "revision=$revision" -j "$jobs" --release --out "$out/release_$level" 2>&1 \
+    "${lock[@]}" signoff run "$config" -D "revision=$revision" -j "$jobs" --release --out "$out/release_$level" 2>&1 \
       | tee "$release_log"
     local release_verdict
     release_verdict=$(tail -n 1 "$release_log" | grep -E '^SIGNOFF ')

@@ -4,17 +4,14 @@
 # side (each flow keeps the thread count that its configuration pins):
 #   1. the partition of each revision, once the base partition's floorplan
 #      is written, since the final one is read from it
-#   2. the base revision's top, beside the partitions' sign-off runs
-#   3. the base top's sign-off run and own checks
-#   4. the final revision's top, from the base top's floorplan
-#   5. the final top's sign-off run and own checks
-# A top's detailed routing and ECO rounds take up to 22 GB: on the 47 GB
-# machine without swap one was killed for memory beside the other top's
-# routing, and one beside the other top's sign-off run (DRC) and flat
-# timing. So the tops run one after the other (TOP_SCHEDULE=serial), unless
-# memory and swap together reach 64 GiB, where the final top runs beside the
-# base top once the base floorplan is written, and the two tops' sign-off
-# runs follow side by side (TOP_SCHEDULE=parallel, the default there).
+#   2. both tops, the final one from the base top's floorplan, beside the
+#      partitions' sign-off runs
+#   3. each top's sign-off run and own checks once its flow is done
+# A top's detailed routing, its ECO stage and its sign-off run take up to
+# 23 GB each, and two of them side by side once put the 47 GB machine out of
+# memory. They hold a lock (build/.memory.lock), so the tops run side by
+# side without swap. TOP_SCHEDULE=serial runs one top after the other.
+# The machine's memory in use is sampled into build/owncheck/logs/memory.tsv.
 # A step that fails stops the steps that need it; the others run on. The
 # run fails unless every step passes. Logs: build/owncheck/logs.
 set -uo pipefail
@@ -22,6 +19,18 @@ cd "$(dirname "$0")/.."
 
 logs=build/owncheck/logs
 mkdir -p "$logs"
+
+# Memory in use and swap in use, in MiB, every 15 s
+(
+  while true; do
+    awk -v time="$(date +%T)" '/^(MemTotal|MemAvailable|SwapTotal|SwapFree):/ {value[$1] = $2}
+      END {printf "%s\t%d\t%d\n", time, (value["MemTotal:"] - value["MemAvailable:"]) / 1024,
+        (value["SwapTotal:"] - value["SwapFree:"]) / 1024}' /proc/meminfo
+    sleep 15
+  done
+) > "$logs/memory.tsv" &
+sampler=$!
+trap 'kill "$sampler" 2>/dev/null' EXIT
 # Jobs of each signoff run: the partitions' beside a top flow, a top's
 # alone or beside the other revision's partition run
 partition_jobs=${PARTITION_SIGNOFF_JOBS:-3}
@@ -83,14 +92,8 @@ for revision in base final; do
   fi
 done
 
-# Memory and swap in KiB decide whether the two tops run side by side
-memory_kib=$(awk '/^(MemTotal|SwapTotal):/ {sum += $2} END {print sum + 0}' /proc/meminfo)
-schedule=${TOP_SCHEDULE:-}
-if [ -z "$schedule" ]; then
-  schedule=serial
-  [ "$memory_kib" -ge $((64 * 1024 * 1024)) ] && schedule=parallel
-fi
-echo "== tops: $schedule ($((memory_kib / 1024 / 1024)) GiB of memory and swap)"
+schedule=${TOP_SCHEDULE:-parallel}
+echo "== tops: $schedule"
 
 top_base=1
 case "$schedule" in
@@ -126,21 +129,22 @@ parallel)
       background top_final make --no-print-directory REVISION=final top-gds
     fi
     collect top_base && top_base=0
+    unset 'pids[top_base]'
+    if [ "$top_base" -eq 0 ]; then
+      background signoff_top_base env REVISION=base SIGNOFF_LEVELS=imsic_top SIGNOFF_JOBS="$top_jobs" \
+        scripts/signoff_all.sh
+    fi
     if [ -n "${pids[top_final]:-}" ]; then
       collect top_final && top_final=0
+      unset 'pids[top_final]'
     fi
-    unset 'pids[top_base]' 'pids[top_final]'
   else
     results+=("FAIL top_base")
   fi
   # The final top's frozen check reads the base top's final database
-  if [ "$top_base" -eq 0 ]; then
-    background signoff_top_base env REVISION=base SIGNOFF_LEVELS=imsic_top SIGNOFF_JOBS="$top_jobs" \
+  if [ "$top_base" -eq 0 ] && [ "$top_final" -eq 0 ]; then
+    background signoff_top_final env REVISION=final SIGNOFF_LEVELS=imsic_top SIGNOFF_JOBS="$top_jobs" \
       scripts/signoff_all.sh
-    if [ "$top_final" -eq 0 ]; then
-      background signoff_top_final env REVISION=final SIGNOFF_LEVELS=imsic_top SIGNOFF_JOBS="$top_jobs" \
-        scripts/signoff_all.sh
-    fi
   fi
   ;;
 *)
@@ -155,6 +159,8 @@ for name in signoff_partition_base signoff_partition_final signoff_top_base sign
 done
 
 echo "== make signoff"
+sort -t "$(printf '\t')" -k2,2n "$logs/memory.tsv" | tail -n 1 |
+  awk '{printf "memory: peak %d MiB in use at %s, swap %d MiB\n", $2, $1, $3}'
 failed=0
 for step_name in partition_base partition_final top_base top_final \
   signoff_partition_base signoff_partition_final signoff_top_base signoff_top_final; do

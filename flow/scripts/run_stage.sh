@@ -18,8 +18,10 @@ while [ "$1" != "--" ]; do
 done
 shift
 
-# Content of every input, and the revision
-sum=$( (sha256sum $inputs; echo "revision $REVISION") | sha256sum | cut -c1-64)
+# Content of every input, and the revision. Inputs inside the checkout are
+# named from its root, so that a build folder does not depend on where the
+# checkout stands.
+sum=$( (sha256sum $inputs | sed "s|  $PROJECT_ROOT/|  |"; echo "revision $REVISION") | sha256sum | cut -c1-64)
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$sum" ]; then
   echo "$(basename "$stamp" .stamp): up to date"
   exit 0
@@ -27,13 +29,29 @@ fi
 
 mkdir -p "$(dirname "$log")"
 rm -f "$stamp"
-echo "$(basename "$stamp" .stamp): running, log in $log"
+name=$(basename "$stamp" .stamp)
+
+# A stage that needs most of the machine's memory takes STAGE_LOCK, so that
+# no two such stages run side by side.
+if [ -n "${STAGE_LOCK:-}" ]; then
+  exec 9> "$STAGE_LOCK"
+  if ! flock -n 9; then
+    echo "$name: waiting for $STAGE_LOCK"
+    waited=$(date +%s)
+    flock 9
+    echo "$name: waited $(( $(date +%s) - waited )) s"
+  fi
+fi
+
+echo "$name: running, log in $log"
 start=$(date +%s)
 export STAGE_LOG=$log
-if ! "$@" > "$log" 2>&1; then
+# Peak resident memory of the stage's largest process, in KiB
+peak=${stamp%.stamp}.peak
+if ! /usr/bin/time -f %M -o "$peak" "$@" > "$log" 2>&1; then
   tail -20 "$log" >&2
-  echo "$(basename "$stamp" .stamp): failed, see $log" >&2
+  echo "$name: failed, see $log" >&2
   exit 1
 fi
-echo "$(basename "$stamp" .stamp): done in $(( $(date +%s) - start )) s"
+echo "$name: done in $(( $(date +%s) - start )) s, peak $(( $(tail -n 1 "$peak") / 1024 )) MiB"
 echo "$sum" > "$stamp"
