@@ -13,7 +13,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
 
 STAGES := synth floorplan pdn scan global_place stitch repair place cts cts_repair grt fill drt eco final gds views \
-  check check_settings figures bumps image routed_image ci
+  check check_settings figures bumps image routed_image spares_image ci
 
 cluster-%:
 	@$(MAKE) --no-print-directory LEVEL=imsic_cluster $*
@@ -245,6 +245,11 @@ image: place
 routed_image: final
 	@IMAGE_FILE=runs/$(LEVEL)_$(REVISION)_routed.png IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/scripts/image.tcl > $(RUN)/logs/routed_image.log 2>&1
+
+# The routed level with its macros outlined and its spare cells marked
+spares_image: final
+	@IMAGE_FILE=runs/$(LEVEL)_$(REVISION)_spares.png IMAGE_STAGE=final IMAGE_MARK=spares QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/scripts/image.tcl > $(RUN)/logs/spares_image.log 2>&1
 
 # Continuous integration: through global placement and scan stitching, then
 # the flow's own checks
