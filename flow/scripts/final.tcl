@@ -1,11 +1,14 @@
 # Final database and DEF, parasitics, then timing of each sign-off mode at
 # each corner (FINAL_PHASE=timing, one corner and mode a session)
 
-source $::env(FLOW_SCRIPTS)/load.tcl
 set phase write
 if {[info exists ::env(FINAL_PHASE)]} {
   set phase $::env(FINAL_PHASE)
 }
+if {$phase eq "timing"} {
+  set ::env(LIB_ICG_UNCONDITIONAL) 1
+}
+source $::env(FLOW_SCRIPTS)/load.tcl
 
 # With several corners loaded, a generated clock's latency up to its gate
 # mixes them, and P23's final report read -38.5 ps of setup at SS and
@@ -19,20 +22,6 @@ if {$phase eq "timing"} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
-
-  # OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
-  # leaves the gated registers of shift without a clock edge (hold -411.2 ps
-  # at SS on P23's base top, where sign-off, which times them, reads
-  # +25.2 ps). The case moves from scan_en to the scan flops' SE pins, as in
-  # the flat timing check.
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
-    if {[llength $scan_flops] == 0} {
-      error "no scan flops to hold in shift"
-    }
-    set_case_analysis 1 [lmap flop $scan_flops {get_pins [get_full_name $flop]/SE}]
-  }
 
   set report $run_dir/reports/final_${mode}_$corner.timing.rpt
   report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \

@@ -12,7 +12,11 @@ proc read_corner_libraries {lib_corner args} {
   global platform_dir
   foreach vt {LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty {*}$args [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_*.lib*]
+      set file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_*.lib*]
+      if {$group eq "SEQ" && [info exists ::env(LIB_ICG_UNCONDITIONAL)]} {
+        set file [unconditional_icg $file]
+      }
+      read_liberty {*}$args $file
     }
   }
   # A partition's views come one corner a file, each with an early view
@@ -33,6 +37,31 @@ proc read_corner_libraries {lib_corner args} {
     }
   }
 }
+# The ICG's falling CLK to GCLK arc holds only when ENA + !ENA * SE, which
+# scan_en at 1 in shift makes true, and OpenSTA then drops the arc that
+# carries the rising edge, so no gated register is clocked. Sessions that
+# time shift as sign-off does read a run-time copy without that condition.
+proc unconditional_icg {file} {
+  set folder $::env(PROJECT_ROOT)/build/liberty
+  file mkdir $folder
+  set copy $folder/[file tail $file]
+  if {![file exists $copy]} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set count [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
+    if {$count == 0} {
+      error "no conditional ICG arc in $file"
+    }
+    set temporary $copy.[pid]
+    set channel [open $temporary w]
+    puts -nonewline $channel $text
+    close $channel
+    file rename -force $temporary $copy
+  }
+  return $copy
+}
+
 if {[info exists ::env(LIB_CORNERS)]} {
   set corner_names {SS slow TT typical FF fast}
   define_corners {*}[lmap lib_corner $::env(LIB_CORNERS) {dict get $corner_names $lib_corner}]
