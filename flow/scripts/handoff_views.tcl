@@ -91,19 +91,123 @@ switch $step {
   }
 
   sdc {
-    # Parasitics come ahead of the SDC, because the port budgets count from
-    # the registers' mean clock arrival that the SDC measures as it is read.
-    # All three corners are loaded, so that the reference register is the
-    # one nearest the mean at every corner.
-    set ::env(LIB_CORNERS) "SS TT FF"
+    # One mode and one corner a session, as sign-off times them, so that
+    # the register nearest the mean clock arrival is the one that sign-off
+    # counts the budgets from at this corner.
+    set mode $::env(SDC_MODE)
+    set corner $::env(HANDOFF_CORNER)
+    set lib_corner [dict get {slow SS typical TT fast FF} $corner]
+    set ::env(LIB_CORNER) $lib_corner
     source $::env(FLOW_SCRIPTS)/load.tcl
     read_db $run_dir/final.odb
-    foreach scene [sta::scenes] {
-      read_spef -corner $scene $run_dir/final.spef
-    }
+    read_spef $run_dir/final.spef
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
-    write_sdc -no_timestamp $out/${design}_$::env(SDC_MODE).sdc
+
+    # Shift case
+    # The kit's ICG view has a conditional fall arc that SE at 1 makes true,
+    # and OpenSTA then drops the default arc, so no rising edge passes a gate
+    # whose SE is held. Held at the port, scan_en would cost ctl_clk the
+    # divider gate's delay (-384.0 ps of hold at SS on P18). We hold the scan
+    # flops' SE pins instead and leave the gates' free, and the port's paths
+    # are false because sign-off holds the port constant.
+    set header {}
+    if {$mode eq "shift"} {
+      set scan_en [get_ports scan_en]
+      if {[sta::pin_case_logic_value [sta::get_port_pin $scan_en]] ne "1"} {
+        fail "the project's SDC does not hold scan_en at 1 in shift"
+      }
+      set scan_flops [get_cells -filter "ref_name =~ SDF*" *]
+      if {[llength $scan_flops] == 0} {
+        fail "$design has no scan flops to hold in shift"
+      }
+      unset_case_analysis $scan_en
+      set_case_analysis 1 [lmap flop $scan_flops {get_pins [get_full_name $flop]/SE}]
+      set_false_path -from $scan_en
+      lappend header \
+        "scan_en is held at 1 on the SE pin of every scan flop, not at the port. OpenSTA passes" \
+        "no rising edge through a clock gate of the kit whose SE is held at 1, so the gates' SE" \
+        "pins are left free. The port is static in this mode, and its paths are false."
+    }
+
+    # Budgets as numbers
+    # The project's budgets count from the clock arrival at a reference
+    # register, early for a -min delay and late for a -max one. Here each
+    # is written as a number of this corner: the register's arrival less
+    # the clock's source latency, which a timer adds at the ports of a
+    # generated clock (ctl_clk, from the divider gate's output).
+    set offset {}
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      set words [at_mean_arrival $clock]
+      if {[llength $words] != 4} {
+        fail "$name reaches none of $design's registers at $lib_corner"
+      }
+      set pin [lindex $words 3]
+      set root [expr {[get_property $clock is_generated] ? [lindex [get_property $clock sources] 0] : ""}]
+      foreach side {min max} {
+        set source [expr {$root eq "" ? 0.0 : [get_property $root arrival_${side}_rise]}]
+        dict set offset $name $side [expr {[get_property $pin arrival_${side}_rise] - $source}]
+      }
+      lappend header [format "%s budgets count from %s, %.1f ps early and %.1f ps late after the clock's source." \
+        $name [get_full_name $pin] [dict get $offset $name min] [dict get $offset $name max]]
+    }
+
+    set written $work/sdc_${mode}_$corner.written.sdc
+    write_sdc -no_timestamp $written
+    set channel [open $written]
+    set lines [split [read $channel] \n]
+    close $channel
+
+    set file $out/${design}_${mode}_$corner.sdc
+    set channel [open $file w]
+    puts $channel "# $design hand-off constraints, $mode mode at $lib_corner, written by flow/scripts/handoff_views.tcl"
+    foreach line $header {
+      puts $channel "# $line"
+    }
+    set pattern {^(set_(input|output)_delay) (\S+) -clock \[get_clocks \{([^\}]+)\}\] (.*)-reference_pin \[get_pins \{[^\}]*\}\] (.*)$}
+    set count 0
+    foreach line $lines {
+      if {![regexp $pattern $line -> command direction value clock options objects]} {
+        if {[string match *-reference_pin* $line]} {
+          fail "cannot parse the budget line: $line"
+        }
+        puts $channel $line
+        # Early and late derates apply in on-chip variation only
+        if {$line eq "current_design $design"} {
+          puts $channel "set_operating_conditions -analysis_type on_chip_variation"
+        }
+        continue
+      }
+      if {![dict exists $offset $clock]} {
+        fail "no reference register of $clock for: $line"
+      }
+      set sides {}
+      foreach side {min max} {
+        if {"-$side" in $options} {
+          lappend sides $side
+        }
+      }
+      if {[llength $sides] == 0} {
+        set sides {min max}
+      }
+      set rest [lsearch -all -inline -not -regexp $options {^-(min|max)$}]
+      foreach side $sides {
+        if {$direction eq "input"} {
+          set delay [expr {$value + [dict get $offset $clock $side]}]
+        } else {
+          set delay [expr {$value - [dict get $offset $clock $side]}]
+        }
+        puts $channel [format "%s %.4f -clock \[get_clocks {%s}\] -%s %s%s" $command $delay $clock $side \
+          [expr {[llength $rest] ? "[join $rest] " : ""}] $objects]
+        incr count
+      }
+    }
+    close $channel
+    if {$count == 0} {
+      fail "no port budget in the project's SDC counts from a reference register"
+    }
+    puts "handoff: ${design}_${mode}_$corner.sdc, $count port delays"
   }
 
   lef {
@@ -142,8 +246,11 @@ switch $step {
   }
 
   link {
-    # Netlist against the cells' and macros' LEF and slow Liberty, then the
-    # SPEF and one mode's SDC on it, with no environment variable set
+    # Netlist against the cells' and macros' LEF and Liberty of one corner,
+    # then that corner's SPEF and one mode's SDC on it, with no environment
+    # variable set and nothing added to the constraints
+    set corner $::env(HANDOFF_CORNER)
+    set mode $::env(HANDOFF_MODE)
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
     foreach vt {L SL} {
       read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -151,7 +258,7 @@ switch $step {
     foreach lef $::env(MACRO_LEFS) {
       read_lef $lef
     }
-    set ::env(LIB_CORNER) SS
+    set ::env(LIB_CORNER) [dict get {slow SS typical TT fast FF} $corner]
     source $::env(FLOW_SCRIPTS)/load.tcl
     read_verilog $out/$design.v
     link_design $design
@@ -173,13 +280,15 @@ switch $step {
     }
     puts "handoff: $design.v links, $cells cells"
 
-    puts "handoff: reading ${design}_slow.spef"
-    read_spef $out/${design}_slow.spef
-    puts "handoff: read ${design}_slow.spef"
-    set mode $::env(HANDOFF_MODE)
-    puts "handoff: reading ${design}_$mode.sdc"
-    read_sdc $out/${design}_$mode.sdc
-    puts "handoff: read ${design}_$mode.sdc"
+    set spef ${design}_$corner.spef
+    puts "handoff: reading $spef"
+    read_spef $out/$spef
+    puts "handoff: read $spef"
+    set sdc $::env(HANDOFF_SDC)
+    set sdc_name [file tail $sdc]
+    puts "handoff: reading $sdc_name"
+    read_sdc $sdc
+    puts "handoff: read $sdc_name"
 
     set period [dict get {func 1176.0 shift 10000.0} $mode]
     if {[get_property [get_clocks clk] period] != $period} {
@@ -187,28 +296,17 @@ switch $step {
     }
     set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
     if {$clocks ne [lsort $::env(HANDOFF_CLOCKS)]} {
-      fail "${design}_$mode.sdc defines the clocks $clocks, not $::env(HANDOFF_CLOCKS)"
+      fail "$sdc_name defines the clocks $clocks, not $::env(HANDOFF_CLOCKS)"
     }
-    puts "handoff: ${design}_$mode.sdc reads back, clocks $clocks"
-    # OpenSTA passes no rising edge through an ICG whose SE is held at 1,
-    # so with the SDC's case on scan_en the clocks behind the gates lose
-    # their latency (the top's ctl_clk read -384.0 ps of hold at SS on P18,
-    # where sign-off read +38.5). For the figure the case moves to the scan
-    # flops' SE pins, as flat timing does; the SDC keeps it on the port.
-    if {$mode eq "shift"} {
-      set scan_en [get_ports scan_en]
-      if {[sta::pin_case_logic_value [sta::get_port_pin $scan_en]] ne "1"} {
-        fail "${design}_$mode.sdc does not hold scan_en at 1"
-      }
-      unset_case_analysis $scan_en
-      set scan_flops [get_cells -filter "ref_name =~ SDF*" *]
-      if {[llength $scan_flops] == 0} {
-        fail "$design.v has no scan flops to hold in shift"
-      }
-      set_case_analysis 1 [lmap flop $scan_flops {get_pins [get_full_name $flop]/SE}]
-    }
-    puts [format "handoff: %s at SS, setup %.1f ps, hold %.1f ps" $mode [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-      [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    puts "handoff: $sdc_name reads back, clocks $clocks"
+
+    # Recovery, removal and clock gating checks count, as in sign-off's figures
+    sta::set_recovery_removal_checks_enabled 1
+    sta::set_gated_clk_checks_enabled 1
+    puts [format "handoff: timing %s %s setup %.2f ps, hold %.2f ps" $mode $corner \
+      [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    report_checks -path_delay min_max -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+      > $work/[file rootname $sdc_name].rpt
   }
 
   liberty {
