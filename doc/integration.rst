@@ -256,8 +256,9 @@ samples the ``ctl_*`` ports only at core edges that end a cycle in which
 Every port budget counts from the mean clock arrival at the level's own
 registers, not from the clock port. At the top these are the top's registers
 only, without the partitions, SRAMs and clock gates. The project's SDC finds
-the register nearest that mean when it is read, and the hand-off SDC names
-that register with ``-reference_pin`` (section "Hand-off views"). For the
+the register nearest that mean when it is read and names it with
+``-reference_pin``. The hand-off SDC of each corner writes that register's
+arrival into the budgets as numbers instead (section "Hand-off views"). For the
 chip this means that the budgets below hold when the chip's registers on the
 other side of a port are clocked together with the block's registers. The
 chip's tree must therefore reach the block's ``clk`` pin early by the block's
@@ -516,19 +517,42 @@ under ``build/`` is committed.
        cells
    * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
      - the final extraction under each corner's name
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - constraints of each mode, read without any environment variable
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - constraints of each mode (``func``, ``shift``) at each corner
+       (``slow``, ``typical``, ``fast``), read without any environment
+       variable
 
 The ASAP7 extraction rules of the kit hold one RC model, which the flow and
 sign-off apply at every corner, so the three SPEF files of a level are copies
 of one extraction. A ``README`` in ``build/handoff`` says so as well.
 
-Each SDC is written by ``write_sdc`` from a session that read the project's
-SDC with ``SDC_MODE`` set to the mode, after the final extraction and with
-SS, TT and FF loaded. The port budgets in it count from a fixed register,
-given by ``-reference_pin``, which was the register nearest the mean clock
-arrival at the three corners together. Clocks are propagated, and times are
-in ps and capacitances in fF, the units of the ASAP7 Liberty.
+Each SDC is written by ``write_sdc`` from a session of its own mode and
+corner, which reads the final database and extraction with that corner's
+Liberty and then the project's SDC, as sign-off does. Clocks are propagated,
+and times are in ps and capacitances in fF, the units of the ASAP7 Liberty.
+Two things differ from the project's SDC, and the first lines of each file
+say so.
+
+The port budgets are numbers. The project's SDC counts them from the clock
+arrival at the register nearest the mean (section "Clocks"), which it names
+with ``-reference_pin``, and that arrival changes from corner to corner. The
+hand-off SDC adds the register's early arrival to every ``-min`` delay and its
+late arrival to every ``-max`` delay of an input, and subtracts them from an
+output's, so each corner has a file of its own. For example, the ``msi_*``
+inputs of the base top in ``shift`` at SS get 507.4 ps as ``-min`` and
+3580.0 ps as ``-max`` (the 3 ns budget and 580.0 ps). For ``ctl_clk`` the
+arrival is counted from the divider gate's output, because a timer adds a
+generated clock's source latency at its ports.
+
+In ``shift``, ``scan_en`` is held at 1 on the ``SE`` pin of every scan flop
+instead of at the port, and every path from the port is false. The kit's ICG
+view has a conditional fall arc from ``CLK`` to ``GCLK`` that ``SE`` at 1
+makes true, and OpenSTA then drops the unconditional arc that carries the
+rising edge. With the case on the port, no rising edge passes a clock gate,
+``ctl_clk`` loses the divider gate's delay, and the hold of the top reads
+-384.0 ps at SS on the P18 views (-411.2 ps on P23's). The clock gates' ``SE``
+pins are therefore left free, which passes every clock as sign-off times it.
+The port is static in the mode, so a timer must not time it.
 
 The script fails if any view cannot be written or is empty. It then reads
 every view back and fails unless each passes.
@@ -546,35 +570,110 @@ every view back and fails unless each passes.
      - OpenSTA
      - the database's ports as pins, with ``clk`` a clock
    * - netlist
-     - OpenROAD, with the cells' and macros' LEF and slow Liberty
+     - OpenROAD, with the cells' and macros' LEF and Liberty
      - a Liberty cell for every instance, and the database's cell count
    * - SPEF and SDC
-     - OpenROAD, on the linked netlist
-     - no warning while read, the level's clocks and the mode's period
+     - OpenROAD, on the linked netlist, one session for each mode and corner
+     - no warning while read, the level's clocks and the mode's period, and
+       setup and hold slack as below
    * - GDS
      - KLayout
      - one top cell, the database's die area, no drawn layer outside it, and
        at the top four partitions with their layout
 
+The read-back times the delivered netlist, SPEF, Liberty and SDC of each mode
+at each corner as they are, with recovery, removal and clock gating checks
+counted as in sign-off. The partition is read by its view of the corner, as
+sign-off reads it. The worst setup and hold slack must be at least 0 and
+within 2 ps of the figures of the level's sign-off run
+(``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` in
+``build/signoff/LEVEL-REVISION/report.json``, or in the run folders that
+``SIGNOFF_RUNS`` names). The check also fails when a figure is missing, and
+when the sign-off run judged another final database or another version of the
+project's SDC than the views come from, by the hashes in its report.
+
+The read-back uses the same timer and netlist as sign-off, and the delivered
+SPEF is sign-off's own extraction but for its date, so the two agree up to
+rounding. On P23 every endpoint agreed within 0.01 ps. The tolerance of 2 ps
+leaves room for that and stays well below the 8 ps of hold uncertainty and
+below the 5 ps or more by which the faults that the check is there to find
+move a figure (a case in the wrong place, a budget off by a corner's clock
+arrival, a changed uncertainty).
+
+.. list-table:: Slack of P23's views, read back and from sign-off alike, ps
+   :header-rows: 1
+
+   * - level, revision, mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - ``imsic_cluster`` base ``func``
+     - 14.6
+     - 312.7
+     - 363.1
+     - 35.0
+     - 20.9
+     - 11.4
+   * - ``imsic_cluster`` base ``shift``
+     - 496.1
+     - 497.8
+     - 498.3
+     - 35.0
+     - 20.9
+     - 11.4
+   * - ``imsic_cluster`` final ``func``
+     - 11.2
+     - 284.7
+     - 335.8
+     - 33.2
+     - 21.8
+     - 9.7
+   * - ``imsic_cluster`` final ``shift``
+     - 494.9
+     - 496.9
+     - 497.7
+     - 33.2
+     - 21.8
+     - 9.7
+   * - ``imsic_top`` base ``func``
+     - 32.8
+     - 174.3
+     - 251.9
+     - 25.2
+     - 15.7
+     - 7.5
+   * - ``imsic_top`` base ``shift``
+     - 429.0
+     - 421.7
+     - 416.9
+     - 25.2
+     - 15.7
+     - 7.5
+   * - ``imsic_top`` final ``func``
+     - 17.2
+     - 159.3
+     - 237.0
+     - 23.1
+     - 16.5
+     - 6.9
+   * - ``imsic_top`` final ``shift``
+     - 389.8
+     - 386.9
+     - 384.5
+     - 23.1
+     - 16.5
+     - 6.9
+
 ``scripts/handoff.sh --check`` repeats these checks on views already written.
+``scripts/handoff.sh --self-test`` runs the read-back of the base top on three
+bad inputs from ``tests/cases``, and each must fail: the ``shift`` SDC at SS
+with ``scan_en`` held at the port again (hold -411.2 ps), the ``func`` SDC at
+SS with 5 ps less uncertainty (both slacks 5.0 ps above sign-off's), and a
+sign-off report without the hold figure of ``shift`` at SS. The delivered SDC
+must pass beside them.
+
 The GDS also carries the floorplan's placement blockages, which KLayout's DEF
 reader writes on layer 31/0. That layer is not drawn and can be dropped.
-
-Note that OpenSTA passes no rising edge through an ICG whose ``SE`` is held
-at 1. Reading the top's ``shift`` SDC as written, it gives ``ctl_clk`` no
-source latency through the divider's gate, and the hold from ``ctl_clk``
-registers to ``clk`` registers comes out far short: -384.0 ps at SS on the
-P18 views, where sign-off reads +38.5 ps in ``shift``. The read-back check
-therefore moves the case from the ``scan_en`` port to the scan flops' ``SE``
-pins before it reports the mode's slack, as the flat timing check does; the
-SDC itself keeps the case on the port. Read so, the P18 views give setup
-+429.8 ps and hold -0.9 ps at SS in ``shift``, and the P22 views hold
--19.3 ps (base) and -15.3 ps (final). The worst hold path is
-``scan_in[1]`` into a clock-gated register, whose input budget counts from
-the reference register's clock pin: OpenSTA removes no reconvergence
-pessimism between the reference register's clock path and the capturing
-register's, and their common path up to the root's last delay buffer
-carries 31 ps between early and late at SS. Sign-off, which reads the
-project's SDC, reports +38.5 ps for the same mode. A timer that applies
-neither workaround must be checked on these two points before hold in
-``shift`` is judged on the hand-off views.

@@ -108,7 +108,8 @@ the four-state reset check (both revisions), the constraints by level and
 mode, the flow of both levels from RTL to GDS with an ECO stage on the
 routed database, the partition's views for the top, the bump feed points of
 the top, CI in five lanes side by side (15 steps), the hand-off views of
-both levels and revisions (`make handoff`, built in P23's clone from P23's databases) with the integration
+both levels and revisions (`make handoff`, built in P23's clone from P23's databases, with an SDC for
+each mode and corner that times as sign-off does when read back) with the integration
 notes (`doc/integration.rst`), and release 1.0: both revisions signed off
 at both levels with the own checks passing, by one `make signoff` from an
 empty build folder (P23), and a release run passing at each level.
@@ -266,7 +267,11 @@ read_slang, Verilator, Icarus Verilog, KLayout, Python 3 and jq.
                              # frozen ones and the patches in eco/moderation
     make REVISION=final cluster-gds   # final revision, placed on the base revision's floorplan
                                       # (after make cluster-floorplan, which writes that)
-    make handoff             # hand-off views of both levels and revisions in build/handoff
+    make handoff             # hand-off views of both levels and revisions in build/handoff, each
+                             # mode and corner timed back against sign-off's figures in
+                             # build/signoff (SIGNOFF_RUNS names other run folders)
+    scripts/handoff.sh --self-test   # that read-back check on the bad inputs in tests/cases,
+                                     # on the views of make handoff
     scripts/scan_shift.py --level imsic_cluster --odb build/imsic_cluster/base/5_4_detail_place.odb
 
 `build/` holds every result and is not committed. The layout of the
