@@ -12,7 +12,7 @@ export PROJECT_ROOT := $(CURDIR)
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
 
-STAGES := synth floorplan pdn scan global_place stitch repair place cts cts_repair grt fill drt eco final gds views \
+STAGES := synth floorplan pdn scan global_place stitch spares repair place cts cts_repair grt fill drt eco final gds views \
   check check_settings figures bumps image routed_image ci
 
 cluster-%:
@@ -23,7 +23,7 @@ top-%:
 
 # The top is placed with the routed partition's views, and its GDS takes
 # the partition's.
-$(addprefix top-,floorplan pdn scan global_place stitch repair place check image ci): cluster-views
+$(addprefix top-,floorplan pdn scan global_place stitch spares repair place check image ci): cluster-views
 top-gds: cluster-gds cluster-views
 
 # Both revisions of both levels to GDS, signoff at each level and the own
@@ -109,8 +109,14 @@ stitch: global_place
 	@$(STAGE) $(RUN)/5_2_stitch.stamp $(RUN)/logs/5_2_stitch.log $(RUN)/5_1_place.odb flow/scripts/stitch.tcl flow/scripts/clusters.tcl $(LOAD) -- \
 	  $(OPENROAD) flow/scripts/stitch.tcl
 
-repair: stitch
-	@$(STAGE) $(RUN)/5_3_repair.stamp $(RUN)/logs/5_3_repair.log $(RUN)/5_2_stitch.odb flow/scripts/repair.tcl flow/scripts/port_nets.tcl $(LOAD) -- \
+# Spare cell groups, tied off, after stitching so that none joins a chain
+spares: stitch
+	@$(STAGE) $(RUN)/5_2_spares.stamp $(RUN)/logs/5_2_spares.log $(RUN)/5_2_stitch.odb flow/scripts/spares.tcl $(LOAD) -- \
+	  $(OPENROAD) flow/scripts/spares.tcl
+	@grep -h "^spares:" $(RUN)/logs/5_2_spares.log
+
+repair: spares
+	@$(STAGE) $(RUN)/5_3_repair.stamp $(RUN)/logs/5_3_repair.log $(RUN)/5_2_spares.odb flow/scripts/repair.tcl flow/scripts/port_nets.tcl $(LOAD) -- \
 	  $(OPENROAD) flow/scripts/repair.tcl
 	@cat $(RUN)/reports/5_3_repair.summary
 
@@ -236,9 +242,9 @@ routed_image: final
 	@IMAGE_FILE=runs/$(LEVEL)_$(REVISION)_routed.png IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/scripts/image.tcl > $(RUN)/logs/routed_image.log 2>&1
 
-# Continuous integration: through global placement and scan stitching, then
-# the flow's own checks
-ci: stitch
+# Continuous integration: through global placement, scan stitching and the
+# spare cells, then the flow's own checks
+ci: spares
 	$(OPENROAD) flow/scripts/ci_checks.tcl
 
 endif

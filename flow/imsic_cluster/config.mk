@@ -39,6 +39,13 @@ export MACRO_LIBS         = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 # Scan
 export SCAN_CHAINS = 6
 
+# Spare cells
+# SPARE_REACH is the longest wire from a register to the nearest spare group
+# (um), and the instances that SPARE_HOT names get a group within half of it
+# (specification, section "Spare cells").
+export SPARE_REACH = 20
+export SPARE_HOT   = u_hart_port.* g_bank*.u_bank.* g_hart*.u_moderation.*
+
 # Placement and repair
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY     = 0.60

@@ -58,6 +58,10 @@ PARTITION_VIEW_FILES     = $(foreach corner,slow typical fast,$(PARTITION_VIEWS)
 # Scan
 export SCAN_CHAINS = 4
 
+# Spare cells, as in the partition
+export SPARE_REACH = 100
+export SPARE_HOT   = u_translate.* u_notice_queue.* u_ctl_slave.*
+
 # Placement and repair
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY     = 0.60

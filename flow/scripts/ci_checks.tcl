@@ -1,7 +1,8 @@
-# Checks on the globally placed and stitched level: constraints, macros and supplies
+# Checks on the globally placed and stitched level with its spare cells:
+# constraints, macros and supplies
 
 source $::env(FLOW_SCRIPTS)/load.tcl
-read_db $run_dir/5_2_stitch.odb
+read_db $run_dir/5_2_spares.odb
 source $platform_dir/setRC.tcl
 
 set failures {}

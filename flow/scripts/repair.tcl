@@ -1,7 +1,7 @@
 # Electrical and setup repair after placement, LVT first, then SLVT within its share
 
 source $::env(FLOW_SCRIPTS)/load.tcl
-read_stage 5_2_stitch
+read_stage 5_2_spares
 
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
