@@ -308,24 +308,42 @@ if {[llength $unclocked] > 0} {
 # check_setup -no_clock counts a clock pin that sees only the falling edge,
 # as behind a clock gate that passes no rising one, as clocked. Such a flop
 # shows as an unconstrained endpoint and as a clock pin without its active
-# edge.
+# edge. The spare flops of both levels, whose clock pins are tied, are
+# the only unclocked register pins allowed.
 with_output_to_variable text { check_setup -verbose -no_clock -unconstrained_endpoints }
 set file [open $out/unclocked.rpt w]
 puts $file $text
 close $file
+set warnings {}
 foreach line [split $text \n] {
-  if {[string trim $line] eq "" || [regexp {^\s} $line]} {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[regexp {^\s} $line]} {
+    if {[llength $warnings] && [string match *unclocked* [lindex $warnings end 0]]
+        && [regexp {(^|/)spare_\d+_flop/CLK$} [string trim $line]]} {
+      lset warnings end 1 [expr {[lindex $warnings end 1] - 1}]
+    }
     continue
   }
   if {![regexp {^Warning(?: \d+)?: There (?:is|are) (\d+) (.+)\.$} $line -> count what]} {
     error "cannot read the check_setup line '$line'"
   }
-  lappend failures "$count $what, see $out/unclocked.rpt"
+  lappend warnings [list $what $count]
+}
+foreach warning $warnings {
+  lassign $warning what count
+  if {$count > 0} {
+    lappend failures "$count $what, see $out/unclocked.rpt"
+  }
 }
 
 set registers 0
 set without_edge {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
+  if {[regexp {(^|/)spare_\d+_flop/CLK$} [get_full_name $pin]]} {
+    continue
+  }
   set cell [get_property [get_cells -of_objects $pin] ref_name]
   if {[regexp {^(DFFH|DFFASRH|SDFH|fakeram)} $cell]} {
     set arrival [get_property $pin arrival_max_rise]

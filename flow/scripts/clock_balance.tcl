@@ -33,13 +33,15 @@ proc rise_arrival {pin} {
   return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
 }
 
-# Mean arrival at the top's own registers, clock gates and macros aside
+# Mean arrival at the top's own registers, clock gates, macros and the
+# spare flops (clock pins tied) aside
 proc mean_register_arrival {} {
   set total 0.0
   set count 0
   foreach pin [sta::all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]
+        || [string match spare_* [$inst getName]]} {
       continue
     }
     set total [expr {$total + [rise_arrival $pin]}]

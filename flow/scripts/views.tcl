@@ -23,6 +23,10 @@ read_spef $run_dir/final.spef
 set total 0.0
 set count 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
+  # Spare flops have their clock pins tied.
+  if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+    continue
+  }
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
   if {![string is double -strict $late] || abs($late) > 1e6 || ![string is double -strict $early] || abs($early) > 1e6} {
