@@ -1,6 +1,7 @@
 # Floorplan and scan targets of a placed level, run by: openroad -python -exit scripts/check_floorplan.py
 # with CHECK_ODB, DESIGN_NAME and the level's flow settings in the environment.
 
+import fnmatch
 import os
 import re
 import sys
@@ -14,9 +15,13 @@ TARGETS = {
         "utilization_pct": {"base": 52.0, "final": 56.0},
         "utilization_window_pct": 2.0,
         "scan_chains": 6,
+        "spare_reach_um": 20.0,
+        "spare_share_pct": (1.0, 2.5),
     },
     "imsic_top": {
         "scan_chains": 4,
+        "spare_reach_um": 100.0,
+        "spare_share_pct": (1.0, 2.5),
         "partitions": 4,
         "channel_max_um": 10.0,
         "aspect": (1.5, 1.7),
@@ -60,6 +65,10 @@ def pin_box(bterm):
     return boxes[0]
 
 
+def is_spare(inst):
+    return inst.getName().startswith("spare_")
+
+
 def layer_index(name):
     layer = tech.findLayer(name)
     if layer is None:
@@ -87,20 +96,27 @@ with open(f"signoff/{design}.limits.toml", "rb") as handle:
     limits = tomllib.load(handle)
 
 # Utilization, by the plan's measure: standard cells with taps and buffers,
-# without fill, over the core less the macros
+# without fill, over the core less the macros. The spare cells are kept
+# out of the figure that the plan's limit holds, and given beside it.
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cell_area = 0
+spare_area = 0
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock() or master.isFiller() or master.getName().startswith("DECAP"):
         continue
-    cell_area += master.getWidth() * master.getHeight()
+    if is_spare(inst):
+        spare_area += master.getWidth() * master.getHeight()
+    else:
+        cell_area += master.getWidth() * master.getHeight()
 macro_area = sum(inst.getBBox().getDX() * inst.getBBox().getDY() for inst in macros)
 free_area = core.dx() * core.dy() - macro_area
 utilization = 100.0 * cell_area / free_area
 figures["cell_area_um2"] = cell_area / dbu / dbu
+figures["spare_area_um2"] = spare_area / dbu / dbu
 figures["core_less_macros_um2"] = free_area / dbu / dbu
 figures["utilization_pct"] = utilization
+figures["utilization_with_spares_pct"] = 100.0 * (cell_area + spare_area) / free_area
 figures["die_um"] = f"{um(die.dx()):.2f} x {um(die.dy()):.2f}"
 if "utilization_pct" in target:
     goal = target["utilization_pct"][revision]
@@ -330,7 +346,7 @@ if configured is not None and int(configured) != chains:
     fail(f"SCAN_CHAINS is {configured}, the plan has {chains}")
 scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
 plain = [unescape(inst.getName()) for inst in block.getInsts()
-         if re.match(r"DFFH|DFFL", inst.getMaster().getName())]
+         if re.match(r"DFFH|DFFL", inst.getMaster().getName()) and not is_spare(inst)]
 if plain:
     fail(f"{len(plain)} flops without scan, such as {plain[0]}")
 on_chain = set()
@@ -371,6 +387,123 @@ if design == "imsic_top":
         if not any(pin.getMTerm().getName() == f"scan_in[{chain}]"
                    and unescape(pin.getInst().getName()) == f"u_cluster{partition}" for pin in partition_pins):
             fail(f"scan_in[{index}] does not reach scan_in[{chain}] of cluster {partition}")
+
+# Spare cells
+# Every spare that the spares stage listed is there with its master, each
+# input on its group's tie net, each output open, and no spare on a chain.
+# Combinational spares and ties are dont_touch, flops are not (the clock
+# tree builder stops on a dont_touch flop).
+GROUP_MIX = {"inv_0": "INVx1", "inv_1": "INVx1", "buf": "BUFx2", "nand2_0": "NAND2x1", "nand2_1": "NAND2x1",
+             "tielo": "TIELOx1", "nor2": "NOR2x1", "aoi21": "AOI21x1", "oai21": "OAI21x1", "xnor2": "XNOR2x2",
+             "flop": "DFFHQNx1"}
+spare_list = os.path.join(os.environ.get("RUN_DIR", ""), "spares.txt")
+listed = {}
+if not os.path.exists(spare_list):
+    fail(f"no spare list {spare_list}")
+else:
+    with open(spare_list) as handle:
+        for line in handle:
+            name, master = line.split()
+            listed[name] = master
+spares = {inst.getName(): inst for inst in block.getInsts() if is_spare(inst)}
+groups = {}
+for name, master in listed.items():
+    match = re.match(r"^spare_(\d+)_(\w+)$", name)
+    if not match or GROUP_MIX.get(match.group(2), "") + "_ASAP7_75t_L" != master:
+        fail(f"spare list entry {name} {master} is not of the group mix")
+        continue
+    inst = spares.get(name)
+    if inst is None:
+        fail(f"spare {name} is missing")
+        continue
+    if inst.getMaster().getName() != master:
+        fail(f"spare {name} is {inst.getMaster().getName()}, not {master}")
+    groups.setdefault(int(match.group(1)), []).append(inst)
+for name in sorted(set(spares) - set(listed)):
+    fail(f"spare {name} is not in the spare list")
+complete = [index for index, members in groups.items() if len(members) == len(GROUP_MIX)]
+for index in sorted(set(groups) - set(complete)):
+    fail(f"spare group {index} has {len(groups[index])} of its {len(GROUP_MIX)} cells")
+untied = 0
+for index, members in groups.items():
+    tie_net = block.findNet(f"spare_{index}_tie")
+    tie = block.findInst(f"spare_{index}_tielo")
+    if tie_net is None or tie is None or tie.findITerm("L").getNet() != tie_net:
+        fail(f"spare group {index} has no tie net driven by its tie cell")
+        continue
+    if not tie_net.isDoNotTouch():
+        fail(f"tie net of spare group {index} is not dont_touch")
+    for iterm in tie_net.getITerms():
+        if not iterm.getInst().getName().startswith(f"spare_{index}_"):
+            fail(f"tie net of spare group {index} reaches {unescape(iterm.getInst().getName())}")
+    for inst in members:
+        flop = inst.getMaster().getName().startswith("DFF")
+        if inst.isDoNotTouch() == flop:
+            fail(f"spare {inst.getName()} is {'' if flop else 'not '}dont_touch")
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                if iterm.getNet() is None or iterm.getNet().getSigType() != iterm.getSigType():
+                    fail(f"spare supply pin {inst.getName()}/{iterm.getMTerm().getName()} is not on a supply net")
+                continue
+            if inst == tie:
+                continue
+            if iterm.isInputSignal() and iterm.getNet() != tie_net:
+                untied += 1
+                if untied <= 5:
+                    fail(f"spare input {inst.getName()}/{iterm.getMTerm().getName()} is not on its group's tie net")
+            if iterm.isOutputSignal() and iterm.getNet() is not None:
+                fail(f"spare output {inst.getName()}/{iterm.getMTerm().getName()} drives {iterm.getNet().getName()}")
+        if inst.getName() in on_chain:
+            fail(f"spare {inst.getName()} is on a scan chain")
+figures["spare_groups"] = len(complete)
+figures["spare_untied_inputs"] = untied
+
+# Share of the level's own cells, taps and fill aside
+logic = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and not is_spare(inst)
+         and not re.match(r"(TAPCELL|DECAP|FILL)", inst.getMaster().getName())]
+share = 100.0 * len(spares) / max(1, len(logic) + len(spares))
+figures["spare_share_pct"] = share
+low, high = target["spare_share_pct"]
+if not low <= share <= high:
+    fail(f"spare cells are {share:.2f}% of the level's cells, not {low} to {high}%")
+
+# Spread: every point of the rows within the reach of a group, by wire
+# (x and y), sampled every micron
+reach = target["spare_reach_um"]
+configured = setting("SPARE_REACH")
+if configured is not None and float(configured) != reach:
+    fail(f"SPARE_REACH is {configured}, the specification's reach is {reach} um")
+centres = []
+for index in complete:
+    boxes = [inst.getBBox() for inst in groups[index]]
+    centres.append((sum(box.xMin() + box.xMax() for box in boxes) / 2 / len(boxes),
+                    sum(box.yMin() + box.yMax() for box in boxes) / 2 / len(boxes)))
+farthest = 0.0
+farthest_at = None
+if centres:
+    for row in block.getRows():
+        box = row.getBBox()
+        y = (box.yMin() + box.yMax()) / 2
+        for x in range(box.xMin(), box.xMax() + 1, dbu):
+            distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+            if distance > farthest:
+                farthest, farthest_at = distance, (x, y)
+    figures["spare_farthest_um"] = um(farthest)
+    if um(farthest) > reach:
+        fail(f"the rows at ({um(farthest_at[0]):.1f}, {um(farthest_at[1]):.1f}) um are "
+             f"{um(farthest):.1f} um from the nearest spare group, the reach is {reach} um")
+else:
+    fail("no complete spare group")
+
+# Hot logic: the share of the instances that SPARE_HOT names within half
+# the reach of a group, a figure only, since legalization places them
+hot = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()
+       and any(fnmatch.fnmatchcase(unescape(inst.getName()), pattern) for pattern in (setting("SPARE_HOT") or "").split())]
+if hot and centres:
+    near = sum(1 for inst in hot
+               if min(abs((inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 - cx)
+                      + abs((inst.getBBox().yMin() + inst.getBBox().yMax()) / 2 - cy) for cx, cy in centres) <= reach / 2 * dbu)
+    figures["spare_hot_near_pct"] = 100.0 * near / len(hot)
 
 # Routing layers
 top_layer = limits["routing"]["top_layer"]
