@@ -437,7 +437,7 @@ for index, members in groups.items():
         if not iterm.getInst().getName().startswith(f"spare_{index}_"):
             fail(f"tie net of spare group {index} reaches {unescape(iterm.getInst().getName())}")
     for inst in members:
-        flop = inst.getMaster().getName().startswith("DFF")
+        flop = re.match(r"(DFF|SDF)", inst.getMaster().getName()) is not None
         if inst.isDoNotTouch() == flop:
             fail(f"spare {inst.getName()} is {'' if flop else 'not '}dont_touch")
         for iterm in inst.getITerms():

@@ -56,6 +56,26 @@ floorplan_self_test() {
   fi
 }
 
+# The floorplan check must report each fault of a copy of the placed
+# partition with bad spares: a group deleted, an input untied and a spare
+# flop stitched into a chain
+spares_self_test() {
+  GOOD_ODB=build/imsic_cluster/base/5_4_detail_place.odb BAD_ODB=$out/spares_bad.odb \
+    openroad -exit -no_init tests/cases/spares_damage.tcl || return 1
+  local report=$out/spares_bad.check
+  CHECK_ODB=$out/spares_bad.odb make --no-print-directory -s LEVEL=imsic_cluster check_settings > "$report" 2>&1
+  local status=$? missed=0 pattern
+  cat "$report"
+  for pattern in 'spare spare_0_flop is missing' 'spare input spare_1_flop/D is not on' \
+    'spare spare_2_flop is on a scan chain'; do
+    if ! grep -q "$pattern" "$report"; then
+      echo "the floorplan check did not report: $pattern"
+      missed=1
+    fi
+  done
+  [ "$status" -ne 0 ] && [ "$missed" -eq 0 ]
+}
+
 # Function and mutants of one configuration in one run
 # The run puts its checks side by side on its threads, so the lane waits for
 # the longer part only. A merged step fails unless every group that it asks
@@ -117,6 +137,7 @@ after moderation top_final_function run_groups top_final_function signoff/imsic_
   after cluster_flow cluster_place make NUM_CORES="$flow_jobs" cluster-place
   after cluster_place cluster_floorplan make --no-print-directory -s cluster-check
   after cluster_place floorplan_self_test floorplan_self_test
+  after cluster_place spares_self_test spares_self_test
   after cluster_place cluster_early run_signoff cluster_early signoff/imsic_cluster.toml --early build/imsic_cluster/base/5_4_detail_place.odb -j "$flow_jobs" --out "$out/cluster_early"
   step lock signoff lock
   step fourstate scripts/fourstate.sh --self-test
@@ -131,7 +152,7 @@ wait
 passed=0
 failed=0
 for name in lock top_function_mutants cluster_function_mutants fourstate early_arcs \
-  cluster_flow cluster_place cluster_floorplan floorplan_self_test top_synth cluster_early top_early \
+  cluster_flow cluster_place cluster_floorplan floorplan_self_test spares_self_test top_synth cluster_early top_early \
   moderation top_final_function cluster_final_function_mutants; do
   if [ ! -f "$out/$name.result" ]; then
     failed=$((failed + 1))

@@ -1,6 +1,6 @@
 # Deliberately bad partition for flow/scripts/ci_checks.tcl: a copy of the
-# stitched database with one macro pushed onto its neighbour and one cell
-# cut off its supply.
+# stitched database with its spares, with one macro pushed onto its
+# neighbour and one cell cut off its supply.
 
 read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
