@@ -440,7 +440,9 @@ Utilization here is standard-cell area, including taps, buffers and clock
 cells but not fill, over the core area less the macro footprints. It is
 measured on the placed database before the clock tree, by the project's own
 script. The sign-off utilization figure counts the macros, so it is higher
-and is not the one held to 52%.
+and is not the one held to 52%. The spare cells (section "Spare cells") are
+left out of the figure that is held to the limit and quoted, and the script
+gives the figure with them beside it.
 
 Partition
 ~~~~~~~~~
@@ -569,6 +571,204 @@ the tables.
    * - ``imsic_top``
      - M1 to M7
      - M8 and M9 only
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a functional fix after
+tapeout needs new metal and vias only. The groups are placed by a flow stage
+of their own after scan stitching and before repair, so no spare joins a
+scan chain, and each group sits where a fix in the nearby logic can reach it
+over a short wire.
+
+A group holds ten spare cells and their tie cell, all LVT. The mix follows
+the cells that the placed netlists use most, by kind.
+
+.. list-table:: Contents of a spare group
+   :header-rows: 1
+
+   * - cells
+     - kind
+     - most used cell of the kind, partition / top
+   * - 2 ``INVx1``
+     - inverter
+     - ``INVx1``, 2,812 / 1,100
+   * - 1 ``BUFx2``
+     - buffer
+     - ``BUFx2``, 1,250 / 1,242
+   * - 2 ``NAND2x1``, 1 ``NOR2x1``
+     - two-input gate
+     - ``NAND2x1``, 2,062 / 714, then ``NOR2x1``, 1,103 / 291
+   * - 1 ``AOI21x1``, 1 ``OAI21x1``
+     - AND-OR and OR-AND inverting
+     - ``AOI21x1``, 504 / 98, then ``OAI21x1``, 287 / 42
+   * - 1 ``XNOR2x2``
+     - XOR
+     - ``XNOR2x2``, 25 / 131
+   * - 1 ``DFFHQNx1``
+     - flop
+     - ``SDFHx1``, 5,917 / 2,226, swapped in from ``DFFHQNx1``
+   * - 1 ``TIELOx1``
+     - tie
+     -
+
+Counts are those of the base revision's placed databases without spares.
+The kit's libraries have no multiplexer cell, and the netlists build their
+multiplexers from ``AO22`` and ``AO221``, which the spare gates can also
+build. The XOR function is therefore the one taken. The flop is the
+``DFFHQNx1`` that synthesis maps to. The scan flop is barred by the flow's
+DONT_USE list, as are the weak ``xp`` and ``x1p`` cells, and no spare is
+among the barred cells. A fix that uses the spare flop gets a register
+outside the chains.
+
+Every input of a group, the flop's clock pin included, is tied low by the
+group's ``TIELOx1`` (the loaded Liberty has ``TIEHIx1`` and ``TIELOx1``), and
+every output is left open. One tie cell drives 19 pins, inside the fanout
+limit of 32 at which repair would split the net. The combinational spares,
+the tie cell and the tie net are ``dont_touch``, so repair, the clock tree,
+hold repair, the Vt swaps of the ECO stage and filler placement leave them
+as they are. The flop is not ``dont_touch``, because the clock tree builder
+stops on a ``dont_touch`` flop. With its clock pin tied it is no sink of the
+tree, and the views and the clock balance leave it out of the registers'
+mean clock arrival. Group ``N`` is named ``spare_N_`` followed by the cell's
+role (``spare_4_nand2_0``, ``spare_4_flop``), with its tie net
+``spare_N_tie``.
+
+The stage lists every spare it places in ``spares.txt`` in the run folder.
+The floorplan check finds each of them in the database with its master,
+its inputs on its group's tie net, its outputs open, the ``dont_touch``
+flags as set and no spare on a scan chain. It runs on the placed database
+(``make cluster-check``), and on the final one with ``CHECK_ODB`` (``make
+cluster-check_settings``), where all but its utilization items apply, since
+utilization is measured before the clock tree.
+
+The groups are spaced by their reach, the longest wire from a register to
+the nearest group. A fix cuts a net and routes it to a spare and back, so
+it adds the spare's delay and two wires up to the reach long. We timed that
+detour in OpenSTA at SS with the platform's wire estimate (32 ohm and
+0.17 fF per um), a register driving the wire to a spare ``NAND2x1`` and the
+spare driving the wire back, both x1 cells. The spare itself takes 11 ps,
+and two 20 um wires add 51 ps, two 100 um wires 281 ps. We let a fix take
+at most half of the level's median slack at register data inputs.
+
+.. list-table:: Reach of a spare group
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+   * - median setup slack at register data inputs, SS, placed (run P23)
+     - 135 ps
+     - 832 ps
+   * - wire length whose detour takes half of it
+     - 22 um
+     - 137 um
+   * - spare's output slew at that length, SS
+     - 71 ps
+     - 319 ps
+   * - reach
+     - 20 um
+     - 100 um
+   * - detour at the reach, spare included
+     - 62 ps
+     - 291 ps
+   * - spare's output slew at the reach, SS
+     - 67 ps
+     - 239 ps
+
+At the top the slack would allow 137 um, but the spare's output reaches
+256 ps of slew at SS from 108 um on. That is the 80% of the Liberty limit of
+320 ps at which repair aims, and a longer wire would need a buffer as well,
+so the top takes 100 um.
+
+Beside the logic that is most likely to change, groups stand within half
+the reach. The stage finds that logic by instance name in the placed
+netlist.
+
+.. list-table:: Logic given groups within half the reach
+   :header-rows: 1
+
+   * - level
+     - logic
+     - instances
+   * - partition
+     - hart port, bank control, moderation (final revision)
+     - ``u_hart_port.*``, ``g_bank*.u_bank.*``, ``g_hart*.u_moderation.*``
+   * - top
+     - translation, notice queue, control slave
+     - ``u_translate.*``, ``u_notice_queue.*``, ``u_ctl_slave.*``
+
+The stage samples the rows every twentieth of the reach and covers the
+samples with few groups, first the hot instances within half the reach,
+then the rows within 90% of it. The 10% left over covers the points between
+samples and the moves of detailed placement. The sample that the fewest
+places can reach is taken first, and its group goes where it covers the
+most samples still open, so that corners and the ends of channels do not
+get groups of their own. A group stands only on a row at least twice as
+wide as itself, since at the top one in the 1.3 um margin beside a
+partition could not be legalized. The narrow channels between the top's
+partitions and the margins beside them are therefore covered from their
+ends. The count follows from the reach and from where the hot logic lies.
+
+.. list-table:: Spare groups, placed
+   :header-rows: 1
+
+   * - level, revision
+     - groups (beside hot logic)
+     - spare cells, share of the level's cells
+     - farthest row point from a group
+     - nearest neighbour, median
+   * - partition, base
+     - 39 (18)
+     - 429, 1.66%
+     - 18.7 um
+     - 12.6 um
+   * - partition, final
+     - 40 (26)
+     - 440, 1.54%
+     - 18.7 um
+     - 9.6 um
+   * - top, base
+     - 27 (5)
+     - 297, 2.93%
+     - 91.7 um
+     - 45.6 um
+
+About 1% to 2% of a level's cells is the usual share of spares, and the
+partition lies inside it. Its hot logic is spread over most of the rows,
+since the hart port's registers reach from the channels to the north strip,
+so the groups placed for it also cover much of the reach. The top comes out
+at 2.9%, because its 108,000 um\ :sup:`2` of rows hold only 9,800 cells
+(1.7% utilization), and the reach, not the cell count, sets the number of
+groups. The strip along the north edge and the ends of the channels between
+the partitions need about ten of them. Its spares take 31 um\ :sup:`2`, and
+we keep them rather than lengthen the reach beyond what a spare can drive.
+The floorplan check holds the share between 1% and 2% at the partition and
+between 1% and 3.5% at the top, and every row point within the reach, so
+that a change in placement that thins the groups out or crowds them is
+seen.
+
+.. list-table:: Utilization with and without spares, placed
+   :header-rows: 1
+
+   * - level, revision
+     - without spares (quoted)
+     - with spares
+   * - partition, base
+     - 52.47%
+     - 53.04%
+   * - partition, final
+     - 57.57%
+     - 58.16%
+   * - top, base
+     - 1.73%
+     - 1.75%
+
+The spares add 45 to 46 um\ :sup:`2` to the partition, 0.6 points. The
+figure without them is the one held to 52% and 56% and quoted, because that
+limit sizes the outline for the design's own logic and its repair, and the
+spares take part in neither. With the spares the final revision stands at
+58.16%, just outside the two points allowed around 56%.
 
 Power grid
 ----------
