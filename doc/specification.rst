@@ -729,19 +729,19 @@ ends. The count follows from the reach and from where the hot logic lies.
      - 18.7 um
      - 9.6 um
    * - top, base
-     - 27 (5)
-     - 297, 2.93%
+     - 25 (3)
+     - 275, 2.73%
      - 91.7 um
-     - 45.6 um
+     - 75.3 um
 
 About 1% to 2% of a level's cells is the usual share of spares, and the
 partition lies inside it. Its hot logic is spread over most of the rows,
 since the hart port's registers reach from the channels to the north strip,
 so the groups placed for it also cover much of the reach. The top comes out
-at 2.9%, because its 108,000 um\ :sup:`2` of rows hold only 9,800 cells
+at 2.7%, because its 108,000 um\ :sup:`2` of rows hold only 9,800 cells
 (1.7% utilization), and the reach, not the cell count, sets the number of
 groups. The strip along the north edge and the ends of the channels between
-the partitions need about ten of them. Its spares take 31 um\ :sup:`2`, and
+the partitions need about ten of them. Its spares take 29 um\ :sup:`2`, and
 we keep them rather than lengthen the reach beyond what a spare can drive.
 The floorplan check holds the share between 1% and 2% at the partition and
 between 1% and 3.5% at the top, and every row point within the reach, so
@@ -761,7 +761,7 @@ seen.
      - 57.57%
      - 58.16%
    * - top, base
-     - 1.73%
+     - 1.72%
      - 1.75%
 
 The spares add 45 to 46 um\ :sup:`2` to the partition, 0.6 points. The
