@@ -107,11 +107,20 @@ reference model (coverage 100% of lines and branches at both levels, in CI),
 the four-state reset check (both revisions), the constraints by level and
 mode, the flow of both levels from RTL to GDS with an ECO stage on the
 routed database, the partition's views for the top, the bump feed points of
-the top, CI in five lanes side by side (15 steps), the hand-off views of
+the top, CI in five lanes side by side (16 steps), the hand-off views of
 both levels and revisions (`make handoff`, built in P23's clone from P23's databases) with the integration
 notes (`doc/integration.rst`), and release 1.0: both revisions signed off
 at both levels with the own checks passing, by one `make signoff` from an
 empty build folder (P23), and a release run passing at each level.
+
+Since release 1.0, both levels carry groups of spare cells for metal-only
+fixes, placed by a flow stage after scan stitching and held by the
+floorplan check (the specification, section "Spare cells"). The base
+partition was built again with its 39 groups and passes sign-off (29
+checks, setup +5.3 ps at SS, hold +11.8 ps at FF). The final partition
+(40 groups) and the base top (25 groups) are placed with them and pass the
+floorplan check. Neither has been routed with spares yet, nor has the
+final top.
 
 Closed by P16 to P18, each with its cause in the run records: the top's port
 skew (the first ECO round delays the clock driver of port registers clocked
