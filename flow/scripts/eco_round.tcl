@@ -138,6 +138,15 @@ global_route -start_incremental
 # the top's at SS, but 30.7 at TT and 36.5 at FF (limit 30), since the
 # partitions' clock feeds do not scale alike across corners (the latest
 # partition's flops 25.8 ps after the earliest at SS, 41.3 at FF).
+# A net that the balance makes has no parasitics in this session, and a
+# buffer that takes over a load at the far end of a wire left that wire out
+# of the session's timing. P23's root buffers went in behind the last
+# buffer of the root chain, which drives 78 um of wire to the top's tree,
+# so the session read the top's registers 18.1 ps early at SS, and the
+# flat timing of its base top found the levels 29.4 ps apart. The root
+# buffers now go in behind the first buffer of the chain, beside the clock
+# port, where every net is short, and an edited net of the SPEF is read
+# again with the new buffer's pin in place of the pin that it took over.
 if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
   set dbu [$block getDbUnitsPerMicron]
   set period [expr {[get_property [get_clocks clk] period]}]
@@ -145,6 +154,145 @@ if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
   set step [balance_step]
   set start(SS) [corner_arrivals SS]
   set top_before [dict get $start(SS) top]
+
+  # Extracted wires of edited nets
+  set channel [open $run_dir/8_eco.spef]
+  set spef [read $channel]
+  close $channel
+  set spef_names_end [string first "\n*PORTS" $spef]
+  if {$spef_names_end < 0} {
+    set spef_names_end [string first "\n*D_NET" $spef]
+  }
+  set wire_file $run_dir/8_eco_balance_wire.spef
+
+  # A SPEF pin (*12:Y or name:Y) as the database names it
+  proc spef_pin_name {reference} {
+    global spef spef_names_end
+    set split [string last : $reference]
+    set name [string range $reference 0 [expr {$split - 1}]]
+    if {[regexp {^\*(\d+)$} $name -> index]} {
+      set at [string first "\n*$index " $spef]
+      if {$at < 0 || $at > $spef_names_end} {
+        error "balance: no name for *$index in the SPEF"
+      }
+      set from [expr {$at + [string length "\n*$index "]}]
+      set name [string range $spef $from [expr {[string first "\n" $spef $from] - 1}]]
+    }
+    return [string map {\\ {}} $name]/[string range $reference [expr {$split + 1}] end]
+  }
+
+  # An edited net keeps the wire that was extracted for it: each pin that
+  # left it is replaced in its SPEF entry by the one that took its place,
+  # and the entry is read again, coupling grounded as in the first reading.
+  # A new buffer takes the place of the pin that it drives, through any new
+  # buffers behind it. Nets that this round made (named *_eco_*) have no
+  # entry.
+  proc carry_wire {net} {
+    global spef spef_names_end wire_file
+    set at [string first " [$net getName]\n" $spef]
+    if {$at < 0 || $at > $spef_names_end} {
+      if {![string match *_eco_* [$net getName]]} {
+        error "balance: [$net getName] is not in the SPEF"
+      }
+      return
+    }
+    set index [string range $spef [expr {[string last "\n*" $spef $at] + 2}] [expr {$at - 1}]]
+    set start [string first "\n*D_NET *$index " $spef]
+    set entry [string range $spef [expr {$start + 1}] [expr {[string first "\n*END" $spef $start] + 4}]]
+
+    set references {}
+    foreach {-> reference} [regexp -all -inline -line {^\*I (\S+) [IOB]} $entry] {
+      dict set references [spef_pin_name $reference] $reference
+    }
+    set gone [dict keys $references]
+    set joined {}
+    foreach iterm [$net getITerms] {
+      set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+      if {[dict exists $references $name]} {
+        set gone [lsearch -all -inline -not -exact $gone $name]
+      } else {
+        lappend joined $iterm
+      }
+    }
+
+    # A net whose pins are those of its entry again, after a buffer came
+    # out, gets the entry as it was.
+    set places {}
+    if {[llength $gone] == 1 && [llength $joined] == 1} {
+      set places [list [lindex $gone 0] [lindex $joined 0]]
+    } else {
+      foreach iterm $joined {
+        set inst [$iterm getInst]
+        set found ""
+        while {$found eq "" && [$inst findITerm Y] ne "NULL"} {
+          set next ""
+          foreach load [[[$inst findITerm Y] getNet] getITerms] {
+            set name [string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]
+            if {$name in $gone} {
+              set found $name
+            } elseif {[$load isInputSignal] && [string match *_eco_* [[$load getInst] getName]]} {
+              set next [$load getInst]
+            }
+          }
+          if {$next eq ""} {
+            break
+          }
+          set inst $next
+        }
+        if {$found eq ""} {
+          error "balance: [$net getName] gained [[$iterm getInst] getName], which drives none of the pins that it lost"
+        }
+        lappend places $found $iterm
+      }
+      if {[llength $places] != 2 * [llength $gone]} {
+        error "balance: [$net getName] lost [llength $gone] pins and gained [llength $joined], so its wire cannot be carried over"
+      }
+    }
+    set renames {}
+    set masters {}
+    foreach {name iterm} $places {
+      set new [[$iterm getInst] getName]:[[$iterm getMTerm] getName]
+      dict set renames [dict get $references $name] $new
+      dict set masters $new [[[$iterm getInst] getMaster] getName]
+    }
+    set pins [concat [dict values $references] [dict values $renames]]
+
+    set lines {}
+    set section ""
+    foreach line [split $entry \n] {
+      set fields [lmap field [regexp -all -inline {\S+} $line] {
+        expr {[dict exists $renames $field] ? [dict get $renames $field] : $field}
+      }]
+      if {[lindex $fields 0] in {*CONN *CAP *RES}} {
+        set section [lindex $fields 0]
+      }
+      if {[lindex $fields 0] eq "*I" && [dict exists $masters [lindex $fields 1]]} {
+        set fields [list *I [lindex $fields 1] [lindex $fields 2] *D [dict get $masters [lindex $fields 1]]]
+      } elseif {$section eq "*CAP" && [llength $fields] == 4} {
+        lassign $fields number first second value
+        set own [lmap node [list $first $second] {
+          expr {[string match "\\*$index:*" $node] || $node in $pins ? $node : [continue]}
+        }]
+        if {[llength $own] != 1} {
+          error "balance: cannot read the coupling line '$line' of [$net getName]"
+        }
+        set fields [list $number [lindex $own 0] $value]
+      }
+      lappend lines [join $fields]
+    }
+
+    set names {}
+    foreach name [lsort -unique [regexp -all -inline {\*\d+} [join $lines \n]]] {
+      set at [expr {[string first "\n$name " $spef] + 1}]
+      lappend names [string range $spef $at [expr {[string first "\n" $spef $at] - 1}]]
+    }
+    set channel [open $wire_file w]
+    puts $channel [string range $spef 0 [string first "\n*NAME_MAP" $spef]]
+    puts $channel "*NAME_MAP\n[join $names \n]\n"
+    puts $channel [join $lines \n]
+    close $channel
+    read_spef $wire_file
+  }
 
   # Port registers, by the clock driver that they share: a driver is
   # delayed by as many steps as its earliest port register needs, and no
@@ -191,9 +339,11 @@ if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
     }
     for {set added 0} {$added < $needed} {incr added} {
       lassign [[$input getInst] getLocation] x y
+      set branch [$input getNet]
       insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list [get_pins [string map {\\ {}} $key]]] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]] \
         -buffer_name clkbuf_port_delay_eco_$port_delays -net_name clknet_port_delay_eco_$port_delays
+      carry_wire $branch
       incr port_delays
     }
     puts [format "balance: %s delayed by %d steps: port register %s was %.1f ps before its clock's mean" \
@@ -201,21 +351,21 @@ if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
   }
 
   # Root delay buffers and partition pads in place
-  proc root_delays {block} {
-    set count 0
+  proc root_chain {block} {
+    set chain {}
     set net [[$block findBTerm clk] getNet]
     while {1} {
       set next ""
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [string match clkbuf_top_delay_* [[$iterm getInst] getName]]} {
-          set next [[[$iterm getInst] findITerm Y] getNet]
+          set next [$iterm getInst]
         }
       }
       if {$next eq ""} {
-        return $count
+        return $chain
       }
-      incr count
-      set net $next
+      lappend chain $next
+      set net [[$next findITerm Y] getNet]
     }
   }
   proc partition_pads {inst} {
@@ -237,39 +387,34 @@ if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
     }
   }
 
-  # Root buffers: a positive count goes in, a negative one comes out by
-  # joining the last buffer's loads to its input net.
+  # Root buffers: a positive count goes in behind the first buffer of the
+  # chain, a negative one comes out there. The chain keeps its first buffer,
+  # which the port drives, and its last, which drives the wire to the tree.
   set inserted 0
   proc change_root {block count} {
     global dbu inserted
     for {set added 0} {$added < $count} {incr added} {
-      set root [top_tree_root_net]
-      set loads {}
-      foreach iterm [$root getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-        } elseif {[$iterm isOutputSignal]} {
-          lassign [lrange [$iterm getAvgXY] 1 2] x y
-        }
+      lassign [root_chain $block] first second
+      if {$second eq ""} {
+        error "balance: the root delay chain has no second buffer to put a buffer ahead of"
       }
-      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads \
+      set first_net [[$first findITerm Y] getNet]
+      lassign [$first getLocation] x y
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list [get_pins [string map {\\ {}} [$second getName]]/A]] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2.0}]] \
         -buffer_name clkbuf_top_delay_eco_$inserted -net_name clknet_top_delay_eco_$inserted
+      carry_wire $first_net
       incr inserted
     }
     for {set removed 0} {$removed < -$count} {incr removed} {
-      set root [top_tree_root_net]
-      set buffer ""
-      foreach iterm [$root getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set buffer [$iterm getInst]
-        }
+      set chain [root_chain $block]
+      if {[llength $chain] < 3} {
+        error "balance: the root delay chain has no buffer left between its first and last"
       }
-      if {$buffer eq "" || ![string match clkbuf_top_delay_* [$buffer getName]]} {
-        error "balance: no delay buffer left at the root of the top's tree"
-      }
+      set buffer [lindex $chain 1]
       set input [[$buffer findITerm A] getNet]
-      foreach iterm [$root getITerms] {
+      set output [[$buffer findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
         if {[$iterm getInst] ne $buffer} {
           $iterm disconnect
           $iterm connect $input
@@ -280,7 +425,8 @@ if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
       }
       puts "balance: [$buffer getName] taken out of the root delay"
       odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $root
+      odb::dbNet_destroy $output
+      carry_wire $input
     }
   }
 
@@ -290,9 +436,11 @@ if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
     set clock_iterm [$inst findITerm clk]
     for {set added 0} {$added < $count} {incr added} {
       lassign [lrange [$clock_iterm getAvgXY] 1 2] x y
+      set pin_net [$clock_iterm getNet]
       insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list [get_pins [$inst getName]/clk]] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 3.0}]] \
         -buffer_name clkbuf_partition_pad_eco_$inserted -net_name clknet_partition_pad_eco_$inserted
+      carry_wire $pin_net
       incr inserted
     }
     for {set removed 0} {$removed < -$count} {incr removed} {
@@ -316,6 +464,7 @@ if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
       puts "balance: [$buffer getName] taken out before [$inst getName]/clk"
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $pin_net
+      carry_wire $input
     }
   }
 
@@ -326,11 +475,30 @@ if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
   # SS, against 23.6 at the pads) had its flops 250 ps after the driver's
   # output, where the padded partitions had theirs 213 to 214 ps after
   # their pads' outputs.
+  # The wire ahead of such a pad does not scale with the cells across
+  # corners, so the change of its delay at SS is carried unscaled to TT
+  # and FF.
+  proc driver_pin {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      }
+    }
+    error "balance: [$net getName] has no driver"
+  }
   set partitions [partition_instances]
+  set wire_shifts {}
   foreach inst $partitions {
     if {[partition_pads $inst] == 0} {
+      set clock_iterm [$inst findITerm clk]
+      set driver [driver_pin [$clock_iterm getNet]]
+      set wire_before [expr {[rise_arrival [get_pins [$inst getName]/clk]] - [rise_arrival $driver]}]
       change_pads $inst 1
-      puts "balance: [$inst getName]/clk had no pad, one added"
+      set pad_input [string map {/Y /A} [get_full_name [driver_pin [$clock_iterm getNet]]]]
+      set wire_after [expr {[rise_arrival [get_pins $pad_input]] - [rise_arrival $driver]}]
+      dict set wire_shifts [$inst getName] [expr {$wire_after - $wire_before}]
+      puts [format "balance: %s/clk had no pad, one added; its wire takes %.1f ps at SS, where it took %.1f to the pin" \
+        [$inst getName] $wire_after $wire_before]
     }
   }
 
@@ -347,21 +515,24 @@ if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
   }
   set corners {SS TT FF}
   proc predicted {corner} {
-    global start step top_before partitions
+    global start step top_before partitions wire_shifts
     set now [corner_arrivals SS]
     set scale [expr {[dict get $start($corner) step] / $step}]
     set result [dict create top [expr {[dict get $start($corner) top] + $scale * ([dict get $now top] - $top_before)}]]
     foreach inst $partitions {
       set name [$inst getName]
       set shift [expr {[dict get $now partition $name] - [dict get $start(SS) partition $name]}]
-      dict set result partition $name [expr {[dict get $start($corner) partition $name] + $scale * $shift}]
+      set wire 0.0
+      if {[dict exists $wire_shifts $name]} {
+        set wire [dict get $wire_shifts $name]
+      }
+      dict set result partition $name [expr {[dict get $start($corner) partition $name] + $scale * ($shift - $wire) + $wire}]
     }
     return $result
   }
 
-  # Steps at SS, each from a trial buffer that stays: a root buffer
-  # relieves the driver ahead of it, and added 15.8 to 17.0 ps where the
-  # BUFx12 itself takes 24.5 ps, and a pad about 21 ps.
+  # Steps at SS, each from a trial buffer that stays: a root buffer, and a
+  # pad at the earliest partition
   set before [corner_arrivals SS]
   change_root $block 1
   set after [corner_arrivals SS]
@@ -396,7 +567,7 @@ if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
     }
     set reach [expr {$pass == 1 ? 4 : 1}]
     set best ""
-    for {set root [expr {max(-$reach, -[root_delays $block])}]} {$root <= $reach} {incr root} {
+    for {set root [expr {max(-$reach, 2 - [llength [root_chain $block]])}]} {$root <= $reach} {incr root} {
       set worst 0.0
       set changes [expr {abs($root)}]
       set choice {}
@@ -456,6 +627,7 @@ if {[info exists ::env(PARTITIONS)] && $::env(ECO_ROUND) == 1} {
       [join [lmap inst $partitions {format "%s %+.1f" [$inst getName] \
         [expr {[dict get $final partition [$inst getName]] - [dict get $final top]}]}] ", "]]
   }
+  file delete $wire_file
 }
 
 if {$round_corner eq "SS"} {
