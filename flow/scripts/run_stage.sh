@@ -47,11 +47,17 @@ echo "$name: running, log in $log"
 start=$(date +%s)
 export STAGE_LOG=$log
 # Peak resident memory of the stage's largest process, in KiB
-peak=${stamp%.stamp}.peak
+# (beside the log, since synthesis empties the run folder of its files)
+peak=$(dirname "$log")/$name.peak
 if ! /usr/bin/time -f %M -o "$peak" "$@" > "$log" 2>&1; then
   tail -20 "$log" >&2
   echo "$name: failed, see $log" >&2
   exit 1
 fi
-echo "$name: done in $(( $(date +%s) - start )) s, peak $(( $(tail -n 1 "$peak") / 1024 )) MiB"
+kib=$(tail -n 1 "$peak" 2>/dev/null || true)
+case $kib in
+  '' | *[!0-9]*) memory="peak not measured" ;;
+  *) memory="peak $((kib / 1024)) MiB" ;;
+esac
+echo "$name: done in $(( $(date +%s) - start )) s, $memory"
 echo "$sum" > "$stamp"
