@@ -39,7 +39,13 @@ run_signoff() {
   fi
   /usr/bin/time -f %M -o "$out/$level.peak" "${lock[@]}" \
     signoff run "$config" -D "revision=$revision" -j "$jobs" "${record[@]}" 2>&1 | tee "$log"
-  echo "signoff $level: largest process $(( $(tail -n 1 "$out/$level.peak") / 1024 )) MiB"
+  local kib
+  kib=$(tail -n 1 "$out/$level.peak" 2>/dev/null)
+  if [[ "$kib" =~ ^[0-9]+$ ]]; then
+    echo "signoff $level: largest process $((kib / 1024)) MiB"
+  else
+    echo "signoff $level: peak memory not measured"
+  fi
   local verdict
   verdict=$(tail -n 1 "$log" | grep -E '^SIGNOFF ')
   case "$verdict" in
