@@ -112,6 +112,9 @@ proc copy_wires {file} {
   set encoder [odb::new_dbWireEncoder]
   dict for {name ops} $routed {
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_route: $file has wires for $name, which is not in the database"
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
