@@ -23,6 +23,18 @@ mkdir -p "$out"
 verdicts=()
 failed=0
 
+wait_for_memory() {
+  local gib=$1
+  local announced=0
+  while [ "$(awk '/^MemAvailable:/ {print int($2 / 1048576)}' /proc/meminfo)" -lt "$gib" ]; do
+    if [ "$announced" = 0 ]; then
+      echo "waiting for $gib GiB of available memory"
+      announced=1
+    fi
+    sleep 30
+  done
+}
+
 run_signoff() {
   local level=$1
   local log=$out/$level.signoff.log
@@ -31,13 +43,12 @@ run_signoff() {
   if [ "$revision" != base ]; then
     config=signoff/${level}_$revision.toml
   fi
-  # The top's run (its DRC most of all) holds the memory lock that the top's
-  # detailed routing and ECO stages take.
-  local lock=()
+  # The top's run (its DRC most of all) starts only with 12 GiB available,
+  # since a top's detailed routing beside it can take 23 GB.
   if [ "$level" = imsic_top ]; then
-    lock=(flock build/.memory.lock)
+    wait_for_memory 12
   fi
-  /usr/bin/time -f %M -o "$out/$level.peak" "${lock[@]}" \
+  /usr/bin/time -f %M -o "$out/$level.peak" \
     signoff run "$config" -D "revision=$revision" -j "$jobs" "${record[@]}" 2>&1 | tee "$log"
   local kib
   kib=$(tail -n 1 "$out/$level.peak" 2>/dev/null)
@@ -65,7 +76,7 @@ run_signoff() {
   if [ "$release" = 1 ]; then
     local release_log=$out/$level.release.log
     echo "== signoff $level --release"
-    "${lock[@]}" signoff run "$config" -D "revision=$revision" -j "$jobs" --release --out "$out/release_$level" 2>&1 \
+    signoff run "$config" -D "revision=$revision" -j "$jobs" --release --out "$out/release_$level" 2>&1 \
       | tee "$release_log"
     local release_verdict
     release_verdict=$(tail -n 1 "$release_log" | grep -E '^SIGNOFF ')

@@ -43,6 +43,21 @@ if [ -n "${STAGE_LOCK:-}" ]; then
   fi
 fi
 
+# A stage that needs STAGE_MEMORY GiB waits until the machine has that much
+# available.
+if [ -n "${STAGE_MEMORY:-}" ]; then
+  waited=$(date +%s)
+  announced=""
+  while [ "$(awk '/^MemAvailable:/ {print int($2 / 1048576)}' /proc/meminfo)" -lt "$STAGE_MEMORY" ]; do
+    if [ -z "$announced" ]; then
+      echo "$name: waiting for $STAGE_MEMORY GiB of available memory"
+      announced=1
+    fi
+    sleep 30
+  done
+  [ -z "$announced" ] || echo "$name: waited $(( $(date +%s) - waited )) s for memory"
+fi
+
 echo "$name: running, log in $log"
 start=$(date +%s)
 export STAGE_LOG=$log
