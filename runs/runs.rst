@@ -373,3 +373,33 @@ without the macros.
      - 0 (router and deck)
      - 1,968
      - ``p23_make_signoff.rst``
+   * - P24
+     - ``imsic_top`` (base)
+     - ECO and final stages again on P23's routed database, clock balance with the edited nets' wires; signoff's timing group and flat timing only
+     - +22.9
+     - 0
+     - +9.8 (FF)
+     - 0
+     - not run
+     - not measured
+     - ``p24_top_balance_wires.rst``
+   * - P24
+     - ``imsic_top`` (final revision)
+     - ECO and final stages again on P23's routed database, clock balance with the edited nets' wires; signoff's timing group and flat timing only
+     - +16.1
+     - 0
+     - +8.0 (FF)
+     - 0
+     - not run
+     - not measured
+     - ``p24_top_balance_wires.rst``
+   * - P25
+     - ``imsic_cluster`` (base)
+     - from synthesis with the spare cells' stage, GDS and views, full sign-off run passed
+     - +5.3
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0 (router and deck)
+     - 4,664
+     - ``p25_partition_spares.rst``

@@ -1,5 +1,5 @@
-Top clock balance with the extracted wires of edited nets
-=========================================================
+P24: top clock balance with the extracted wires of edited nets
+==============================================================
 
 This run rebuilds the ECO and final stages of both tops from P23's routed
 databases (``7_3_drt``), with the first ECO round's clock balance changed
