@@ -175,13 +175,11 @@ drt: fill
 # round had sized, so a last SS round mends slew and capacitance after
 # them. The first round balances the clock across the partition boundary
 # at SS, TT and FF, from the arrivals that one session a corner writes
-# first. The rounds route globally and list the nets that they changed,
-# and eco_route.tcl routes only those in detail, after the last round, in a
-# scratch session that holds every other wire. A scratch session that ends
-# with code 3 found held wires in the way (a marker, or a pin without
-# access point), and the export and the scratch session run again with
-# those nets listed too. The partition has no round: its hold is repaired
-# on global routes before detailed routing.
+# first. The rounds route globally; the level is routed in detail once,
+# after them (eco_route.tcl). A routing session that ends with code 3 had a
+# pin without access point, and runs again with that pin's net routed from
+# scratch. The partition has no round: its hold is repaired on global
+# routes before detailed routing.
 ECO_ROUND_CORNERS := $(if $(filter imsic_top,$(LEVEL)),SS FF SS)
 ECO_ARRIVAL_CORNERS := $(if $(filter imsic_top,$(LEVEL)),TT FF)
 eco: drt
@@ -193,19 +191,17 @@ eco: drt
 	    ECO_PHASE=apply $(OPENROAD) flow/scripts/eco.tcl || exit 1; \
 	    from=8_eco; done; \
 	    unset LIB_CORNERS ECO_FROM; \
-	    rm -f $(RUN)/8_eco_arrivals_*.tcl $(RUN)/8_eco_route.*; \
+	    rm -f $(RUN)/8_eco_arrivals_*.tcl $(RUN)/8_eco_route.reroute; \
 	    for corner in $(ECO_ARRIVAL_CORNERS); do \
 	      ECO_PHASE=arrivals ECO_ROUND_CORNER=$$corner $(OPENROAD) flow/scripts/eco_round.tcl || exit 1; done; \
 	    round=1; for corner in $(ECO_ROUND_CORNERS); do \
 	      ECO_ROUND=$$round ECO_ROUND_CORNER=$$corner $(OPENROAD) flow/scripts/eco_round.tcl || exit 1; \
 	      round=$$((round + 1)); done; \
 	    [ -n "$(ECO_ROUND_CORNERS)" ] || exit 0; \
-	    for attempt in 1 2 3 4 5; do \
-	      ECO_PHASE=export $(OPENROAD) flow/scripts/eco_route.tcl || exit 1; \
-	      ECO_PHASE=scratch $(OPENROAD) flow/scripts/eco_route.tcl; status=$$?; \
+	    for attempt in 1 2 3; do \
+	      LIB_CORNERS="SS FF" $(OPENROAD) flow/scripts/eco_route.tcl; status=$$?; \
 	      [ $$status -eq 3 ] || break; done; \
-	    [ $$status -eq 0 ] || exit $$status; \
-	    LIB_CORNERS="SS FF" $(OPENROAD) flow/scripts/eco_route.tcl'
+	    exit $$status'
 	@cat $(RUN)/reports/8_eco.summary
 
 # Final database and DEF, parasitics, and the timing of both sign-off modes

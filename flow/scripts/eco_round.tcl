@@ -117,22 +117,6 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-
-# Pins of every net with their cells and places, against which the round's
-# changed nets are found
-proc net_pins {net} {
-  set pins [lmap bterm [$net getBTerms] {$bterm getName}]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
-  }
-  return [lsort $pins]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [net_pins $net]
-}
 global_route -start_incremental
 
 # Clock balance, on extracted parasitics
@@ -697,25 +681,6 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-
-# Changed nets lose their wires, and eco_route.tcl routes them alone.
-set changed_nets {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || ([dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net])} {
-    continue
-  }
-  lappend changed_nets $name
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set channel [open $run_dir/8_eco_route.nets a]
-foreach name $changed_nets {
-  puts $channel $name
-}
-close $channel
-puts "eco_round: [llength $changed_nets] nets changed, listed in $run_dir/8_eco_route.nets"
 global_route -end_incremental
 
 check_slvt_share
