@@ -157,12 +157,11 @@ fill: grt
 	@$(STAGE) $(RUN)/7_2_fill.stamp $(RUN)/logs/7_2_fill.log $(RUN)/7_1_grt.odb flow/scripts/fill.tcl $(LOAD) -- \
 	  $(OPENROAD) flow/scripts/fill.tcl
 
-# A top's detailed routing takes up to 23 GB, so it holds the memory lock
-# (run_stage.sh) and the other top's routing waits. The ECO stage, which
-# routes only what its rounds changed, takes about 7 GB and starts once
-# 12 GiB are available, as the tops' sign-off runs do (signoff_all.sh).
+# A top's detailed routing and its ECO stage, which routes the level again,
+# take up to 23 GB each, so at the top they hold the memory lock
+# (run_stage.sh) and the other top's waits. The tops' sign-off runs take
+# about 7 GB and start once 12 GiB are available (signoff_all.sh).
 MEMORY_LOCK := $(if $(filter imsic_top,$(LEVEL)),$(PROJECT_ROOT)/build/.memory.lock)
-ECO_MEMORY := $(if $(filter imsic_top,$(LEVEL)),12)
 drt: fill
 	@STAGE_LOCK=$(MEMORY_LOCK) $(STAGE) $(RUN)/7_3_drt.stamp $(RUN)/logs/7_3_drt.log $(RUN)/7_2_fill.odb flow/scripts/detail_route.tcl $(LOAD) -- \
 	  $(OPENROAD) flow/scripts/detail_route.tcl
@@ -183,7 +182,7 @@ drt: fill
 ECO_ROUND_CORNERS := $(if $(filter imsic_top,$(LEVEL)),SS FF SS)
 ECO_ARRIVAL_CORNERS := $(if $(filter imsic_top,$(LEVEL)),TT FF)
 eco: drt
-	@STAGE_MEMORY=$(ECO_MEMORY) $(STAGE) $(RUN)/8_eco.stamp $(RUN)/logs/8_eco.log $(RUN)/7_3_drt.odb flow/scripts/eco.tcl flow/scripts/eco_round.tcl \
+	@STAGE_LOCK=$(MEMORY_LOCK) $(STAGE) $(RUN)/8_eco.stamp $(RUN)/logs/8_eco.log $(RUN)/7_3_drt.odb flow/scripts/eco.tcl flow/scripts/eco_round.tcl \
 	  flow/scripts/eco_route.tcl flow/scripts/clock_balance.tcl $(LOAD) -- \
 	  sh -c 'from=7_3_drt; for corners in $(REPAIR_SESSIONS); do \
 	    export LIB_CORNERS="$$(echo $$corners | tr , " ")" ECO_FROM=$$from; \

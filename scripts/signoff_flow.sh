@@ -7,11 +7,11 @@
 #   2. both tops, the final one from the base top's floorplan, beside the
 #      partitions' sign-off runs
 #   3. each top's sign-off run and own checks once its flow is done
-# A top's detailed routing takes up to 23 GB, and two side by side once put
-# the 47 GB machine out of memory. It holds a lock (build/.memory.lock), and
-# the tops' ECO stages and sign-off runs wait for 12 GiB of available
-# memory, so the tops run side by side without swap. TOP_SCHEDULE=serial
-# runs one top after the other.
+# A top's detailed routing and its ECO stage take up to 23 GB each, and two
+# side by side once put the 47 GB machine out of memory. They hold a lock
+# (build/.memory.lock), and the tops' sign-off runs wait for 12 GiB of
+# available memory, so the tops run side by side without swap.
+# TOP_SCHEDULE=serial runs one top after the other.
 # The machine's memory in use is sampled into build/owncheck/logs/memory.tsv.
 # A step that fails stops the steps that need it; the others run on. The
 # run fails unless every step passes. Logs: build/owncheck/logs.
