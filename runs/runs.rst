@@ -403,3 +403,33 @@ without the macros.
      - 0 (router and deck)
      - 4,664
      - ``p25_partition_spares.rst``
+   * - P26
+     - ``imsic_cluster`` (base)
+     - from ``make signoff`` in a fresh clone with spare cells, full sign-off run passed; run stopped at the tops' ECO stage
+     - +5.3
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0 (router and deck)
+     - 4,664
+     - ``p26_make_signoff_partial.rst``
+   * - P26
+     - ``imsic_cluster`` (final revision)
+     - from ``make signoff`` in a fresh clone with spare cells, full sign-off run passed; run stopped at the tops' ECO stage
+     - +9.6
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 0 (router and deck)
+     - 5,092
+     - ``p26_make_signoff_partial.rst``
+   * - P26
+     - ``imsic_top`` (base)
+     - detailed route, 0 router markers; run stopped before the ECO stage
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 0 (router)
+     - not measured
+     - ``p26_make_signoff_partial.rst``

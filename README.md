@@ -20,12 +20,12 @@ The picture is the routed partition of run P16 (`runs/p16_cluster_views.rst`):
 the four SRAMs on the south edge, the bank logic in the channels between
 them, and the file state above. P23 rebuilt the same database.
 
-Release 1.0 (tag `v1.0`) ships both revisions: the base revision and the
+Release 1.0 (commit `daaa6b8`) ships both revisions: the base revision and the
 final revision with per-hart interrupt moderation, on one floorplan. Both
 are signed off at both levels by one `make signoff` from a clean checkout
 with an empty build folder (P23, `runs/p23_make_signoff.rst`, at commit
 `7191626`), and each level's `signoff run --release` passed. The commits
-from `7191626` to the tag change only the README, `runs/`, a note in
+from `7191626` to `daaa6b8` change only the README, `runs/`, a note in
 `doc/integration.rst` and the test command's lanes (`scripts/ci.sh`), none
 of which `make signoff` reads. The targets and what P23 measured against
 them:
@@ -114,15 +114,6 @@ notes (`doc/integration.rst`), and release 1.0: both revisions signed off
 at both levels with the own checks passing, by one `make signoff` from an
 empty build folder (P23), and a release run passing at each level.
 
-Since release 1.0, both levels carry groups of spare cells for metal-only
-fixes, placed by a flow stage after scan stitching and held by the
-floorplan check (the specification, section "Spare cells"). The base
-partition was built again with its 39 groups and passes sign-off (29
-checks, setup +5.3 ps at SS, hold +11.8 ps at FF). The final partition
-(40 groups) and the base top (25 groups) are placed with them and pass the
-floorplan check. Neither has been routed with spares yet, nor has the
-final top.
-
 Closed by P16 to P18, each with its cause in the run records: the top's port
 skew (the first ECO round delays the clock driver of port registers clocked
 too early, counting arrivals as signoff does; P14 65.1 ps, P18 38.4 ps), flat
@@ -150,7 +141,9 @@ Closed by P23: the run from an empty build folder (3 hours 25 minutes on
 this machine, where P20 to P22 had needed more than one session on the
 last one) and the release runs of all four sign-off configurations.
 
-CI takes about 10 minutes. On this machine with nothing else running, a
+CI takes about 10 minutes. With the spares' self-test it has 16 steps,
+which passed at commit `538a62c` in 959 s beside other flow runs on this
+machine. On this machine with nothing else running, a
 clean clone's `.ci/run` passed its 15 steps in 622 s at commit `f035e1d`,
 where the lanes of commit `7191626` (18 steps) took 707 s. Function and
 mutants of a configuration now run in one signoff run, whose groups run
@@ -166,40 +159,55 @@ in CI too. Its partition is placed on the base revision's floorplan by a
 scripted stage (`flow/scripts/floorplan_from_base.tcl`), and both of its
 levels are signed off with outline, ports, pins and pin order unchanged.
 
+Release 1.1 is under way on the same floorplan and frozen RTL. Its
+changes below are in the flow since release 1.0 (`daaa6b8`). None of them
+has yet been through a complete `make signoff` from an empty build folder,
+so the targets table and the verdicts above still come from P23 and release
+1.0. P26 (`runs/p26_make_signoff_partial.rst`) ran one from an empty folder
+at `f933307` and was stopped at the tops' ECO stage, after both partitions,
+built with spares, had passed sign-off.
+
+| change | where | measured so far |
+|---|---|---|
+| spare cells at both levels, placed after scan stitching, tied, held by the floorplan check | `flow/scripts/spares.tcl`, the specification's section "Spare cells" | P25 and P26: base partition with 39 groups (429 cells, 1.66%) **SIGNOFF PASS**, 29 checks, setup +5.3 ps at SS, hold +11.8 ps at FF; final partition with 40 groups (440 cells) **SIGNOFF PASS**, 30 checks, +9.6 / +14.3 ps; base top placed with 25 groups and checked |
+| the final stage times each sign-off mode at each corner in a session of its own | `flow/scripts/final.tcl` | on P23's base top, all twelve setup and hold figures equal sign-off's (setup +32.8 ps at SS, hold +7.5 ps at FF, shift hold +25.2 ps at SS), where the three-corner report read −38.5 and −124.7 ps |
+| hand-off SDC for each mode and corner, read back from the delivered files alone against sign-off, 2 ps tolerance | `flow/scripts/handoff_views.tcl`, `scripts/handoff.sh`, `doc/integration.rst` | on P23's views, all 48 read-back slacks within 0.01 ps of sign-off's, none negative |
+| clock balance across the boundary judged with the extracted wires of every net that the balance edits | `flow/scripts/eco_round.tcl`, `runs/p24_top_balance_wires.rst` | flat timing 17.6 / 6.9 / 11.0 ps (base) and 15.3 / 7.2 / 14.9 ps (final) at SS / TT / FF, on P23's routed tops with the ECO stage run again; signoff's timing group only |
+| `make signoff` guards its memory: the tops' detailed routing and ECO stages hold a lock, the tops' sign-off runs wait for 12 GiB; peak memory per stage in the stage log; memory in use sampled; the tops run side by side by default | `flow/scripts/run_stage.sh`, `scripts/signoff_flow.sh`, `scripts/signoff_all.sh` | P26: the final top's routing waited 2,109 s for the base top's (23.7 GB) and then ran; the run's time on this machine without swap is not yet measured |
+| stage stamps no longer depend on where the checkout stands (inputs named from its root) | `flow/scripts/run_stage.sh` | a build folder copied to another clone is up to date there |
+
 Open:
-- The base top's clock balance across the boundary is 29.4 ps at SS
-  against 30 (own check, flat timing). The ECO session that sets it reads
-  a new buffer at the far end of a long wire without that wire's delay
-  (the extraction it reads has no wire for a new net), and so put the
-  top's registers 16 to 18 ps earlier than flat timing found them, and
-  the final top's `u_cluster3`, behind its new pad, 18 ps earlier. Not yet
-  changed: insert the root delay buffers ahead of the chain beside the
-  clock port, and a new pad at its driver's end of the wire.
-- `make signoff` does not keep the two tops' detailed routers apart. Each
-  takes 21 to 23 GB from its first iteration, so two at once put the
-  47 GiB machine into swap; in P23 a watcher outside the project held
-  each router that started while another ran (`runs/p23_make_signoff.rst`).
-  Not yet changed: a lock around the tops' routing stages in the flow.
-- The ECO stage's detailed routing costs almost as much as the first
-  routing (2.5 against 2.8 CPU hours in P23), since the router's first
-  iteration routes every net again, not only the nets that the ECO
-  changed.
+- Release 1.1 itself: one `make signoff` from a clean checkout with an
+  empty build folder, on this machine without swap, with every stage above
+  in it, then `signoff run --release` at the four configurations, the
+  release record (worst setup path at SS and worst hold path at FF of each
+  level and revision, the flow's figures beside sign-off's, the
+  before-and-after table with the spares counted), the pictures with the
+  spare groups marked (`make spares_image`), and `make handoff` on that
+  run's data.
+- The ECO stage still routes the whole top again in detail (2.5 of the
+  2.8 CPU hours of a first routing in P23, 21.4 GB). Routing only the
+  changed nets in a scratch session that holds every other net as special
+  wiring was tried on P23's routed tops: 297 and 207 nets routed with no
+  router marker, but sign-off's DRC found 9 corner-to-corner spacing faults
+  on M2 and M3 (M2.S.6, M3.S.6) at the base top and failed at the final
+  top too, so it was taken out of the flow again (`fbb586d`).
+- The base partition's setup at SS fell from +14.6 to +5.3 ps with the
+  spares in its rows (P25, P26); it passes, with less margin.
+- The top's spares are 2.73% of its own cells, above the usual 1 to 2%,
+  because the top has few cells over a large row area and the reach, not
+  the share, sets the count (the specification, section "Spare cells").
+- The second and third ECO rounds read the extraction that the first round
+  read, so the nets that the first round's balance edited keep the wire of
+  their old route there (the port registers' delayed clock drivers by up to
+  the branch wire's delay).
 - The top's sign-off configuration times the partitions by their views,
   which keep the latest clock-to-output arcs, so it cannot see hold out of
   the partitions; only flat timing can, and it is part of `make signoff`.
   The top's own hand-off Liberty has the same limit (`doc/integration.rst`).
-- The flow's final report of the top, with three corners in one session,
-  reads setup and hold that sign-off does not (P22 and P23: −38.5 ps setup at SS
-  on the base top, hold −124.7 ps), because the input budget's reference
-  register and the `ctl_clk` latency are taken across the loaded corners.
-  The flow's own figures are not used for sign-off.
-- Hand-off views: the read-back timing of the top's hand-off SDC in
-  `shift` reads hold −19.3 ps (base) and −15.3 ps (final) at SS, where
-  sign-off's worst hold in either mode is +7.5 ps and +6.9 ps: with the case on
-  the scan flops' SE pins, as flat timing does, the rest of the gap is
-  clock reconvergence pessimism that OpenSTA does not remove through the
-  SDC's `-reference_pin` budgets (`doc/integration.rst`). In `func` the
-  read-back agrees with sign-off.
+- The hand-off SDC's `ctl_clk` budgets assume that a timer adds a generated
+  clock's source latency at its ports, as OpenSTA does; no other timer was
+  tried.
 - The final top's bench (106,168 cycles) takes 45.5 s for all its runs in
   P23 (78 s on P22's busy machine) against signoff's guide of 40 s, which
   makes gate-level simulation and mutants slow.
