@@ -142,6 +142,7 @@ after moderation top_final_function run_groups top_final_function signoff/imsic_
   step lock signoff lock
   step fourstate scripts/fourstate.sh --self-test
   step early_arcs tests/cases/early_arcs_bad_inputs.sh
+  step worst_paths tests/cases/worst_paths_cases.sh
   step top_synth make NUM_CORES="$flow_jobs" top-synth
   after top_synth top_early run_signoff top_early signoff/imsic_top.toml --early build/imsic_top/base/1_2_yosys.v -j "$flow_jobs" --out "$out/top_early"
 } &
@@ -151,7 +152,7 @@ wait
 # Verdicts in a fixed order
 passed=0
 failed=0
-for name in lock top_function_mutants cluster_function_mutants fourstate early_arcs \
+for name in lock top_function_mutants cluster_function_mutants fourstate early_arcs worst_paths \
   cluster_flow cluster_place cluster_floorplan floorplan_self_test spares_self_test top_synth cluster_early top_early \
   moderation top_final_function cluster_final_function_mutants; do
   if [ ! -f "$out/$name.result" ]; then
