@@ -255,8 +255,9 @@ routed_image: final
 
 # The routed level with its macros outlined and its spare cells marked
 spares_image: final
-	@IMAGE_FILE=runs/$(LEVEL)_$(REVISION)_spares.png IMAGE_STAGE=final IMAGE_MARK=spares IMAGE_SPARE_PATTERN="spare_*" \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/image.tcl > $(RUN)/logs/spares_image.log 2>&1
+	@IMAGE_STAGE=final IMAGE_MARK=spares IMAGE_BOXES=$(RUN)/spares_image.boxes \
+	  $(OPENROAD) flow/scripts/image.tcl > $(RUN)/logs/spares_image.log 2>&1
+	@$${PYTHON_EXE:-python3} flow/scripts/spares_picture.py $(RUN)/spares_image.boxes runs/$(LEVEL)_$(REVISION)_spares.png
 
 # Continuous integration: through global placement, scan stitching and the
 # spare cells, then the flow's own checks
