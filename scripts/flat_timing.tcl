@@ -149,7 +149,12 @@ if {!$::flat::hooked} {
 # Shift
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, so the
 # SDC's case analysis on scan_en moves to the scan flops' SE pins, and the
-# clock gates' SE pins are left free.
+# clock gates' SE pins are left free. The port itself stays static, as the
+# SDC holds it and as the hand-off views write it: its paths are false.
+# Without that, scan_en's paths into the clock gates' SE pins were timed as
+# if the port switched in this mode, which no mode of the SDC or of
+# sign-off has; P27's base top read -11.6 ps of hold at FF on one of them
+# (scan_en to u_notice_queue.g_entry[31].u_gate.u_icg/SE).
 if {$mode eq "shift"} {
   set scan_en [get_ports scan_en]
   if {[sta::pin_case_logic_value [sta::get_port_pin $scan_en]] ne "1"} {
@@ -161,6 +166,7 @@ if {$mode eq "shift"} {
     error "no scan flops to hold in shift"
   }
   set_case_analysis 1 [lmap flop $scan_flops {get_pins [get_full_name $flop]/SE}]
+  set_false_path -from $scan_en
 }
 
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
@@ -310,11 +316,22 @@ if {[llength $unclocked] > 0} {
 # shows as an unconstrained endpoint and as a clock pin without its active
 # edge. The spare flops of both levels, whose clock pins are tied, are
 # the only unclocked register pins allowed.
+# In shift, the clock gates' SE pins that only the static scan_en reaches
+# are the only unconstrained endpoints allowed (see Shift above).
+set static_ends {}
+if {$mode eq "shift"} {
+  foreach pin [get_fanout -from [get_ports scan_en] -endpoints_only -flat] {
+    if {[get_property $pin lib_pin_name] eq "SE" && [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      dict set static_ends [get_full_name $pin] 1
+    }
+  }
+}
 with_output_to_variable text { check_setup -verbose -no_clock -unconstrained_endpoints }
 set file [open $out/unclocked.rpt w]
 puts $file $text
 close $file
 set warnings {}
+set static_seen 0
 foreach line [split $text \n] {
   if {[string trim $line] eq ""} {
     continue
@@ -323,6 +340,11 @@ foreach line [split $text \n] {
     if {[llength $warnings] && [string match *unclocked* [lindex $warnings end 0]]
         && [regexp {(^|/)spare_\d+_flop/CLK$} [string trim $line]]} {
       lset warnings end 1 [expr {[lindex $warnings end 1] - 1}]
+    }
+    if {[llength $warnings] && [string match *unconstrained* [lindex $warnings end 0]]
+        && [dict exists $static_ends [string trim $line]]} {
+      lset warnings end 1 [expr {[lindex $warnings end 1] - 1}]
+      incr static_seen
     }
     continue
   }
@@ -336,6 +358,9 @@ foreach warning $warnings {
   if {$count > 0} {
     lappend failures "$count $what, see $out/unclocked.rpt"
   }
+}
+if {$static_seen > 0} {
+  lappend notes "$static_seen clock-gate SE pins reached only by scan_en, static in shift, not timed"
 }
 
 set registers 0
