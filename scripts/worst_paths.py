@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Worst path of OpenSTA path reports (report_checks -format full), for run
 records: start, end, group, slack, and the main stages of the path (launch
-clock arrival at the start point, data path, capture clock arrival at the
-end point, the library's setup or hold time, uncertainty and reconvergence
+clock arrival at the start point, or at the reference pin of an input
+port's delay, that delay, data path, capture clock arrival at the end
+point, the library's setup or hold time, uncertainty and reconvergence
 pessimism).
 
     scripts/worst_paths.py [--excerpt FILE] REPORT...
@@ -41,7 +42,9 @@ def name_after(lines, key):
 
 
 def parse(lines, source):
-    start = name_after(lines, "Startpoint:")
+    start_line = name_after(lines, "Startpoint:")
+    port = "(input port" in start_line
+    start = start_line.split(" (")[0]
     end = name_after(lines, "Endpoint:")
     group = name_after(lines, "Path Group:")
     kind = name_after(lines, "Path Type:")
@@ -77,8 +80,11 @@ def parse(lines, source):
         if section == "header":
             section = "arrival"
         if section == "arrival":
-            if launch is None and (description.startswith(start + "/") or description.startswith(start + " (in)")
-                                   or description == "input external delay"):
+            if launch is None and description == "input external delay":
+                # A port's delay counts from its reference clock arrival
+                launch = float(time) - float(delay)
+                values["input external delay"] = float(delay)
+            elif launch is None and (description.startswith(start + "/") or description.startswith(start + " (in)")):
                 launch = float(time)
             elif launch is not None and re.search(r"/\S+ \(\S+\)$", description) and not description.startswith(start + "/"):
                 stages += 1
@@ -91,14 +97,19 @@ def parse(lines, source):
                                  "library setup time", "library hold time", "library recovery time",
                                  "library removal time", "output external delay", "max_delay", "min_delay"):
                 values[description] = float(delay)
-    for label, value in (("slack", slack), ("data arrival time", arrival), ("data required time", required),
-                         ("launch point", launch)):
+    for label, value in (("slack", slack), ("data arrival time", arrival), ("data required time", required)):
         if value is None:
             raise ReportError(f"{source}: path from {start} to {end} has no {label}")
+    # An input port whose delay counts from a reference pin, with no input
+    # delay line of its own (a -min delay of 0), shows no point where the
+    # clock ends and the data begin: launch and data path stay unknown.
+    if launch is None and not port:
+        raise ReportError(f"{source}: path from {start} to {end} has no launch point")
     return {
-        "start": start, "end": end, "group": group, "type": kind, "slack": slack,
-        "launch": launch, "data": arrival - launch, "capture": None if capture is None or edge is None else capture - edge,
-        "values": values, "stages": stages, "lines": lines,
+        "start": start_line if port else start, "end": end, "group": group, "type": kind, "slack": slack,
+        "launch": launch, "data": None if launch is None else arrival - launch - values.get("input external delay", 0.0),
+        "capture": None if capture is None or edge is None else capture - edge,
+        "values": values, "stages": None if launch is None else stages, "lines": lines,
     }
 
 
@@ -124,7 +135,8 @@ def main():
         extra = ", ".join(f"{name} {ps(value)}" for name, value in worst["values"].items())
         print(f"{report}: {worst['type']} slack {ps(worst['slack'])} ps, group {worst['group']}, "
               f"from {worst['start']} to {worst['end']}; launch clock {ps(worst['launch'])}, "
-              f"data path {ps(worst['data'])} in {worst['stages']} cells, capture clock {ps(worst['capture'])}; {extra}")
+              f"data path {ps(worst['data'])} in {'n/a' if worst['stages'] is None else worst['stages']} cells, "
+              f"capture clock {ps(worst['capture'])}; {extra}")
         excerpts.append(f"# {report}\n" + "\n".join(worst["lines"]).rstrip() + "\n")
     if args.excerpt:
         with open(args.excerpt, "w") as handle:
