@@ -35,6 +35,26 @@ wait_for_memory() {
   done
 }
 
+# The memory lock of the flow's heaviest stages (build/.memory.lock, which
+# the tops' detailed routing and ECO stages take). A top's sign-off run
+# holds it too: its largest process took 17.2 and 17.7 GB in P27, where the
+# two tops' runs, the base top's own checks and a release run side by side
+# put the machine out of memory and the kernel ended the final top's
+# routing-rules check. The flat timing of both levels holds it as well.
+memory_lock=build/.memory.lock
+with_memory_lock() {
+  (
+    exec 9> "$memory_lock"
+    if ! flock -n 9; then
+      echo "waiting for $memory_lock"
+      local start=$SECONDS
+      flock 9
+      echo "waited $((SECONDS - start)) s for $memory_lock"
+    fi
+    "$@"
+  )
+}
+
 run_signoff() {
   local level=$1
   local log=$out/$level.signoff.log
@@ -43,12 +63,14 @@ run_signoff() {
   if [ "$revision" != base ]; then
     config=signoff/${level}_$revision.toml
   fi
-  # The top's run (its DRC most of all) starts only with 12 GiB available,
-  # since a top's detailed routing beside it can take 23 GB.
+  # The top's run holds the memory lock and starts only with 20 GiB
+  # available besides.
+  local guard=()
   if [ "$level" = imsic_top ]; then
-    wait_for_memory 12
+    guard=(with_memory_lock)
+    wait_for_memory 20
   fi
-  /usr/bin/time -f %M -o "$out/$level.peak" \
+  "${guard[@]}" /usr/bin/time -f %M -o "$out/$level.peak" \
     signoff run "$config" -D "revision=$revision" -j "$jobs" "${record[@]}" 2>&1 | tee "$log"
   local kib
   kib=$(tail -n 1 "$out/$level.peak" 2>/dev/null)
@@ -76,7 +98,7 @@ run_signoff() {
   if [ "$release" = 1 ]; then
     local release_log=$out/$level.release.log
     echo "== signoff $level --release"
-    signoff run "$config" -D "revision=$revision" -j "$jobs" --release --out "$out/release_$level" 2>&1 \
+    "${guard[@]}" signoff run "$config" -D "revision=$revision" -j "$jobs" --release --out "$out/release_$level" 2>&1 \
       | tee "$release_log"
     local release_verdict
     release_verdict=$(tail -n 1 "$release_log" | grep -E '^SIGNOFF ')
@@ -119,7 +141,7 @@ if [ "${SIGNOFF_OWN:-1}" = 0 ]; then
   exit 0
 fi
 
-run_own flat_timing scripts/flat_timing.sh
+run_own flat_timing with_memory_lock scripts/flat_timing.sh
 run_own scan_shift_imsic_cluster python3 scripts/scan_shift.py --level imsic_cluster --revision "$revision" \
   --odb "build/imsic_cluster/$revision/final.odb"
 run_own scan_shift_imsic_top python3 scripts/scan_shift.py --level imsic_top --revision "$revision" \

@@ -9,8 +9,9 @@
 #   3. each top's sign-off run and own checks once its flow is done
 # A top's detailed routing and its ECO stage take up to 23 GB each, and two
 # side by side once put the 47 GB machine out of memory. They hold a lock
-# (build/.memory.lock), and the tops' sign-off runs wait for 12 GiB of
-# available memory, so the tops run side by side without swap.
+# (build/.memory.lock), and so do the tops' sign-off runs (a largest process
+# of 17 to 18 GB) and the flat timing (scripts/signoff_all.sh), so the tops
+# run side by side without swap, one memory-heavy step at a time.
 # TOP_SCHEDULE=serial runs one top after the other.
 # The machine's memory in use is sampled into build/owncheck/logs/memory.tsv.
 # A step that fails stops the steps that need it; the others run on. The
