@@ -15,8 +15,9 @@ figures come from runs P16 (partition) and P18 (top) of the base revision,
 from their sign-off runs or, where stated, from the project's own checks.
 Run P22 signed off both revisions at both levels with the same floorplan,
 and run P23 rebuilt both from an empty build folder with the same figures
-(release 1.0). The hand-off views of ``make handoff`` come from P23's
-databases, and the figures are in its run record. The final revision keeps the outline,
+(release 1.0). Run P27 rebuilt both from an empty build folder with spare
+cells at both levels (release 1.1). The hand-off views of ``make handoff``
+come from P27's databases, and the figures are in its run record. The final revision keeps the outline,
 macros and pins (Specification, section "Final revision"), so everything here
 about placement and pins holds for it too.
 
@@ -594,13 +595,13 @@ project's SDC than the views come from, by the hashes in its report.
 
 The read-back uses the same timer and netlist as sign-off, and the delivered
 SPEF is sign-off's own extraction but for its date, so the two agree up to
-rounding. On P23 every endpoint agreed within 0.01 ps. The tolerance of 2 ps
+rounding. On P23 and on P27 every endpoint agreed within 0.01 ps. The tolerance of 2 ps
 leaves room for that and stays well below the 8 ps of hold uncertainty and
 below the 5 ps or more by which the faults that the check is there to find
 move a figure (a case in the wrong place, a budget off by a corner's clock
 arrival, a changed uncertainty).
 
-.. list-table:: Slack of P23's views, read back and from sign-off alike, ps
+.. list-table:: Slack of P27's views, read back and from sign-off alike, ps
    :header-rows: 1
 
    * - level, revision, mode
@@ -611,61 +612,61 @@ arrival, a changed uncertainty).
      - hold TT
      - hold FF
    * - ``imsic_cluster`` base ``func``
-     - 14.6
-     - 312.7
-     - 363.1
-     - 35.0
-     - 20.9
-     - 11.4
+     - 5.3
+     - 305.3
+     - 367.1
+     - 33.0
+     - 18.6
+     - 11.8
    * - ``imsic_cluster`` base ``shift``
-     - 496.1
+     - 496.2
      - 497.8
      - 498.3
-     - 35.0
-     - 20.9
-     - 11.4
+     - 33.0
+     - 18.6
+     - 11.8
    * - ``imsic_cluster`` final ``func``
-     - 11.2
-     - 284.7
-     - 335.8
-     - 33.2
-     - 21.8
-     - 9.7
+     - 9.6
+     - 294.3
+     - 355.4
+     - 37.6
+     - 24.2
+     - 14.3
    * - ``imsic_cluster`` final ``shift``
-     - 494.9
+     - 495.0
      - 496.9
      - 497.7
-     - 33.2
-     - 21.8
-     - 9.7
+     - 37.6
+     - 24.2
+     - 14.3
    * - ``imsic_top`` base ``func``
-     - 32.8
-     - 174.3
-     - 251.9
-     - 25.2
-     - 15.7
-     - 7.5
+     - 15.5
+     - 162.7
+     - 240.8
+     - 23.6
+     - 12.8
+     - 4.2
    * - ``imsic_top`` base ``shift``
-     - 429.0
-     - 421.7
-     - 416.9
-     - 25.2
-     - 15.7
-     - 7.5
+     - 451.2
+     - 467.2
+     - 472.1
+     - 23.6
+     - 12.8
+     - 4.2
    * - ``imsic_top`` final ``func``
-     - 17.2
-     - 159.3
-     - 237.0
-     - 23.1
-     - 16.5
-     - 6.9
+     - 18.4
+     - 163.6
+     - 241.3
+     - 30.6
+     - 16.3
+     - 7.5
    * - ``imsic_top`` final ``shift``
-     - 389.8
-     - 386.9
-     - 384.5
-     - 23.1
-     - 16.5
-     - 6.9
+     - 460.6
+     - 457.5
+     - 455.2
+     - 30.6
+     - 16.3
+     - 7.5
 
 ``scripts/handoff.sh --check`` repeats these checks on views already written.
 ``scripts/handoff.sh --self-test`` runs the read-back of the base top on three

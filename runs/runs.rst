@@ -433,3 +433,53 @@ without the macros.
      - 0 (router)
      - not measured
      - ``p26_make_signoff_partial.rst``
+   * - P27
+     - ``imsic_cluster`` (base)
+     - ``make signoff`` from an empty folder (release 1.1), sign-off passed, release run passed
+     - +5.3
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0 (router and deck)
+     - 4,664
+     - ``p27_release_1_1.rst``
+   * - P27
+     - ``imsic_cluster`` (final revision)
+     - ``make signoff`` from an empty folder (release 1.1), sign-off passed, release run passed
+     - +9.6
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 0 (router and deck)
+     - 5,092
+     - ``p27_release_1_1.rst``
+   * - P27
+     - ``imsic_top`` (base)
+     - ``make signoff`` from an empty folder (release 1.1), sign-off passed, release run passed; own flat check failed on a fault of the check, passed once corrected
+     - +15.5
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0 (router and deck)
+     - 2,015
+     - ``p27_release_1_1.rst``
+   * - P27
+     - ``imsic_top`` (final revision)
+     - ``make signoff`` from an empty folder (release 1.1); recorded run lost its routing-rules check to the kernel (out of memory); release run passed (31 checks)
+     - +18.4
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0 (router and deck)
+     - 1,999
+     - ``p27_release_1_1.rst``
+   * - P28
+     - both levels, both revisions
+     - ``make signoff`` at ``4ba950d`` over P27's flow results: partitions and final top passed, own checks passed; base top failed ``levels`` and ``record`` (started before its partition's run ended)
+     - as P27
+     - as P27
+     - as P27
+     - as P27
+     - as P27
+     - as P27
+     - ``p27_release_1_1.rst``

@@ -14,90 +14,99 @@ queue, control port, routing, two SRAMs) and the partition `imsic_cluster`
 (the interrupt files of 16 harts, four 256x128 SRAMs), hardened once and
 placed four times along the top's north edge.
 
-![The routed partition](runs/imsic_cluster_base_routed.png)
+![The base top with its spare-cell groups](runs/imsic_top_base_spares.png)
 
-The picture is the routed partition of run P16 (`runs/p16_cluster_views.rst`):
-the four SRAMs on the south edge, the bank logic in the channels between
-them, and the file state above. P23 rebuilt the same database.
+The picture is the base top of run P27 (`runs/p27_release_1_1.rst`): its
+outline, the four partitions along the north edge and the two SRAMs
+outlined, and each of its 25 spare-cell groups marked in green. The
+partitions' spare groups are in `runs/imsic_cluster_base_spares.png` and
+`runs/imsic_cluster_final_spares.png`; the routed partition of P16, whose
+floorplan every later run keeps, is in `runs/imsic_cluster_base_routed.png`.
 
-Release 1.0 (commit `daaa6b8`) ships both revisions: the base revision and the
-final revision with per-hart interrupt moderation, on one floorplan. Both
-are signed off at both levels by one `make signoff` from a clean checkout
-with an empty build folder (P23, `runs/p23_make_signoff.rst`, at commit
-`7191626`), and each level's `signoff run --release` passed. The commits
-from `7191626` to `daaa6b8` change only the README, `runs/`, a note in
-`doc/integration.rst` and the test command's lanes (`scripts/ci.sh`), none
-of which `make signoff` reads. The targets and what P23 measured against
-them:
+Release 1.1 is commit `4ba950d`. It ships both revisions, the base revision and
+the final revision with per-hart interrupt moderation, on one floorplan,
+with spare cells at both levels for metal-only changes, hand-off views whose
+SDC times as sign-off does, and the flow's final report timed one corner a
+session. Its layouts come from P27: one `SIGNOFF_RECORD=1 make signoff` in a
+fresh clone of commit `1289694` with `build/` linked to an empty folder, on
+this 15-core machine with 47 GiB of memory and no swap, in 3 h 33 min.
+Commit `4ba950d` has the same flow inputs (every stage was up to date in P28)
+and adds a fix of the flat timing check, a stronger memory guard, record
+scripts and the spare-cell pictures. P28 is `make signoff` at `4ba950d` over a
+copy of P27's flow results: every flow stage was up to date, both partitions and the final top
+signed off (29, 30 and 31 checks), the own checks of both revisions passed,
+and the base top's run failed `levels` and `record` only because it started
+before the base partition's run had ended (run record). The release runs
+(`signoff run --release`) of all four configurations ran on P27's data:
+all four passed (29, 30, 30 and 31 checks, `record` among them). Release 1.0 is commit `daaa6b8` (P23). The targets and what
+P27 measured against them:
 
 | target | specification | base revision | final revision | run |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1176 ps | partition +14.6 ps setup; top +32.8 ps; flat +14.7 ps (own check) | partition +11.2 ps; top +17.2 ps; flat +11.2 ps (own check) | P23 |
-| hold at FF, 8 ps uncertainty | met | partition +11.4 ps; top +7.5 ps; flat +7.8 ps (own check) | partition +9.7 ps; top +6.9 ps; flat +6.9 ps (own check) | P23 |
+| core clock, SS 0.63 V 100 C | 1176 ps | partition +5.3 ps setup; top +15.5 ps; flat +6.7 ps (own check) | partition +9.6 ps; top +18.4 ps; flat +9.6 ps (own check) | P27 |
+| hold at FF, 8 ps uncertainty | met | partition +11.8 ps; top +4.2 ps; flat +4.2 ps (own check) | partition +14.3 ps; top +7.5 ps; flat +7.5 ps (own check) | P27 |
 | MSI to hart line | at most 11 cycles | 10 | 10 (moderation off) | bench `+test=latency` |
 | claim to next top identity | at most 10 cycles | 5 | 5 (moderation off) | bench `+test=latency` |
 | ingress | 1 MSI a cycle | 1.000 cycles per MSI | 1.000 | bench `+test=workload` |
 | partition, one MSI and one claim | every 4 cycles | 4.000 per MSI, 3.969 per claim | 4.000, 3.969 | bench `+test=workload` |
-| partition cells | about 24,000 | 25,807 at synthesis (`GUEST_FILES` = 3), 31,515 routed | 28,776 at synthesis, 34,632 routed | P16, P17, P23 |
-| top's own cells | about 15,000 | 8,713 at synthesis, 14,433 routed | 8,713 at synthesis, 14,265 routed | P23 |
+| partition cells | about 24,000 | 25,807 at synthesis (`GUEST_FILES` = 3), 31,912 routed with 429 spares | 28,776 at synthesis, 35,078 routed with 440 spares | P27 |
+| top's own cells | about 15,000 | 8,713 at synthesis, 14,775 routed with 275 spares | 8,713 at synthesis, 14,576 routed with 275 spares | P27 |
 | SRAMs | 18 | 18 (4 x 4 partition macros, 2 top tables) | 4 in the partition | P16, P18, P17 |
-| partition utilization | 52% base, 56% final, 2 points either way | 52.47% placed | 57.57% placed, same outline | P16, P17, P23 |
-| top outline | about 1.6:1, partitions along the north edge | 524.99 x 328.05 um (1.60:1) | same floorplan (read from the base top's), `[frozen]` check passed | P23 |
+| partition utilization, placed, without spares | 52% base, 56% final, 2 points either way | 52.47% (53.04% with spares) | 57.57% (58.16% with spares), same outline | P27 |
+| spare cells | about 1 to 2% of a level's cells, a group within reach of any register | partition 39 groups (1.66% of its cells), no row point farther than 18.7 um from one (reach 20 um); top 25 groups (2.73%), 91.7 um (reach 100 um) | partition 40 groups (1.54%), 18.7 um; top as base | P27 |
+| top outline | about 1.6:1, partitions along the north edge | 524.99 x 328.05 um (1.60:1) | same floorplan (read from the base top's), `[frozen]` check passed | P27 |
 | channels between partitions | at most 10 um | 9.72 um | same floorplan | P18 |
-| SLVT share | at most 35% of cells | partition 0.7%, top 0.4% | partition 0.8%, top 0.6% | P23 |
-| scan chains | 6 per partition, 4 at the top | 6 and 4, shift simulated through all 28 on the final databases | 6 and 4, shift simulated through all 28 on the final databases | P23 |
-| routing | no overflow, no marker | 0 and 0 at both levels | 0 and 0 at both levels | P23 |
-| static IR drop | 3% per rail, partition 1%, top 2% | partition 0.44% / 0.26%, top 1.43% / 1.46% (VDD / VSS); 1.87% / 1.72% together | partition 0.51% / 0.52%, top 1.44% / 1.47%; 1.95% / 1.99% together | P23 |
-| DRC, LVS | clean | clean at both levels | clean at both levels | P23 |
-| slew and capacitance | Liberty's limits | met at both levels (top worst 281.9 ps at SS against 320) | met at both levels (top worst 279.4 ps) | P23 |
-| clock slew | at most 60 ps | partition 23.8 ps, top 46.3 ps | partition 26.2 ps, top 47.0 ps | P23 |
-| port register skew | within 5% of the period | partition 18.9 ps, top 43.4 ps at SS | partition 22.5 ps, top 35.4 ps at SS | P23 |
-| clock balance across the boundary | within 30 ps | 29.4 ps at SS, 12.2 at TT, 6.8 at FF (own check) | 26.5 ps at SS, 17.0 at TT, 16.3 at FF (own check) | P23 |
-| gate-level simulation | every run passes | 16 of 16 at both levels | 24 of 24 at both levels | P23 |
-| frozen outline, pins, pin order | unchanged between revisions | reference | unchanged at both levels (`[frozen]` passed) | P23 |
+| SLVT share | at most 35% of cells | partition 0.7%, top 0.4% | partition 0.8%, top 0.4% | P27 |
+| scan chains | 6 per partition, 4 at the top | 6 and 4, shift simulated through all 28 on the final databases | 6 and 4, shift simulated through all 28 on the final databases | P27 |
+| routing | no overflow, no marker | 0 and 0 at both levels | 0 and 0 at both levels | P27 |
+| static IR drop | 3% per rail, partition 1%, top 2% | partition 0.44% / 0.26%, top 1.43% / 1.46% (VDD / VSS) | partition 0.50% / 0.52%, top 1.44% / 1.47% | P27 |
+| DRC, LVS | clean | clean at both levels | clean at both levels | P27 |
+| slew and capacitance | Liberty's limits | met at both levels (top worst 298.9 ps at SS against 320) | met at both levels (top worst 289.5 ps) | P27 |
+| clock slew | at most 60 ps | partition 23.5 ps, top 45.9 ps | partition 26.4 ps, top 45.7 ps | P27 |
+| port register skew | within 5% of the period | partition 13.6 ps, top 34.9 ps at SS | partition 21.0 ps, top 39.4 ps at SS | P27 |
+| clock balance across the boundary | within 30 ps (release 1.1 aimed at 20) | 13.5 ps at SS, 14.5 at TT, 16.8 at FF (own check) | 20.4 ps at SS, 9.1 at TT, 11.7 at FF (own check) | P27 |
+| gate-level simulation | every run passes | 16 of 16 at both levels | 24 of 24 at both levels | P27 |
+| frozen outline, pins, pin order | unchanged between revisions | reference | unchanged at both levels (`[frozen]` passed) | P27 |
 
 ## Status
 
 RTL freeze is declared: the RTL of commit `ba1f798` is frozen for the base
 revision, and the final revision is that RTL with `eco/moderation/rtl.patch`
-applied. The figures above come from P23, one `SIGNOFF_RECORD=1 make
-signoff` in a fresh clone of commit `7191626` with `build/` linked to an
-empty folder, on a 15-core machine with 47 GiB of memory and 40 GiB of
-swap. It built both revisions of both levels from synthesis, ran `signoff`
-at each level with every run recorded in `runs/signoff.csv`, and ran the
-project's own checks, in 3 hours 25 minutes, with all eight of its steps
-passed. Every flow figure and every recorded figure of both revisions
-equals P22's, so the flow repeats exactly at its pinned 8 threads on a new
-machine.
+applied. The figures above come from P27 (`runs/p27_release_1_1.rst`), whose
+recorded runs wrote `runs/signoff.csv`.
 
 | run | level, revision | verdict | release run |
 |---|---|---|---|
-| P23 | partition, base | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks (`record` among them) |
-| P23 | partition, final | **SIGNOFF PASS**, 29 checks (the `[frozen]` table among them) | **SIGNOFF PASS**, 30 checks |
-| P23 | top, base (on the base partition's views) | **SIGNOFF PASS**, 29 checks (`levels` among them) | **SIGNOFF PASS**, 30 checks |
-| P23 | top, final (on the final partition's views) | **SIGNOFF PASS**, 30 checks (`[frozen]` and `levels` among them) | **SIGNOFF PASS**, 31 checks |
+| P27 | partition, base | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks (`record` among them) |
+| P27 | partition, final | **SIGNOFF PASS**, 29 checks (the `[frozen]` table among them) | **SIGNOFF PASS**, 30 checks |
+| P27 | top, base (on the base partition's views) | **SIGNOFF PASS**, 29 checks (`levels` among them) | **SIGNOFF PASS**, 30 checks |
+| P27 | top, final (on the final partition's views) | SIGNOFF FAIL: 29 checks passed; the routing-rules check had no result, its process ended by the kernel out of memory | **SIGNOFF PASS**, 31 checks (routing among them) |
+| P28 | partition, base / final | **SIGNOFF PASS**, 29 / 30 checks | (P27's) |
+| P28 | top, base | SIGNOFF FAIL: 28 passed; `levels` and `record` read the base partition's run, which had not ended | (P27's passed) |
+| P28 | top, final | **SIGNOFF PASS**, 31 checks | (P27's passed) |
 
-- Partition, base: setup +14.6 ps at SS, hold +11.4 ps at FF, clock slew
-  23.8 ps at TT, port skew 18.9 ps at SS, mutants 30 of 30 and 18 of 20
-  in control logic.
-- Partition, final: outline, ports, pins and pin order unchanged against
-  the base revision; setup +11.2 ps, hold +9.7 ps, clock slew 26.2 ps,
-  utilization 57.57%, mutants 29 of 30 and 20 of 20.
-- Top, base: setup +32.8 ps at SS, hold +7.5 ps at FF, port skew 43.4 ps
-  at SS, clock slew 46.3 ps at TT, IR drop 1.43% / 1.46% (VDD / VSS), slew
-  281.9 ps at worst against 320, gatesim 16 of 16, mutants 29 of 30 and 19
-  of 20.
-- Top, final: outline, pins and pin order unchanged against the base top
-  (`[frozen]`); setup +17.2 ps at SS, hold +6.9 ps at FF, port skew
-  35.4 ps at SS, clock slew 47.0 ps at TT, IR drop 1.44% / 1.47%, slew
-  279.4 ps at worst, gatesim 24 of 24, mutants 30 of 30 and 19 of 20 (with
-  `+test=moderation_harts`, which P22's recorded run did not yet have).
-- Own checks (`scripts/signoff_all.sh` after each top's run): flat timing
-  of both netlists meets setup and hold in `func` and `shift` at SS, TT and
-  FF (base +14.7 ps and +7.8 ps, final +11.2 ps and +6.9 ps), and the clock
-  balance across the boundary (base 29.4 / 12.2 / 6.8 ps, final 26.5 / 17.0
-  / 16.3 ps at SS / TT / FF, limit 30); scan shift through all 28 chains;
-  the four-state check; the figures of both levels.
+- P27's `make signoff` passed six of its eight steps. The two that failed
+  did not fail on the design: the final top's recorded run lost one check
+  to the kernel (above), and the base top's own flat timing check timed
+  `scan_en` into the clock gates' SE pins in `shift` as if the port
+  switched (−11.6 ps of hold at FF on one gate), which neither the SDC, nor
+  sign-off, nor the hand-off views do. The check is corrected in `e396a45`
+  and passes on P27's data (shift hold +4.2 ps at FF, equal to the top's
+  sign-off); `tests/cases/flat_scan_in_static.sdc` shows it still failing
+  on unconstrained scan inputs.
+- The flow's final report agrees with sign-off: each mode and corner is
+  timed in a session of its own, and all twelve figures of each level equal
+  sign-off's to 0.1 ps (the run record has them side by side).
+- `make handoff` on P27's databases: every mode and corner read back from
+  the delivered netlist, SPEF, Liberty and SDC within 0.01 ps of sign-off,
+  none negative (the tops' `shift` hold at SS +23.64 ps and +30.55 ps).
+- Own checks: flat timing (base after the fix, final as run), scan shift
+  through all 28 chains, four-state and figures pass for both revisions.
+- Memory: no swap. The tops' detailed routing (23.3 and 23.7 GB) and ECO
+  stages (21.0 and 21.6 GB) ran one at a time under the flow's lock; the
+  tops' sign-off runs took 17.2 and 17.7 GB in their largest process, which
+  the guard of `1289694` did not allow for. Since `4ba950d` they hold the
+  lock too, with the flat timing.
 
 ## Closed and open
 
@@ -106,13 +115,13 @@ both levels at full size and frozen, the self-checking testbench and
 reference model (coverage 100% of lines and branches at both levels, in CI),
 the four-state reset check (both revisions), the constraints by level and
 mode, the flow of both levels from RTL to GDS with an ECO stage on the
-routed database, the partition's views for the top, the bump feed points of
-the top, CI in five lanes side by side (16 steps), the hand-off views of
-both levels and revisions (`make handoff`, built in P23's clone from P23's databases, with an SDC for
-each mode and corner that times as sign-off does when read back) with the integration
-notes (`doc/integration.rst`), and release 1.0: both revisions signed off
-at both levels with the own checks passing, by one `make signoff` from an
-empty build folder (P23), and a release run passing at each level.
+routed database, spare cells at both levels, the partition's views for the
+top, the bump feed points of the top, CI in five lanes side by side (17
+steps), the hand-off views of both levels and revisions (`make handoff`,
+built from P27's databases, with an SDC for each mode and corner that
+times as sign-off does when read back from the delivered files) with the
+integration notes (`doc/integration.rst`), release 1.0 (P23) and release
+1.1 (P27, P28).
 
 Closed by P16 to P18, each with its cause in the run records: the top's port
 skew (the first ECO round delays the clock driver of port registers clocked
@@ -137,20 +146,39 @@ time of the tops' ECO stage (one detailed routing after the three repair
 sessions: 101 to 102 minutes a top beside the other, where P21's rounds
 took 64 to 90 minutes each).
 
-Closed by P23: the run from an empty build folder (3 hours 25 minutes on
-this machine, where P20 to P22 had needed more than one session on the
-last one) and the release runs of all four sign-off configurations.
+Closed by P23: the run from an empty build folder and the release runs of
+all four sign-off configurations (release 1.0).
 
-CI takes about 10 minutes. With the spares' self-test it has 16 steps,
-which passed at commit `538a62c` in 959 s beside other flow runs on this
-machine. On this machine with nothing else running, a
-clean clone's `.ci/run` passed its 15 steps in 622 s at commit `f035e1d`,
-where the lanes of commit `7191626` (18 steps) took 707 s. Function and
-mutants of a configuration now run in one signoff run, whose groups run
-side by side on its threads, and the short steps follow the partition flow
-in its lane. Most of the fall from the 28 minutes measured at `4096204` is
-the machine, which runs about three times as fast as that one. The longest
-lane is the final partition's function and mutants (622 s).
+Closed by release 1.1 (P24 to P28), each in its run record:
+- Spare cells (`flow/scripts/spares.tcl`, the specification's section
+  "Spare cells"): placed after scan stitching in groups of two inverters, a
+  buffer, two NAND2, a NOR2, an AOI21, an OAI21, an XNOR2 and a DFFHQN flop
+  with a tie cell, denser beside the hart ports, bank control and
+  moderation in the partition and the translation, notice queue and
+  control slave at the top; inputs tied low, outputs open, gates
+  `dont_touch`, flops out of the tree and the chains. The floorplan check
+  in CI holds count, spread, ties and chains, and fails on
+  `tests/cases/spares_damage.tcl`.
+- The hand-off SDC: budgets as numbers per corner and the `shift` case on
+  the scan flops' SE pins with `scan_en` false, so that the views read back
+  as delivered within 0.01 ps of sign-off (release 1.0: −19.3 and −15.3 ps
+  of `shift` hold at the tops).
+- The flow's final report: one session per mode and corner, equal to
+  sign-off's figures (release 1.0's three-corner report: −38.5 and
+  −124.7 ps at the base top).
+- The clock balance across the boundary, judged with the extracted wires
+  of the nets that the balance edits: base 13.5 / 14.5 / 16.8 ps, final
+  20.4 / 9.1 / 11.7 ps at SS / TT / FF (release 1.0: 29.4 ps at SS).
+- `make signoff` without swap and without anything outside the project: a
+  memory lock for the tops' detailed routing, ECO stage and (since
+  `4ba950d`) sign-off runs and flat timing; peak memory in each stage's log
+  and in the run's sample of memory in use.
+
+CI takes about 15 minutes beside other runs. Its 17 steps passed in 911 s
+on a clean clone of `5e483c3` with an empty HOME while P27 ran on the same
+machine. Function and mutants of a configuration run in one signoff run,
+whose groups run side by side on its threads, and the short steps follow
+the partition flow in its lane.
 
 The final revision: its review (`doc/design_review.rst`), specification and
 interface are done, its RTL, model and bench patches are in
@@ -159,48 +187,35 @@ in CI too. Its partition is placed on the base revision's floorplan by a
 scripted stage (`flow/scripts/floorplan_from_base.tcl`), and both of its
 levels are signed off with outline, ports, pins and pin order unchanged.
 
-Release 1.1 is under way on the same floorplan and frozen RTL. Its
-changes below are in the flow since release 1.0 (`daaa6b8`). None of them
-has yet been through a complete `make signoff` from an empty build folder,
-so the targets table and the verdicts above still come from P23 and release
-1.0. P26 (`runs/p26_make_signoff_partial.rst`) ran one from an empty folder
-at `f933307` and was stopped at the tops' ECO stage, after both partitions,
-built with spares, had passed sign-off.
-
-| change | where | measured so far |
-|---|---|---|
-| spare cells at both levels, placed after scan stitching, tied, held by the floorplan check | `flow/scripts/spares.tcl`, the specification's section "Spare cells" | P25 and P26: base partition with 39 groups (429 cells, 1.66%) **SIGNOFF PASS**, 29 checks, setup +5.3 ps at SS, hold +11.8 ps at FF; final partition with 40 groups (440 cells) **SIGNOFF PASS**, 30 checks, +9.6 / +14.3 ps; base top placed with 25 groups and checked |
-| the final stage times each sign-off mode at each corner in a session of its own | `flow/scripts/final.tcl` | on P23's base top, all twelve setup and hold figures equal sign-off's (setup +32.8 ps at SS, hold +7.5 ps at FF, shift hold +25.2 ps at SS), where the three-corner report read −38.5 and −124.7 ps |
-| hand-off SDC for each mode and corner, read back from the delivered files alone against sign-off, 2 ps tolerance | `flow/scripts/handoff_views.tcl`, `scripts/handoff.sh`, `doc/integration.rst` | on P23's views, all 48 read-back slacks within 0.01 ps of sign-off's, none negative |
-| clock balance across the boundary judged with the extracted wires of every net that the balance edits | `flow/scripts/eco_round.tcl`, `runs/p24_top_balance_wires.rst` | flat timing 17.6 / 6.9 / 11.0 ps (base) and 15.3 / 7.2 / 14.9 ps (final) at SS / TT / FF, on P23's routed tops with the ECO stage run again; signoff's timing group only |
-| `make signoff` guards its memory: the tops' detailed routing and ECO stages hold a lock, the tops' sign-off runs wait for 12 GiB; peak memory per stage in the stage log; memory in use sampled; the tops run side by side by default | `flow/scripts/run_stage.sh`, `scripts/signoff_flow.sh`, `scripts/signoff_all.sh` | P26: the final top's routing waited 2,109 s for the base top's (23.7 GB) and then ran; the run's time on this machine without swap is not yet measured |
-| stage stamps no longer depend on where the checkout stands (inputs named from its root) | `flow/scripts/run_stage.sh` | a build folder copied to another clone is up to date there |
-
 Open:
-- Release 1.1 itself: one `make signoff` from a clean checkout with an
-  empty build folder, on this machine without swap, with every stage above
-  in it, then `signoff run --release` at the four configurations, the
-  release record (worst setup path at SS and worst hold path at FF of each
-  level and revision, the flow's figures beside sign-off's, the
-  before-and-after table with the spares counted), the pictures with the
-  spare groups marked (`make spares_image`), and `make handoff` on that
-  run's data.
-- The ECO stage still routes the whole top again in detail (2.5 of the
-  2.8 CPU hours of a first routing in P23, 21.4 GB). Routing only the
-  changed nets in a scratch session that holds every other net as special
-  wiring was tried on P23's routed tops: 297 and 207 nets routed with no
-  router marker, but sign-off's DRC found 9 corner-to-corner spacing faults
-  on M2 and M3 (M2.S.6, M3.S.6) at the base top and failed at the final
-  top too, so it was taken out of the flow again (`fbb586d`).
-- The base partition's setup at SS fell from +14.6 to +5.3 ps with the
-  spares in its rows (P25, P26); it passes, with less margin.
+- The ECO stage still routes the whole top again in detail (P27: 1,659 and
+  1,696 s, 21.0 and 21.6 GB). Routing only the changed nets in a scratch
+  session that holds the other nets as special wiring routed them with no
+  router marker, but sign-off's DRC found corner-to-corner spacing faults
+  against the held wires (taken out in `fbb586d`); with keepouts at those
+  corners (tried on P27's base top), 23 such corners were left after five
+  attempts. A metal-only change on the spares needs this too.
+- The final top's clock balance at SS is 20.4 ps: within the
+  specification's 30 ps, 0.4 ps over the 20 ps that release 1.1 aimed at.
+  The ECO's balance predicted −6.0 ps at `u_cluster3`, whose clock pin got
+  a new pad in that round; after routing it reads −20.4 ps (run record).
+- No single `make signoff` has yet passed all eight steps for release 1.1.
+  P27 (from an empty folder, at `1289694`) failed two, on a fault of the
+  flat check and on a check ended out of memory; P28 (at `4ba950d`, over
+  P27's flow results) failed one: with the flows up to date, the base top's
+  sign-off run started beside the base partition's and read it before it
+  ended. Every configuration has a passing sign-off run on P27's data (the
+  release runs). `make signoff` should make a top's sign-off run wait for
+  its partition's; not done. The memory guard of `4ba950d` has run only in
+  P28, not in a run from an empty folder.
+- The base partition's setup at SS is +5.3 ps with the spares in its rows
+  (P23 +14.6 ps): it passes, with less margin.
 - The top's spares are 2.73% of its own cells, above the usual 1 to 2%,
   because the top has few cells over a large row area and the reach, not
   the share, sets the count (the specification, section "Spare cells").
 - The second and third ECO rounds read the extraction that the first round
   read, so the nets that the first round's balance edited keep the wire of
-  their old route there (the port registers' delayed clock drivers by up to
-  the branch wire's delay).
+  their old route there.
 - The top's sign-off configuration times the partitions by their views,
   which keep the latest clock-to-output arcs, so it cannot see hold out of
   the partitions; only flat timing can, and it is part of `make signoff`.
@@ -208,9 +223,9 @@ Open:
 - The hand-off SDC's `ctl_clk` budgets assume that a timer adds a generated
   clock's source latency at its ports, as OpenSTA does; no other timer was
   tried.
-- The final top's bench (106,168 cycles) takes 45.5 s for all its runs in
-  P23 (78 s on P22's busy machine) against signoff's guide of 40 s, which
-  makes gate-level simulation and mutants slow.
+- The final revision's benches take 44.7 s (top) and 47.7 s (partition) for
+  all their runs in P27's sign-off runs, against signoff's guide of 40 s,
+  which makes gate-level simulation and mutants slow.
 
 The testbench catches the mutants at both levels above the bars (at the top
 29 of 30 over all modules and 19 of 20 in control logic, at the partition 30
@@ -256,8 +271,9 @@ sweep has reloaded every file both ports refuse requests and DELIVERY is 0,
 so no line shows a top identity. Like the base revision's reset-time reload
 above, it stands as a weakness that no test can remove. The new test adds
 4,730 cycles to the final revision's runs (106,168 in all); they took 78 s
-together on P22's busy machine and 45.5 s in P23's sign-off run of the
-final top, against signoff's guide of 40 s.
+together on P22's busy machine, 45.5 s in P23's sign-off run of the
+final top and 44.7 s in P27's, against signoff's guide of 40 s. P27's
+recorded runs caught the same counts as P23's at all four configurations.
 
 ## Tools
 
@@ -289,6 +305,11 @@ read_slang, Verilator, Icarus Verilog, KLayout, Python 3 and jq.
                              # build/signoff (SIGNOFF_RUNS names other run folders)
     scripts/handoff.sh --self-test   # that read-back check on the bad inputs in tests/cases,
                                      # on the views of make handoff
+    make top-spares_image    # picture of a level with its macros outlined and spare groups
+                             # marked (runs/LEVEL_REVISION_spares.png), drawn by KLayout
+    scripts/worst_paths.py build/signoff/imsic_top-base/timing/func/SS/setup.rpt
+                             # worst path of a sign-off path report, with its main stages
+    scripts/release_figures.py   # a release record's tables from one make signoff's build folder
     scripts/scan_shift.py --level imsic_cluster --odb build/imsic_cluster/base/5_4_detail_place.odb
 
 `build/` holds every result and is not committed. The layout of the
