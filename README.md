@@ -176,7 +176,7 @@ Closed by release 1.1 (P24 to P28), each in its run record:
 
 CI takes about 15 minutes beside other runs. Its 17 steps passed in 911 s
 on a clean clone of `5e483c3` with an empty HOME while P27 ran on the same
-machine. Function and mutants of a configuration run in one signoff run,
+machine, and again in 523 s on a clean clone of `4ba950d` (the release commit, whose code the later commits leave unchanged) with nothing else running. Function and mutants of a configuration run in one signoff run,
 whose groups run side by side on its threads, and the short steps follow
 the partition flow in its lane.
 
