@@ -1,7 +1,9 @@
 // AXI4-Lite control slave on ctl_clk. It holds one read and one write at the
-// channel registers and serves them one at a time, answering ID, STATUS,
-// DOORBELL and the counters from core-side state at once. Table and partition
-// accesses go to the core side as a request that the core answers later.
+// channel registers and serves them one at a time. ID, STATUS, DOORBELL and the
+// counters are answered from core-side state at once, except that a write of
+// DOORBELL or a counter waits while the core side is in reset. Table and
+// partition accesses go to the core side as a request that the core answers
+// later.
 module imsic_ctl_slave
   import imsic_pkg::*;
 (
@@ -94,6 +96,8 @@ module imsic_ctl_slave
   logic        w_held_next;
   logic        last_was_write;
 
+  logic [2:0]  aw_word;
+  logic        write_waits;
   logic        pick_write;
   logic        pick_read;
   logic        start;
@@ -140,8 +144,16 @@ module imsic_ctl_slave
     end
   end
 
+  // A full write of DOORBELL or a counter, registers of the core side, is
+  // held in the channel registers while the core side is in reset, and
+  // starts once it is out of reset. Reads are served meanwhile.
+  assign aw_word = aw_addr[4:2];
+  assign write_waits = !core_up && w_strobe_full && (aw_addr[19:5] == 15'd0) &&
+                       ((aw_word == WORD_DOORBELL_LO) || (aw_word == WORD_DOORBELL_HI) ||
+                        (aw_word == WORD_FORM_COUNT) || (aw_word == WORD_REJECT_COUNT));
+
   // arbitration, the channel that did not go last goes first
-  assign pick_write = aw_held && w_held && (!ar_held || !last_was_write);
+  assign pick_write = aw_held && w_held && !write_waits && (!ar_held || !last_was_write);
   assign pick_read = ar_held && !pick_write;
   assign start = (state == IDLE) && (pick_write || pick_read);
   assign addr = pick_write ? aw_addr : ar_addr;

@@ -6,7 +6,8 @@
 #      is written, since the final one is read from it
 #   2. both tops, the final one from the base top's floorplan, beside the
 #      partitions' sign-off runs
-#   3. each top's sign-off run and own checks once its flow is done
+#   3. each top's sign-off run and own checks once its flow and its
+#      partition's sign-off run are done
 # A top's detailed routing and its ECO stage take up to 23 GB each, and two
 # side by side once put the 47 GB machine out of memory. They hold a lock
 # (build/.memory.lock), and so do the tops' sign-off runs (a largest process
@@ -59,6 +60,17 @@ background() {
   pids[$name]=$!
 }
 
+# A top's sign-off run reads its partition's run (levels, record), so it
+# starts only once that run has ended
+partition_signoff_done() {
+  local name=signoff_partition_$1
+  if [ -n "${pids[$name]:-}" ]; then
+    echo "== signoff_top_$1 waits for $name"
+    collect "$name"
+    unset "pids[$name]"
+  fi
+}
+
 # Waits for a step and records its verdict
 collect() {
   local name=$1
@@ -104,6 +116,7 @@ serial)
     if step top_base make --no-print-directory REVISION=base top-gds; then
       results+=("PASS top_base")
       top_base=0
+      partition_signoff_done base
       background signoff_top_base env REVISION=base SIGNOFF_LEVELS=imsic_top SIGNOFF_JOBS="$top_jobs" \
         scripts/signoff_all.sh
       collect signoff_top_base
@@ -115,6 +128,7 @@ serial)
   if [ "$top_base" -eq 0 ] && [ "$final_partition" -eq 0 ]; then
     if step top_final make --no-print-directory REVISION=final top-gds; then
       results+=("PASS top_final")
+      partition_signoff_done final
       background signoff_top_final env REVISION=final SIGNOFF_LEVELS=imsic_top SIGNOFF_JOBS="$top_jobs" \
         scripts/signoff_all.sh
     else
@@ -133,6 +147,7 @@ parallel)
     collect top_base && top_base=0
     unset 'pids[top_base]'
     if [ "$top_base" -eq 0 ]; then
+      partition_signoff_done base
       background signoff_top_base env REVISION=base SIGNOFF_LEVELS=imsic_top SIGNOFF_JOBS="$top_jobs" \
         scripts/signoff_all.sh
     fi
@@ -145,6 +160,7 @@ parallel)
   fi
   # The final top's frozen check reads the base top's final database
   if [ "$top_base" -eq 0 ] && [ "$top_final" -eq 0 ]; then
+    partition_signoff_done final
     background signoff_top_final env REVISION=final SIGNOFF_LEVELS=imsic_top SIGNOFF_JOBS="$top_jobs" \
       scripts/signoff_all.sh
   fi
