@@ -32,18 +32,19 @@ three cycles after the port rises.
    * - ``rst_n``
      - ``clk``: the top's core logic and all four partitions
      - Clears every pipeline, queue, credit counter, error counter, the
-       doorbell address and every per-file register. After release each
-       level sweeps its own SRAMs, writing every row to zero: 2048 cycles at
-       the top (the MSI table sets the length) and 256 cycles in each
-       partition. ``msi_awready`` stays low until the top's sweep ends, and
-       each ``req_ready`` until its partition's sweep ends. A control request that was in flight
-       when the reset was asserted is answered with SLVERR. A control request
-       that needs the core side waits while the core side is in reset or
-       sweeping, and then completes normally. ``ctl_clk`` and ``clk_div_phase``
-       keep their period and phase. A hart request or MSI that was in flight is
-       dropped without a response. In the final revision it also clears every
-       hart's HOLDOFF, COUNT_THRESHOLD, count and timer, so no hart is held
-       after the reset.
+       doorbell address and every per-file register. After release each level
+       sweeps its own SRAMs, writing every row to zero: 2048 cycles at the top
+       (the MSI table sets the length) and 256 cycles in each partition.
+       ``msi_awready`` stays low until the top's sweep ends, and each
+       ``req_ready`` until its partition's sweep ends. A control request that
+       the core side had not answered when the reset was asserted is answered
+       with SLVERR. A control request that needs the core side waits while the
+       core side is in reset or sweeping, and then completes normally. A write
+       of DOORBELL or a counter waits only while the core side is in reset, and
+       then takes effect. ``ctl_clk`` and ``clk_div_phase`` keep their period
+       and phase. A hart request or MSI that was in flight is dropped without a
+       response. In the final revision it also clears every hart's HOLDOFF,
+       COUNT_THRESHOLD, count and timer, so no hart is held after the reset.
    * - ``rst_ctl_n``
      - ``ctl_clk``: the AXI4-Lite slave of the top
      - Resets the slave only. MSI translation and delivery go on. A request
@@ -53,9 +54,10 @@ three cycles after the port rises.
        ``ctl_arready`` stay low until no such request is outstanding.
        ``ctl_clk`` and ``clk_div_phase`` keep their period and phase.
 
-The phase register of ``ctl_clk`` restarts only while both resets are
-asserted, and meanwhile ``ctl_clk`` follows every edge of ``clk`` so that the
-control side takes its reset; ``clk_div_phase`` is 0 then.
+The phase register of ``ctl_clk`` restarts only while both resets are asserted,
+counting each reset as asserted until its release is seen, two or three cycles
+after its port rises. Meanwhile ``ctl_clk`` follows every edge of ``clk`` so
+that the control side takes its reset; ``clk_div_phase`` is 0 then.
 Every ready output is forced low by its domain's synchronized reset after the
 output register, so no handshake completes on the first edge of an active
 reset. The first accepted transfer after a reset can come in the first cycle
@@ -164,7 +166,8 @@ An MSI is a single-beat 32-bit AXI4 write to the doorbell address. The write
 data is the event number, and ``msi_awuser`` is the device index. The top can
 accept one MSI in every cycle. ``msi_awready`` and ``msi_wready`` are high
 together for a write whose AW and first W beat are both present, so AW and W
-are taken in the same cycle.
+are taken in the same cycle, except while 8 writes are outstanding, when the W
+beat can be taken alone and waits for its AW.
 
 A write is malformed when any of these holds: ``awaddr`` is not the doorbell
 address (DOORBELL_HI and DOORBELL_LO), ``awlen`` is not 0, ``awsize`` is not 2,
@@ -180,7 +183,8 @@ into the notice queue, and SLVERR when it was malformed or rejected by
 translation. At most 8 writes can be outstanding between their AW handshake
 and their B handshake, and ``msi_awready`` is low while 8 are. With
 ``msi_bready`` held high this never limits the rate. A W beat that arrives
-before its AW is taken into the ingress register and waits there for it.
+before its AW is taken into the ingress register and waits there for it. An
+AW that arrives before its W beat is taken and waits for it in the same way.
 
 Translation
 -----------
@@ -200,7 +204,7 @@ the device table and then entry ``base + e`` of the MSI table.
      - first MSI-table index of the device's window
    * - 22:11
      - size
-     - number of entries in the window, 0 to 2048
+     - number of entries in the window, 0 to 2048; a larger value acts as 2048
    * - 29:23
      -
      - reserved
@@ -252,31 +256,35 @@ A table write from the control port waits for a cycle in which ingress accepts
 nothing, for at most 16 cycles, and then takes one cycle from ingress. An MSI
 whose table read comes before the write sees the old entry, and one whose read
 comes after sees the new entry. An MSI-table entry is always written whole, so
-no MSI sees half of an update.
+no MSI sees half of an update. A table read from the control port waits for an
+idle ingress cycle and takes one in the same way.
 
 The status bit DRAINED is 1 when every MSI whose MSI-table read came before the
 most recent MSI-table write has set its pending bit, been pushed into the
-notice queue, or been rejected. Software uses it before it saves or reassigns a
-file: it marks the guest's entries non-resident, then polls DRAINED, popping
-notices while it waits, and only then saves the file.
+notice queue, or been rejected. DRAINED is 1 after ``rst_n``. Software uses it
+before it saves or reassigns a file: it marks the guest's entries non-resident,
+then polls DRAINED, popping notices while it waits, and only then saves the
+file.
 
-MSI latency is counted from the rising edge at which the AW and W handshake of
-a single-beat MSI completes to the first rising edge at which the hart's line
-is seen high. The line is sampled just before each edge, so a line
-register loaded at edge 9 is seen high at edge 10. It is at most 11 cycles when the MSI meets no other traffic, the
-file's line was low, the identity is enabled, delivery is on and the threshold
-is 0. In the final revision the bound holds with moderation off, that is,
-while the hart's HOLDOFF is 0 (section "Moderation").
+MSI latency is counted from the rising edge at which the later of the AW and W
+handshakes of a single-beat MSI completes to the first rising edge at which the
+hart's line is seen high. The line is sampled just before each edge, so a line
+register loaded at edge 9 is seen high at edge 10. It is at most 11 cycles when
+the MSI meets no other traffic, the file's line was low, the identity is
+enabled, delivery is on and the threshold is 0. In the final revision the bound
+holds with moderation off, that is, while the hart's HOLDOFF is 0 (section
+"Moderation").
 
 Control port
 ------------
 
-The AXI4-Lite slave handles one request at a time. When a read and a write are
-both waiting, the one that did not go last goes first, so the order between
-the two channels is free. A write with ``wstrb`` other than 4'hF, a write to a
-read-only register, and any access outside the map get SLVERR, change nothing
-and read 0. The address
-is a byte address and bits 1:0 are ignored.
+The AXI4-Lite slave handles one request at a time. While it serves a request it
+can take one more read and one more write into its channel registers, unless
+the core side holds a request. When a read and a write are both waiting, the
+one that did not go last goes first, so the order between the two channels is
+free. A write with ``wstrb`` other than 4'hF, a write to a read-only register,
+and any access outside the map get SLVERR, change nothing and read 0. The
+address is a byte address and bits 1:0 are ignored.
 
 .. list-table:: Control-port map
    :header-rows: 1
@@ -334,12 +342,14 @@ is a byte address and bits 1:0 are ignored.
      - RW
      - word ``a`` (0 to 1023) of the configuration map of partition p
 
-STATUS, ID, DOORBELL and the counters are answered at once. While the core
-side is in reset, a write of DOORBELL or a counter is answered OKAY and has no
-effect. Table and
-partition accesses wait for the sweep to end and, for table writes, for the
-idle ingress cycle described above. The staging register is shared by all MSI
-entries; a write of MSI_HI[i] uses whatever MSI_LO write came last.
+STATUS, ID, DOORBELL and the counters are answered at once, except that a write
+of DOORBELL or a counter that arrives while the core side is in reset waits in
+the channel registers until the reset ends, and then takes effect and is
+answered. Reads are served while it waits, so STATUS shows when the reset has
+ended. Table and partition accesses wait for the sweep to end and, for table
+accesses, for the idle ingress cycle described above. The staging register is
+shared by all MSI entries, and a write of MSI_HI[i] uses whatever MSI_LO write
+came last. ``rst_n`` clears it, and ``rst_ctl_n`` does not.
 
 Partition ports
 ---------------
@@ -453,8 +463,9 @@ is also low while its hart is held by moderation (section "Moderation").
 
 A file is busy from the cycle its request is taken until its top identity has
 been reloaded, for a claim and for a set or clear of a pending or enable word.
-A request to a busy file waits at the port (``hart_req_ready`` stays low), so a
-claim that follows an indirect write always sees its effect.
+A request to a busy file is taken into the pin register and waits there, with
+``hart_req_ready`` low, until the file is no longer busy, so a claim that
+follows an indirect write always sees its effect.
 
 .. list-table:: Hart operations
    :header-rows: 1
@@ -480,7 +491,9 @@ A set or clear is applied inside the bank's read-modify-write, so an MSI that
 sets another bit of the same word between the hart's read and its write is
 never lost. A set or clear of a read-only register, a select outside the
 table, or a file above ``GUEST_FILES`` gets ``hart_rsp_error`` = 1, data 0, and
-changes nothing. Responses come in the order of the requests.
+changes nothing. A read of a select outside the table, and any request to a
+file above ``GUEST_FILES``, also gets ``hart_rsp_error`` = 1 and data 0.
+Responses come in the order of the requests.
 
 .. list-table:: Indirect registers (``hart_req_sel``)
    :header-rows: 1
@@ -509,7 +522,8 @@ changes nothing. Responses come in the order of the requests.
    * - 0x60 + k
      - ENABLE[k]
      - RW
-     - enable bits of identities 32k to 32k+31
+     - enable bits of identities 32k to 32k+31; bit 0 of word 0 is writable
+       and has no effect
 
 Configuration map
 -----------------
@@ -547,7 +561,8 @@ The control port reaches these registers through CLUSTER[p]. The word address
      - reserved for per-hart moderation in the base revision
 
 Every other word, a write to TOPID, and a file above ``GUEST_FILES`` get
-``cfg_rsp_error`` = 1 and data 0, and change nothing.
+``cfg_rsp_error`` = 1 and data 0 and change nothing. The control port answers
+such an access with SLVERR and read data 0.
 
 In the final revision two of the per-hart words are registers. The others
 still get ``cfg_rsp_error``.

@@ -159,11 +159,12 @@ asynchronous one.
      - Clears the core logic of the top and of all four partitions: pipelines,
        queues, credit counters and per-file state. After release each level
        writes zeros to all rows of its own SRAMs, which takes 256 cycles in a
-       partition and 2048 in the top. ``msi_awready`` and every
-       ``req_ready`` stay low until the sweep behind them has ended, and
-       control requests that need the core side wait for it. The control slave
-       keeps running and answers each request that was in flight in the core
-       side with SLVERR.
+       partition and 2048 in the top. ``msi_awready`` and every ``req_ready``
+       stay low until the sweep behind them has ended, and control requests
+       that need the core side wait for it (a write of DOORBELL or a counter
+       waits for the end of the reset only). The control slave keeps running
+       and answers each request that was in flight in the core side with
+       SLVERR.
    * - ``rst_ctl_n``
      - Resets the control slave only, while translation and delivery go on. A
        request that the core side has already taken completes there and its
@@ -203,11 +204,13 @@ open. The sign-off configuration uses these mode, clock and level names.
 MSI path
 --------
 
-An MSI is a single-beat write of its event number to the doorbell address,
-with the device index on ``msi_awuser``. Ingress takes the AW and the first W
-beat in the same cycle and checks the form of the write. A burst is taken in
-whole, one beat per cycle against ``awlen``, and answered with one SLVERR after
-its last beat, so the next AW always pairs with its own first beat.
+An MSI is a single-beat write of its event number to the doorbell address, with
+the device index on ``msi_awuser``. Ingress checks the form of the write and
+takes the AW and the first W beat in the same cycle, except while 8 writes are
+outstanding, when the W beat can be taken alone and waits for its AW. A burst
+is taken in whole, one beat per cycle against ``awlen``, and answered with one
+SLVERR after its last beat, so the next AW always pairs with its own first
+beat.
 
 Translation reads the device table at the device index, checks the event
 against the device's window and reads the MSI table at base plus event. The
@@ -296,7 +299,7 @@ identity therefore resolve in pipeline order, and a write that clears the top
 identity moves the top to the next identity with no separate rescan.
 
 Identity 0 means "none", so it must not become pending. Translation rejects an
-entry with identity 0, and bit 0 of row 0 is held at zero in each
+entry with identity 0, and bit 0 of pending row 0 is held at zero in each
 write-back.
 
 Hart lines
