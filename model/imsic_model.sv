@@ -301,6 +301,7 @@ package imsic_model_pkg;
     bit [29:0]   notices[$];
     bit          ready;
     bit          drained;
+    bit          core_up;
     cluster_model clusters[CLUSTERS];
 
     function new();
@@ -320,6 +321,7 @@ package imsic_model_pkg;
       notices.delete();
       ready = 1'b0;
       drained = 1'b1;
+      core_up = 1'b0;
       foreach (clusters[c]) clusters[c].clear();
     endfunction
 
@@ -389,6 +391,20 @@ package imsic_model_pkg;
 
     function bit [31:0] status();
       return {18'd0, 6'(notices.size()), 5'd0, notices.size() != 0, drained, ready};
+    endfunction
+
+    // A full write of DOORBELL or a counter is held in the slave while the
+    // core side is in reset. It takes effect and is answered once the core
+    // side is up, so no answer to it is due before then.
+    static function bit waits_for_core_up(logic [19:0] address, logic [3:0] wstrb);
+      logic [19:0] word;
+      word = {address[19:2], 2'b00};
+      return wstrb == 4'hF && (word == ADDR_DOORBELL_LO || word == ADDR_DOORBELL_HI
+                               || word == ADDR_FORM_COUNT || word == ADDR_REJECT_COUNT);
+    endfunction
+
+    function bit write_answer_due(logic [19:0] address, logic [3:0] wstrb);
+      return core_up || !waits_for_core_up(address, wstrb);
     endfunction
 
     // Control-port write; returns the response

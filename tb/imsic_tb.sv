@@ -7,6 +7,10 @@ module imsic_tb;
   localparam int HART_SETTLE = 12;
   localparam int CTL_SETTLE = 12;
 
+  // The core side is up three cycles after rst_n rises: two synchronizer
+  // registers and core_up
+  localparam int CORE_UP_DELAY = 3;
+
   localparam int MSI_TO_IRQ_BOUND = 11;
   localparam int CLAIM_TO_TOP_BOUND = 10;
   localparam real INGRESS_BOUND = 1.0;
@@ -749,6 +753,18 @@ module imsic_tb;
           wr_seen = 1'b1;
           ctl_resp_cycle[wr_op.tag] = cycle;
           last_served = "write";
+
+          // A register write taken before a core reset either went ahead of it
+          // and was cleared, or waited through it and took effect
+          if (wr_op.capture && model.core_up && ctl_hs_cycle[wr_op.tag] <= core_assert_cycle
+              && imsic_model::waits_for_core_up(wr_op.addr, wr_op.strb)) begin
+            wr_op.capture = 1'b0;
+          end
+          if (!wr_abort && !wr_op.capture && !model.write_answer_due(wr_op.addr, wr_op.strb)) begin
+            fail($sformatf("control write %0h answered during a core reset (%0d cycles after its assertion)",
+                           wr_op.addr, cycle - core_assert_cycle));
+          end
+
           if (wr_abort) wr_expect = RESP_SLVERR;
           else if (wr_op.capture) wr_expect = s_ctl_bresp;
           else wr_expect = model.ctl_write(wr_op.addr, wr_op.data, wr_op.strb);
@@ -945,6 +961,7 @@ module imsic_tb;
       end
       rst_ctl_n = want_rst_ctl_n;
     end
+    if (rst_n && !model.core_up && cycle >= core_release_cycle + CORE_UP_DELAY) model.core_up = 1'b1;
     if (rst_n || rst_ctl_n) begin
       if (both_reset_since <= cycle) both_reset_end = cycle;
       both_reset_since = 64'h7FFF_FFFF_FFFF;
@@ -3053,8 +3070,156 @@ module imsic_tb;
     wait_quiet(8);
   endtask
 
+  // ---------------------------------------------------------------------
+  // Register writes offered during a core reset
+
+  // A full write of DOORBELL or a counter offered during a core reset is taken
+  // into the slave and held there until the core side is up; the writes queued
+  // behind it are offered once it is answered. The register written first
+  // rotates over the trials, so each of the four is held once. Odd trials lead
+  // with a partial-strobe write and a write of STATUS, which are answered
+  // SLVERR during the reset.
+  task automatic core_reset_write_trial(int trial);
+    logic [19:0] order [4];
+    logic [31:0] data [4];
+    logic [31:0] low, high, value;
+    logic [63:0] previous;
+    int tags [4];
+    int status_tag, partial_tag, read_only_tag, tag;
+    int offset, hold, c, hart, identity;
+    longint at;
+    bit lead_errors;
+
+    for (int k = 0; k < 4; k++) begin
+      case ((trial + k) % 4)
+        0: order[k] = ADDR_DOORBELL_LO;
+        1: order[k] = ADDR_DOORBELL_HI;
+        2: order[k] = ADDR_FORM_COUNT;
+        default: order[k] = ADDR_REJECT_COUNT;
+      endcase
+    end
+    low = $urandom;
+    high = $urandom;
+    for (int k = 0; k < 4; k++) begin
+      if (order[k] == ADDR_DOORBELL_LO) data[k] = low;
+      else if (order[k] == ADDR_DOORBELL_HI) data[k] = high;
+      else data[k] = $urandom;
+    end
+    offset = $urandom_range(1, 6);
+    hold = $urandom_range(20, 60);
+    lead_errors = trial % 2;
+
+    // A doorbell to be replaced, and both counters above zero
+    previous = {$urandom, $urandom};
+    set_doorbell(previous);
+    program_device(7, 0, 0, 0);
+    wait_quiet(8);
+    void'(msi_push(previous ^ 64'h40, 7, 32'd0));
+    void'(msi_push(previous, 7, 32'd1));
+    void'(msi_push(previous, 7, 32'd2));
+    wait_quiet(8);
+    read_reg(ADDR_FORM_COUNT, value);
+    if (value == 32'd0) fail("FORM_COUNT still 0 before the core reset");
+    read_reg(ADDR_REJECT_COUNT, value);
+    if (value == 32'd0) fail("REJECT_COUNT still 0 before the core reset");
+
+    // Core reset, with the writes offered from offset cycles after it
+    want_rst_n = 1'b0;
+    tick();
+    at = core_assert_cycle + offset;
+    $display("bench: core reset at cycle %0d, register writes from +%0d, %0h first, release %0d cycles later",
+             core_assert_cycle, offset, order[0], hold);
+    if (lead_errors) begin
+      partial_tag = ctl_push(1'b1, order[0], data[0], 4'(1 + $urandom_range(0, 13)), 1'b0, at);
+      read_only_tag = ctl_push(1'b1, ADDR_STATUS, $urandom, 4'hF);
+    end
+    tags[0] = ctl_push(1'b1, order[0], data[0], 4'hF, 1'b0, at, $urandom_range(0, 2), $urandom_range(0, 2), 1'b1);
+    status_tag = ctl_push(1'b0, ADDR_STATUS);
+    for (int k = 1; k < 4; k++) tags[k] = ctl_push(1'b1, order[k], data[k]);
+
+    // Release once the first register write is held
+    while (!ctl_hs_cycle.exists(tags[0]) || cycle < at + hold) begin
+      tick();
+      if (cycle > at + 200) begin
+        fail("register write offered during a core reset never taken");
+        break;
+      end
+    end
+    want_rst_n = 1'b1;
+    tick();
+    wait_ready_after_reset(-1);
+    for (int k = 0; k < 4; k++) ctl_wait(tags[k]);
+    ctl_wait(status_tag);
+
+    // Errors are answered at once, during the reset
+    if (lead_errors) begin
+      int error_tags [2];
+      error_tags = '{partial_tag, read_only_tag};
+      foreach (error_tags[i]) begin
+        tag = error_tags[i];
+        ctl_wait(tag);
+        if (ctl_resp[tag] !== RESP_SLVERR) fail("partial or read-only write during a core reset not answered SLVERR");
+        if (ctl_resp_cycle[tag] >= core_release_cycle || ctl_resp_cycle[tag] > ctl_hs_cycle[tag] + 4) begin
+          fail($sformatf("SLVERR write during a core reset answered %0d cycles after its handshake, %0d after the release",
+                         ctl_resp_cycle[tag] - ctl_hs_cycle[tag], ctl_resp_cycle[tag] - core_release_cycle));
+        end
+      end
+    end
+
+    // The first write is held through the reset while STATUS is read
+    if (!ctl_hs_cycle.exists(tags[0]) || ctl_hs_cycle[tags[0]] >= core_release_cycle) begin
+      fail("first register write not taken during the core reset");
+    end
+    if (ctl_resp[status_tag] !== RESP_OKAY || ctl_data[status_tag][0] !== 1'b0) begin
+      fail($sformatf("STATUS read during a core reset: rdata %0h rresp %0d", ctl_data[status_tag], ctl_resp[status_tag]));
+    end
+    if (ctl_resp_cycle[status_tag] >= core_release_cycle) fail("STATUS read behind a held write not answered during the core reset");
+    for (int k = 0; k < 4; k++) begin
+      if (ctl_resp[tags[k]] !== RESP_OKAY) fail($sformatf("write %0h offered during a core reset not answered OKAY", order[k]));
+      if (ctl_resp_cycle[tags[k]] < core_release_cycle + CORE_UP_DELAY) begin
+        fail($sformatf("write %0h offered during a core reset answered %0d cycles before the core side was up",
+                       order[k], core_release_cycle + CORE_UP_DELAY - ctl_resp_cycle[tags[k]]));
+      end
+    end
+    $display("bench: %0h taken %0d cycles after the core reset, STATUS answered at +%0d, write answered %0d cycles after the release",
+             order[0], ctl_hs_cycle[tags[0]] - core_assert_cycle, ctl_resp_cycle[status_tag] - core_assert_cycle,
+             ctl_resp_cycle[tags[0]] - core_release_cycle);
+
+    // Each write took effect after the reset
+    read_reg(ADDR_DOORBELL_LO, value);
+    if (value !== low) fail($sformatf("DOORBELL_LO written during a core reset reads %0h, expected %0h", value, low));
+    read_reg(ADDR_DOORBELL_HI, value);
+    if (value !== high) fail($sformatf("DOORBELL_HI written during a core reset reads %0h, expected %0h", value, high));
+    check_reg(ADDR_FORM_COUNT);
+    check_reg(ADDR_REJECT_COUNT);
+
+    // An MSI to the new doorbell is routed, one to the old one is malformed
+    c = trial % CLUSTERS;
+    hart = 3 + trial;
+    identity = 200 + 37 * trial;
+    program_device(2, 128, 4, 1);
+    map_target(128, c, hart, 1, identity);
+    wait_quiet(8);
+    tag = msi_push({high, low}, 2, 32'd0);
+    wait_msi(tag);
+    if (msi_resp[tag] !== RESP_OKAY) fail("MSI to the doorbell written during a core reset not accepted");
+    read_reg(ADDR_FORM_COUNT, value);
+    if (value !== 32'd0) fail($sformatf("FORM_COUNT is %0d after an MSI to the doorbell written during a core reset", value));
+    tag = msi_push(previous, 2, 32'd0);
+    wait_msi(tag);
+    if (msi_resp[tag] !== RESP_SLVERR) fail("MSI to the doorbell from before the core reset accepted");
+    read_reg(ADDR_FORM_COUNT, value);
+    if (value !== 32'd1) fail($sformatf("FORM_COUNT is %0d after one malformed MSI", value));
+    wait_quiet(8);
+  endtask
+
+  task automatic core_reset_writes();
+    for (int trial = 0; trial < 4; trial++) core_reset_write_trial(trial);
+  endtask
+
   task automatic test_core_reset();
     core_reset_round(0);
+    core_reset_writes();
     basic_setup();
     for (int i = 0; i < 16; i++) void'(msi(1, i));
     wait_quiet();
