@@ -306,13 +306,11 @@ package imsic_model_pkg;
 
     function new();
       foreach (clusters[c]) clusters[c] = new();
-      staging = '0;
       core_reset();
     endfunction
 
-    // A core reset clears everything but the staging register, whose domain
-    // the specification leaves open
     function void core_reset();
+      staging = '0;
       foreach (device_table[d]) device_table[d] = '0;
       foreach (msi_table[i]) msi_table[i] = '0;
       doorbell = '0;
