@@ -101,17 +101,15 @@ run_groups() {
 # on a shared machine, each lane keeping at least one. The partition flow
 # takes as long on one thread as on six, and with the short steps after it
 # still ends well before the function runs, so that lane gets one.
-# The final revision's top mutants are left out, because their 4,600
-# thread-seconds would take CI from about 20 minutes to about 25.
 cores=${CI_CORES:-15}
 share() {
   local threads=$(($1 * cores / 15))
   echo $((threads > 0 ? threads : 1))
 }
-top_jobs=$(share 5)
-cluster_final_jobs=$(share 4)
+top_jobs=$(share 4)
+top_final_jobs=$(share 4)
+cluster_final_jobs=$(share 3)
 cluster_jobs=$(share 3)
-top_final_jobs=$(share 2)
 flow_jobs=$(share 1)
 
 # Final revision's sources, read by its steps in the lanes below
@@ -128,8 +126,9 @@ after moderation cluster_final_function_mutants run_groups cluster_final_functio
 # Partition function and mutants
 step cluster_function_mutants run_groups cluster_function_mutants signoff/imsic_cluster.toml "$function_mutants" "$cluster_jobs" &
 
-# Final top function
-after moderation top_final_function run_groups top_final_function signoff/imsic_top_final.toml lock,design,bench,coverage "$top_final_jobs" &
+# Final top function and mutants
+after moderation top_final_function_mutants run_groups top_final_function_mutants signoff/imsic_top_final.toml \
+  "$function_mutants" "$top_final_jobs" &
 
 # Partition flow, then lock, four-state and top synthesis
 {
@@ -154,7 +153,7 @@ passed=0
 failed=0
 for name in lock top_function_mutants cluster_function_mutants fourstate early_arcs worst_paths \
   cluster_flow cluster_place cluster_floorplan floorplan_self_test spares_self_test top_synth cluster_early top_early \
-  moderation top_final_function cluster_final_function_mutants; do
+  moderation top_final_function_mutants cluster_final_function_mutants; do
   if [ ! -f "$out/$name.result" ]; then
     failed=$((failed + 1))
     echo "FAIL $name (did not report)"
