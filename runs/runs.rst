@@ -483,3 +483,43 @@ without the macros.
      - as P27
      - as P27
      - ``p27_release_1_1.rst``
+   * - P29
+     - ``imsic_cluster`` (base)
+     - ``make signoff`` from an empty folder with the control-port mend (partition RTL unchanged), sign-off passed, figures equal to P27's
+     - +5.3
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0 (router and deck)
+     - 4,664
+     - ``p29_control_reset.rst``
+   * - P29
+     - ``imsic_cluster`` (final revision)
+     - as the base partition, sign-off passed (29 checks), figures equal to P27's
+     - +9.6
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 0 (router and deck)
+     - 5,092
+     - ``p29_control_reset.rst``
+   * - P29
+     - ``imsic_top`` (base)
+     - ``make signoff`` with ``TOP_SCHEDULE=serial``, the control-port mend: sign-off passed (29 checks), flat timing passed
+     - +6.8
+     - 0
+     - +14.7 (FF)
+     - 0
+     - 0 (router and deck)
+     - 2,014
+     - ``p29_control_reset.rst``
+   * - P29
+     - ``imsic_top`` (final revision)
+     - not built with the mend: its flow started after the base top's sign-off run and was ended with the session
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``p29_control_reset.rst``

@@ -40,19 +40,19 @@ imsic_top-base,bench_cluster_cycles_per_claim,3.969
 imsic_top-base,bench_cluster_cycles_per_msi,4
 imsic_top-base,bench_ingress_cycles_per_msi,1
 imsic_top-base,bench_msi_to_irq_cycles,10
-imsic_top-base,cell_area_um2,2014.96
+imsic_top-base,cell_area_um2,2013.56
 imsic_top-base,core_area_um2,171302
 imsic_top-base,die_area_um2,172222
 imsic_top-base,excepted_endpoints,40
 imsic_top-base,exceptions,3
-imsic_top-base,hold_slack_ns,0.004205
+imsic_top-base,hold_slack_ns,0.014703
 imsic_top-base,max_delays_ns,0.5
 imsic_top-base,period_ns,1.176
-imsic_top-base,power_mw,136.359
-imsic_top-base,setup_slack_ns,0.015499
-imsic_top-base,synth_cells,8713
-imsic_top-base,timed_endpoints,11404
-imsic_top-base,wire_length_um,139816
+imsic_top-base,power_mw,136.293
+imsic_top-base,setup_slack_ns,0.006836
+imsic_top-base,synth_cells,8792
+imsic_top-base,timed_endpoints,11452
+imsic_top-base,wire_length_um,139719
 imsic_top-final,bench_claim_to_top_cycles,5
 imsic_top-final,bench_cluster_cycles_per_claim,3.969
 imsic_top-final,bench_cluster_cycles_per_msi,4

@@ -1,0 +1,165 @@
+P29: the control-port mend, both partitions and the base top from an empty build folder
+=======================================================================================
+
+The fault
+---------
+
+A control-port write of DOORBELL_LO, DOORBELL_HI, FORM_COUNT or
+REJECT_COUNT that arrived while the core side was in reset (``rst_n``
+asserted alone, ``clk`` running) was answered OKAY and lost. In the IDLE
+state the control slave started a register write at once, raised its write
+strobe and set ``ctl_bvalid``, whatever ``core_up`` was. The strobe into the
+core side is masked by ``core_up``, so the write was dropped after it had
+been answered. After the reset the doorbell read 0, and every MSI sent to
+the address that software had written was malformed (SLVERR, FORM_COUNT).
+
+The mend (``efec37f``) holds such a write in the slave's channel registers
+while ``core_up`` is 0, and lets the arbiter pick a held read instead, so
+STATUS stays readable during the reset. The write starts once the core side
+is out of reset, takes effect and is answered 6 or 7 cycles after the
+release. A write with a partial strobe, or to a read-only register, is
+still answered SLVERR at once. The Interface's reset table and its
+"Control port" paragraph, the Specification's reset table and the
+reference model follow the mended behaviour.
+
+The bench's ``test_core_reset`` runs four trials of the case (``740e1dd``):
+a random doorbell A, FORM_COUNT and REJECT_COUNT made nonzero, ``rst_n``
+asserted, full writes of the four registers offered 1 to 6 cycles later
+with a STATUS read beside the first, and the release 20 to 60 cycles after
+the offer. Each trial checks that the first write is taken during the
+reset and answered only after the core side is up, that STATUS is answered
+during the reset with READY 0, that the doorbell reads back X and Y and the
+counters 0, and that an MSI to Y:X is routed while one to A is malformed.
+The odd trials lead with a partial-strobe write and a write of STATUS,
+which must be answered SLVERR within 4 cycles, during the reset. With the
+slave from before ``efec37f`` the run ``ctl_reset,core_reset`` fails in
+every trial::
+
+    BENCH FAIL cycle 6670: control write 8 answered during a core reset (15 cycles after its assertion)
+    BENCH FAIL cycle 8756: DOORBELL_LO written during a core reset reads 0, expected 338bce17
+    BENCH FAIL cycle 8764: DOORBELL_HI written during a core reset reads 0, expected 1ec44056
+    BENCH FAIL cycle 8836: MSI to the doorbell written during a core reset not accepted
+
+With the mend, both tops pass bench, coverage (100% of lines and branches)
+and mutants (base 29 of 30 and 19 of 20 in control logic, final 30 of 30
+and 19 of 20). Every drawn mutant has the verdict it had with the bench
+before the new case. The case adds 9,142 cycles to the run
+``ctl_reset,core_reset`` (7,386 to 16,528), because each trial waits
+through the 2048-cycle sweep.
+
+Limits of the case: the clearing writes of the counters cannot show an
+effect of their own, since the reset has already cleared the counters and
+no MSI is taken before the sweep ends, so for them the case shows only that
+they wait and are answered after the reset. Only the first write of a
+trial is held through the reset (the slave holds one write at a time), and
+every run list uses seed 1, so the same offsets and values run each time.
+No mutant of the default draw falls in the mend's new logic.
+
+The run
+-------
+
+P29 is ``SIGNOFF_RECORD=1 make signoff`` in a fresh clone of ``efec37f``,
+with ``build/`` linked to an empty folder, on a 15-core machine with
+47 GiB of memory and no swap. Each flow pinned 8 threads. The first
+invocation started at 22:23:42 with the default schedule and built both
+partitions side by side. The machine was about twice as slow as P27's for
+the same work (the partitions' detailed routing took 2,609 s and 3,204 s
+against 1,148 s and 1,473 s, with a bench and mutant runs of 4 threads
+beside them), so the two tops, their sign-off runs and own checks could not
+all end within the session. Once both partitions had ended, the run was
+stopped and started again at 23:47:27 with ``TOP_SCHEDULE=serial``, which
+builds and signs off the base top before it starts the final one. The
+second invocation found every partition stage up to date and ran the
+partitions' sign-off runs beside the base top's flow. At 01:33, before the
+base top's sign-off run, the clone was moved to ``8c2c5ff`` (the bench case,
+the model, the documents and CI, no flow input), so the top's run includes
+the new case. CI ran beside the base top's detailed routing and ECO stage,
+at lower priority.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - largest process
+   * - partition base to GDS and views
+     - 4,054 s; detailed routing 2,609 s
+     - 12.0 GB
+   * - partition final to GDS and views
+     - 4,932 s; detailed routing 3,204 s
+     - 13.6 GB
+   * - partition sign-off runs, base / final
+     - 3,070 s / 4,555 s
+     - 7.2 GB / 7.7 GB
+   * - base top to GDS
+     - 7,626 s; detailed routing 3,736 s, ECO stage 2,995 s
+     - 23.3 GB, 21.1 GB
+   * - base top sign-off run
+     - 4,471 s (01:54:35 to 03:09:06), then the own checks to 03:26
+     - 17.1 GB
+
+Sign-off
+--------
+
+::
+
+    SIGNOFF PASS imsic_cluster-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS imsic_cluster-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS imsic_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partitions' RTL did not change. Their recorded runs wrote the same 18
+figures each to ``runs/signoff.csv`` as P27's (setup +5.3 and +9.6 ps at
+SS, hold +11.8 and +14.3 ps at FF). The base top's run started only after the
+base partition's run had ended, as ``make signoff`` now makes it, and
+passed ``levels``.
+
+The base top's flow, final stage, one session per mode and corner::
+
+    final: func SS setup wns 6.8 ps, tns 0.00 ns, hold wns 40.7 ps
+    final: func FF setup wns 228.2 ps, tns 0.00 ns, hold wns 14.7 ps
+    final: shift FF setup wns 451.7 ps, tns 0.00 ns, hold wns 14.7 ps
+
+Sign-off reads the same: setup +6.8 ps at SS, hold +14.7 ps at FF. The
+setup margin is smaller than P27's +15.5 ps, on another path. P27's
+worst path ran inside the notice queue; P29's is an input-port path into
+ingress, away from the control slave::
+
+    max slack +6.8 ps, group clk, from msi_awaddr[43] (input port clocked by clk)
+    to u_ingress.aw_form_ok$_DFFE_PP_; launch clock +564.1, data path +387.8 in 9 cells,
+    capture clock +481.0; input external delay +640.0, clock uncertainty -35.0
+
+The mend adds a decode of the held write's address ahead of the slave's
+arbiter (``write_waits``), and synthesis gave 79 more cells than P27's
+(8,792 against 8,713). The changed netlist moved placement and the clock
+tree, and the ingress register's clock arrives 83 ps before the
+port's launch reference; the cause of that shift was not traced further. Slew at SS is at worst
+287.6 ps against 320 ps, IR drop 1.43% (VDD) and 1.46% (VSS) against 2%,
+the clock slew 41.4 ps and the port register skew 36.0 ps at SS.
+
+Own checks of the base revision::
+
+    FLAT PASS func and shift at SS, TT and FF, extracted parasitics, propagated clocks
+    flat_timing: func SS setup=6.7 hold=33.0 ... balance=11.2
+    flat_timing: func FF setup=228.2 hold=11.8 ... balance=16.3
+
+Scan shift, four-state and figures passed as well::
+
+    SCAN PASS imsic_cluster base: 6 chains of 990 to 991 flops, 1151 cycles, clock gates open on scan_en alone
+    SCAN PASS imsic_top base: 28 chains of 564 to 991 flops, 1151 cycles, clock gates open on scan_en alone
+    FOURSTATE PASS
+    FIGURES PASS imsic_top base    (balance 11.1 / 14.2 / 16.3 ps at SS / TT / FF, SLVT 0.3%)
+
+The base top's step of ``make signoff`` (sign-off run and own checks)
+ended after 5,496 s with "sign-off of base passed". Memory in use, sampled every 15 s by ``make signoff``, peaked at 27.6 GB
+in the first invocation (both partitions' detailed routing) and at 38.2 GB
+in the second, and no process was ended by the kernel.
+
+What did not run
+----------------
+
+The final top was not rebuilt with the mend, and has no sign-off run, flat
+timing or own checks on P29's data. ``make signoff`` started its flow after
+the base top's sign-off run; the session ended that flow before it reached
+GDS. The final revision's RTL, bench, coverage and mutants pass at both
+levels with the mend (CI, and the runs made with the bench case), and its
+partition is signed off above. The hand-off views were not rebuilt.

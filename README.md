@@ -23,6 +23,16 @@ partitions' spare groups are in `runs/imsic_cluster_base_spares.png` and
 `runs/imsic_cluster_final_spares.png`; the routed partition of P16, whose
 floorplan every later run keeps, is in `runs/imsic_cluster_base_routed.png`.
 
+The main branch mends one fault found after release 1.1, in the top's
+control slave: a control-port write of DOORBELL or a counter that arrived
+while the core side was in reset was answered OKAY and lost. Such a write
+now waits in the slave until the core side is out of reset, and then takes
+effect and is answered (`efec37f`; Interface, section "Control port"; run
+record `runs/p29_control_reset.rst`). P29 rebuilt both partitions and the
+base top with the mend from an empty build folder and signed them off. The
+final top has not been rebuilt with it, so the final revision at `main` is
+not signed off at the top; release 1.1's final top (P27) predates the mend.
+
 Release 1.1 is commit `4ba950d`. It ships both revisions, the base revision and
 the final revision with per-hart interrupt moderation, on one floorplan,
 with spare cells at both levels for metal-only changes, hand-off views whose
@@ -39,7 +49,8 @@ and the base top's run failed `levels` and `record` only because it started
 before the base partition's run had ended (run record). The release runs
 (`signoff run --release`) of all four configurations ran on P27's data:
 all four passed (29, 30, 30 and 31 checks, `record` among them). Release 1.0 is commit `daaa6b8` (P23). The targets and what
-P27 measured against them:
+release 1.1's P27 measured against them (the base top with the mend, P29,
+stands beside P27 under "Status"; P29's partitions gave the same figures):
 
 | target | specification | base revision | final revision | run |
 |---|---|---|---|---|
@@ -70,10 +81,46 @@ P27 measured against them:
 
 ## Status
 
-RTL freeze is declared: the RTL of commit `ba1f798` is frozen for the base
-revision, and the final revision is that RTL with `eco/moderation/rtl.patch`
-applied. The figures above come from P27 (`runs/p27_release_1_1.rst`), whose
-recorded runs wrote `runs/signoff.csv`.
+RTL freeze was declared at commit `ba1f798` for the base revision; since
+then one fault has been mended in the top's control slave (`efec37f`). The
+final revision is the base RTL with `eco/moderation/rtl.patch` applied. The
+targets table above is release 1.1's (P27, `runs/p27_release_1_1.rst`);
+P29's figures follow (`runs/p29_control_reset.rst`). P29's recorded runs
+wrote `runs/signoff.csv`, whose partition rows are equal to P27's; its
+final top rows are still P27's.
+
+P29 is `SIGNOFF_RECORD=1 make signoff` in a fresh clone of `efec37f` with
+`build/` linked to an empty folder, on this 15-core machine with 47 GiB of
+memory and no swap. Its first invocation built both partitions side by
+side and was stopped once they had ended; a second one, with
+`TOP_SCHEDULE=serial`, found the partitions up to date and ran their
+sign-off runs, the base top, and then the base top's sign-off run and own
+checks. Before that sign-off run started, the clone was moved to `8c2c5ff`,
+which adds the bench case, the model, the documents and CI, and no flow
+input. The final top's flow had not finished when this commit was made
+(run record).
+
+| run | level, revision | verdict |
+|---|---|---|
+| P29 | partition, base | **SIGNOFF PASS**, 28 checks |
+| P29 | partition, final | **SIGNOFF PASS**, 29 checks (the `[frozen]` table among them) |
+| P29 | top, base (on the base partition's views) | **SIGNOFF PASS**, 29 checks (`levels` among them); flat timing PASS |
+| P29 | top, final | not run with the mend (see "Closed and open") |
+
+The partitions' RTL did not change, and P29 rebuilt them with every
+recorded figure equal to P27's. The base top with the mend, against P27's:
+
+| figure | P27 | P29 |
+|---|---|---|
+| cells at synthesis / routed (with 275 spares) | 8,713 / 14,775 | 8,792 / 14,711 |
+| setup at SS (sign-off; flat, own check) | +15.5 ps; +6.7 ps | +6.8 ps; +6.7 ps |
+| hold at FF (sign-off; flat, own check) | +4.2 ps; +4.2 ps | +14.7 ps; +11.8 ps |
+| clock balance across the boundary, SS / TT / FF | 13.5 / 14.5 / 16.8 ps | 11.2 / 14.2 / 16.3 ps |
+| clock slew; port register skew at SS | 45.9 ps; 34.9 ps | 41.4 ps; 36.0 ps |
+| static IR drop, VDD / VSS | 1.43% / 1.46% | 1.43% / 1.46% |
+| mutants, all / control | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
+
+Release 1.1's runs:
 
 | run | level, revision | verdict | release run |
 |---|---|---|---|
@@ -120,8 +167,9 @@ top, the bump feed points of the top, CI in five lanes side by side (17
 steps), the hand-off views of both levels and revisions (`make handoff`,
 built from P27's databases, with an SDC for each mode and corner that
 times as sign-off does when read back from the delivered files) with the
-integration notes (`doc/integration.rst`), release 1.0 (P23) and release
-1.1 (P27, P28).
+integration notes (`doc/integration.rst`), release 1.0 (P23), release
+1.1 (P27, P28), and the mend of control writes during a core reset at the
+partitions and the base top (P29).
 
 Closed by P16 to P18, each with its cause in the run records: the top's port
 skew (the first ECO round delays the clock driver of port registers clocked
@@ -174,11 +222,16 @@ Closed by release 1.1 (P24 to P28), each in its run record:
   `4ba950d`) sign-off runs and flat timing; peak memory in each stage's log
   and in the run's sample of memory in use.
 
-CI takes about 15 minutes beside other runs. Its 17 steps passed in 911 s
-on a clean clone of `5e483c3` with an empty HOME while P27 ran on the same
-machine, and again in 523 s on a clean clone of `4ba950d` (the release commit, whose code the later commits leave unchanged) with nothing else running. Function and mutants of a configuration run in one signoff run,
-whose groups run side by side on its threads, and the short steps follow
-the partition flow in its lane.
+CI runs function, coverage and mutants of all four configurations, the
+final top's among them. Its 17 steps passed in 2,469 s on a clean clone of
+`8c2c5ff` with an empty HOME, run at lower priority beside P29's base top
+(detailed routing and ECO stage); the final top's lane was the longest
+(2,469 s on 4 threads), then the final partition's (2,199 s on 3). Without
+the final top's mutants, CI took 523 s on a clean clone of `4ba950d` with
+nothing else running; it has not been timed alone since. Function and
+mutants of a configuration run in one signoff run, whose groups run side
+by side on its threads, and the short steps follow the partition flow in
+its lane.
 
 The final revision: its review (`doc/design_review.rst`), specification and
 interface are done, its RTL, model and bench patches are in
@@ -188,6 +241,17 @@ scripted stage (`flow/scripts/floorplan_from_base.tcl`), and both of its
 levels are signed off with outline, ports, pins and pin order unchanged.
 
 Open:
+- The final top has not been rebuilt or signed off with the mend of the
+  control slave. P29 ran the tops one after the other so that the base top
+  could be signed off within the session; at this machine's speed (P29's
+  base top took 7,626 s to GDS, P27's 5,527 s beside the final top) the
+  final top's flow and sign-off run did not fit. The final revision's RTL,
+  bench, coverage and mutants pass with the mend at both levels (CI), and
+  its partition is signed off in P29; its top needs `make signoff` (or
+  `REVISION=final make top-gds` and its sign-off run) again.
+- The hand-off views (`make handoff`) and the read-back table of the
+  integration notes come from P27's databases, whose tops predate the mend;
+  they have not been built from P29's base top.
 - The ECO stage still routes the whole top again in detail (P27: 1,659 and
   1,696 s, 21.0 and 21.6 GB). Routing only the changed nets in a scratch
   session that holds the other nets as special wiring routed them with no
@@ -199,15 +263,15 @@ Open:
   specification's 30 ps, 0.4 ps over the 20 ps that release 1.1 aimed at.
   The ECO's balance predicted −6.0 ps at `u_cluster3`, whose clock pin got
   a new pad in that round; after routing it reads −20.4 ps (run record).
-- No single `make signoff` has yet passed all eight steps for release 1.1.
-  P27 (from an empty folder, at `1289694`) failed two, on a fault of the
-  flat check and on a check ended out of memory; P28 (at `4ba950d`, over
-  P27's flow results) failed one: with the flows up to date, the base top's
-  sign-off run started beside the base partition's and read it before it
-  ended. Every configuration has a passing sign-off run on P27's data (the
-  release runs). `make signoff` should make a top's sign-off run wait for
-  its partition's; not done. The memory guard of `4ba950d` has run only in
-  P28, not in a run from an empty folder.
+- No single `make signoff` has yet passed all eight steps. P27 (from an
+  empty folder, at `1289694`) failed two, on a fault of the flat check and
+  on a check ended out of memory; P28 (at `4ba950d`, over P27's flow
+  results) failed one, because the base top's sign-off run read the base
+  partition's run before it ended. Since `efec37f` a top's sign-off run
+  waits for its partition's; in P29 the base top's run waited for it and
+  passed `levels`. P29 ran the memory guard of `4ba950d` from an empty
+  folder for the partitions and the base top, with no process ended by the
+  kernel.
 - The base partition's setup at SS is +5.3 ps with the spares in its rows
   (P23 +14.6 ps): it passes, with less margin.
 - The top's spares are 2.73% of its own cells, above the usual 1 to 2%,
