@@ -16,9 +16,10 @@ placed four times along the top's north edge.
 
 ![The base top with its spare-cell groups](runs/imsic_top_base_spares.png)
 
-The picture is the base top of run P27 (`runs/p27_release_1_1.rst`): its
-outline, the four partitions along the north edge and the two SRAMs
-outlined, and each of its 25 spare-cell groups marked in green. The
+The picture is the base top of run P29 (`runs/p29_control_reset.rst`),
+drawn from its final database: its outline, the four partitions along the
+north edge and the two SRAMs outlined, and each of its 27 spare-cell groups
+marked in green. The
 partitions' spare groups are in `runs/imsic_cluster_base_spares.png` and
 `runs/imsic_cluster_final_spares.png`; the routed partition of P16, whose
 floorplan every later run keeps, is in `runs/imsic_cluster_base_routed.png`.
@@ -112,7 +113,8 @@ recorded figure equal to P27's. The base top with the mend, against P27's:
 
 | figure | P27 | P29 |
 |---|---|---|
-| cells at synthesis / routed (with 275 spares) | 8,713 / 14,775 | 8,792 / 14,711 |
+| cells at synthesis / routed, with the spares | 8,713 / 14,775 | 8,792 / 14,711 |
+| spare-cell groups (cells) | 25 (275) | 27 (297) |
 | setup at SS (sign-off; flat, own check) | +15.5 ps; +6.7 ps | +6.8 ps; +6.7 ps |
 | hold at FF (sign-off; flat, own check) | +4.2 ps; +4.2 ps | +14.7 ps; +11.8 ps |
 | clock balance across the boundary, SS / TT / FF | 13.5 / 14.5 / 16.8 ps | 11.2 / 14.2 / 16.3 ps |
@@ -274,7 +276,8 @@ Open:
   kernel.
 - The base partition's setup at SS is +5.3 ps with the spares in its rows
   (P23 +14.6 ps): it passes, with less margin.
-- The top's spares are 2.73% of its own cells, above the usual 1 to 2%,
+- The top's spares are 2.73% of its own cells in P27 (25 groups; P29's
+  base top has 27 groups, 297 cells), above the usual 1 to 2%,
   because the top has few cells over a large row area and the reach, not
   the share, sets the count (the specification, section "Spare cells").
 - The second and third ECO rounds read the extraction that the first round
