@@ -130,7 +130,10 @@ ingress, away from the control slave::
 
 The mend adds a decode of the held write's address ahead of the slave's
 arbiter (``write_waits``), and synthesis gave 79 more cells than P27's
-(8,792 against 8,713). The changed netlist moved placement and the clock
+(8,792 against 8,713). The spare-cell stage placed 27 groups (297 cells)
+at the top, against P27's 25 (275): 5 groups for the translation, notice
+queue and control slave, and 22 more for the reach over the rows. The
+changed netlist moved placement and the clock
 tree, and the ingress register's clock arrives 83 ps before the
 port's launch reference; the cause of that shift was not traced further. Slew at SS is at worst
 287.6 ps against 320 ps, IR drop 1.43% (VDD) and 1.46% (VSS) against 2%,
@@ -163,3 +166,7 @@ the base top's sign-off run; the session ended that flow before it reached
 GDS. The final revision's RTL, bench, coverage and mutants pass at both
 levels with the mend (CI, and the runs made with the bench case), and its
 partition is signed off above. The hand-off views were not rebuilt.
+
+The README's lead picture, ``runs/imsic_top_base_spares.png``, is P29's
+base top drawn from its final database (``make top-spares_image``, 27 spare
+groups marked).
