@@ -147,8 +147,39 @@ foreach inst $gates {
   }
 }
 
+# The clock pins on the tree's nets before the builder runs: on the final
+# top of P29 it took 261 sinks into the tree of clk's clock gates and left
+# one of them, a gate clone of the notice queue, unconnected (260 sinks in
+# its tree), so that gate's registers had no clock at all.
+set tree_sinks {}
+foreach root $clock_nets {
+  foreach iterm [[$block findNet $root] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend tree_sinks [list $iterm $root]
+    }
+  }
+}
+
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -clk_nets $clock_nets -sink_clustering_enable -repair_clock_nets
+
+# A clock pin of clk that the builder left unconnected joins the nearest
+# leaf below, as the SRAMs' pins do; one of another clock stops the stage.
+set dropped 0
+foreach entry $tree_sinks {
+  lassign $entry iterm root
+  if {[$iterm getNet] ne "NULL"} {
+    continue
+  }
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  if {$root ne "clk"} {
+    error "cts: the tree builder left $name of $root unconnected"
+  }
+  lappend macro_pins [list $iterm [$block findNet clk]]
+  puts "cts: $name left unconnected by the tree builder, joins a leaf below"
+  incr dropped
+}
+puts "cts: $dropped clock pins left unconnected by the tree builder"
 
 # Leaf nets of the ungated tree, reached from the clock port through
 # buffers and inverters only, each with the location of its driver
