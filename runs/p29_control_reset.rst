@@ -1,5 +1,5 @@
-P29: the control-port mend, both partitions and the base top from an empty build folder
-=======================================================================================
+P29: the control-port mend, both levels of both revisions from an empty build folder
+====================================================================================
 
 The fault
 ---------
@@ -135,7 +135,15 @@ at the top, against P27's 25 (275): 5 groups for the translation, notice
 queue and control slave, and 22 more for the reach over the rows. The
 changed netlist moved placement and the clock
 tree, and the ingress register's clock arrives 83 ps before the
-port's launch reference; the cause of that shift was not traced further. Slew at SS is at worst
+port's launch reference (the mean register arrival that the SDC's
+budgets start from). Read from the two sign-off reports: P27's register
+tree (``clk_regs``) ran through a delay buffer, ``delaybuf_0_``, 38 ps at
+SS, that the clock tree's latency balancing put ahead of it; P29's tree
+has no such buffer (``final.v`` names none), so its ungated registers are
+clocked earlier against the reference, which sits behind a clock gate of
+the notice queue. The data path from the port is 388 ps, of which 228 ps
+are three ``HB4xp67`` hold buffers. Why the balancing left the buffer out
+this time was not traced into the clock tree tool. Slew at SS is at worst
 287.6 ps against 320 ps, IR drop 1.43% (VDD) and 1.46% (VSS) against 2%,
 the clock slew 41.4 ps and the port register skew 36.0 ps at SS.
 
@@ -157,15 +165,117 @@ ended after 5,496 s with "sign-off of base passed". Memory in use, sampled every
 in the first invocation (both partitions' detailed routing) and at 38.2 GB
 in the second, and no process was ended by the kernel.
 
+The final top
+-------------
+
+A third invocation, at 04:03:32 the next day in the same clone and build
+folder, ran what ``make signoff``'s serial schedule runs for the final top:
+``make REVISION=final top-gds``, then the top's sign-off run and own checks
+(``REVISION=final SIGNOFF_LEVELS=imsic_top SIGNOFF_JOBS=7
+scripts/signoff_all.sh`` with ``SIGNOFF_RECORD=1``). Every stage up to
+detailed placement was up to date from the second invocation.
+
+The clock-tree stage failed at ``8c2c5ff``::
+
+    Error: cts.tcl, 393 domain error: argument not in valid range
+
+The tree builder had taken 261 sinks into the tree of ``clk``'s clock gates
+(``CTS-0011``) and connected 260 of them (``CTS-0099``). The one left out was
+the clock pin of ``u_notice_queue.g_entry[23].u_gate.u_icg_3``, a clone that
+the stage makes before the builder runs, so that gate's two registers had
+no clock arrival; the mean register arrival of ``partition_clock.tcl`` took
+their arrivals (+INF and −INF) and its sum was not a number. The base top,
+with 264 such sinks, lost none. Since ``0cc8738`` the stage records the
+clock pins on the tree's nets before the builder runs, and a pin of ``clk``
+that the builder leaves unconnected joins the nearest leaf below, as the
+SRAMs' pins do (a twin of that leaf's buffer at the pin); one of another
+clock stops the stage. On the final top::
+
+    cts: u_notice_queue.g_entry\[23\].u_gate.u_icg_3/CLK left unconnected by the tree builder, joins a leaf below
+    cts: u_notice_queue.g_entry\[23\].u_gate.u_icg_3/CLK on a twin of clkbuf_leaf_28_clk_regs, 9.7 um from it
+
+The clone was moved to ``0cc8738`` and the third invocation started again
+at 04:35:47. The change is an input of every clock-tree stage. The final
+partition's stage ran again in the clone, wrote a database equal byte for
+byte to the one before (MD5 ``cee5d6ee…``), and every later stage of it was
+up to date, so its sign-off run above stands. The base partition's and the
+base top's clock-tree stages were run again at ``0cc8738`` on copies of
+their P29 build folders, in a scratch checkout, with the configurations'
+8 threads: both databases were equal byte for byte to P29's (MD5
+``bc9eb333…`` and ``bdbe9820…``), and ``make REVISION=base top-gds`` there
+then found all 53 stages of the base partition (its views among them) and
+of the base top, GDS included, up to date. ``make REVISION=base top-gds``
+in P29's own clone and build folder, at 06:48 beside the final top's
+sign-off run, did the same: both clock-tree stages ran again with those
+results, and every other stage was up to date. The base revision's P29
+results are what ``0cc8738`` builds.
+
+The final top's flow from the clock tree on took 7,841 s from the restart
+(detailed routing 4,034 s, 23.7 GB; ECO stage 3,139 s, 22.0 GB, three
+rounds, 0 router markers). The ECO's balance added a pad at ``u_cluster3``
+and two root buffers and predicted a widest gap of 17.8 ps over the three
+corners. The spare-cell stage placed 26 groups (286 cells; the base top 27),
+4 of them for the translation, notice queue and control slave. The final
+stage, one session per mode and corner::
+
+    final: func SS setup wns 19.0 ps, tns 0.00 ns, hold wns 36.7 ps
+    final: func FF setup wns 221.1 ps, tns 0.00 ns, hold wns 14.8 ps
+    final: shift SS setup wns 389.2 ps, tns 0.00 ns, hold wns 36.7 ps
+
+The sign-off run started at 06:46:28 and ended after 6,108 s, at 08:28:16 (largest
+process 17.8 GB)::
+
+    SIGNOFF PASS imsic_top-final: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +19.0 ps at SS and hold +14.8 ps at FF, as the flow's final stage
+read them; worst slew 272.0 ps at SS against 320 ps, IR drop 1.44% (VDD)
+and 1.47% (VSS) against 2%, clock slew 40.6 ps, port register skew 36.5 ps
+at SS; 8,792 cells at synthesis and 14,699 placed; ``[frozen]`` passed
+against the base top's final database; gate-level simulation 24 of 24;
+mutants 30 of 30 over all modules and 19 of 20 in control logic, the
+survivor the one listed since P23 (``active_writes`` stuck at 1 in the
+reset branch of ``u_cluster2``'s bank 0). The bench's runs took 98 s, where
+P27's sign-off run took 44.7 s on a faster machine; signoff's guide is
+40 s. The recorded run wrote the final top's 18 rows of
+``runs/signoff.csv``.
+
+Own checks of the final revision::
+
+    FLAT PASS func and shift at SS, TT and FF, extracted parasitics, propagated clocks
+    flat_timing: func SS setup=9.6 hold=36.7 ... balance=15.2
+    flat_timing: func FF setup=221.8 hold=14.3 ... balance=9.5
+    SCAN PASS imsic_cluster final: 6 chains of 1068 to 1069 flops, 1229 cycles, clock gates open on scan_en alone
+    SCAN PASS imsic_top final: 28 chains of 564 to 1069 flops, 1229 cycles, clock gates open on scan_en alone
+    FOURSTATE PASS
+    FIGURES PASS imsic_top final    (balance 15.2 / 3.2 / 9.5 ps at SS / TT / FF, SLVT 0.7%)
+
+The flat setup at SS, +9.6 ps, is the final partition's own worst path, as
+in P27. The clock balance across the boundary is 15.2 ps at SS, where P27's
+final top had 20.4 ps, within the 20 ps that release 1.1 aimed at. The
+final top's step (sign-off run and own checks) ended after 7,369 s, at 08:49, with "sign-off of final passed".
+
+Hand-off views
+--------------
+
+``NUM_CORES=2 make handoff`` in the same clone, started at 08:28 beside the
+final top's own checks, found every stage of both revisions up to date and
+wrote the hand-off views of both levels and revisions from P29's databases
+in about 29 minutes. Each mode and corner read back from the delivered
+netlist, SPEF, Liberty and SDC alone, against P29's sign-off reports: all
+48 slacks agree within 0.01 ps and none is negative (least +5.28 ps, the
+base partition's setup at SS; the tops' ``shift`` hold at SS +40.75 ps
+base and +36.74 ps final). The table is in the integration notes, section
+"Hand-off views".
+
 What did not run
 ----------------
 
-The final top was not rebuilt with the mend, and has no sign-off run, flat
-timing or own checks on P29's data. ``make signoff`` started its flow after
-the base top's sign-off run; the session ended that flow before it reached
-GDS. The final revision's RTL, bench, coverage and mutants pass at both
-levels with the mend (CI, and the runs made with the bench case), and its
-partition is signed off above. The hand-off views were not rebuilt.
+``make signoff`` did not run as one invocation from an empty folder: P29 is
+three invocations in one clone and build folder, at three commits
+(``efec37f``, ``8c2c5ff``, ``0cc8738``), the last two without a flow input
+other than the clock-tree mend, whose effect on the levels built before it
+is shown above. The release runs (``signoff run --release``) were not run
+on P29's data.
 
 The README's lead picture, ``runs/imsic_top_base_spares.png``, is P29's
 base top drawn from its final database (``make top-spares_image``, 27 spare

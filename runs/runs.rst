@@ -515,11 +515,11 @@ without the macros.
      - ``p29_control_reset.rst``
    * - P29
      - ``imsic_top`` (final revision)
-     - not built with the mend: its flow started after the base top's sign-off run and was ended with the session
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
+     - third invocation at ``0cc8738`` (clock-tree stage mended after the builder left a clock gate unclocked): sign-off passed (30 checks, ``[frozen]`` among them), flat timing and own checks passed
+     - +19.0
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 0 (router and deck)
+     - 2,010
      - ``p29_control_reset.rst``

@@ -58,16 +58,16 @@ imsic_top-final,bench_cluster_cycles_per_claim,3.969
 imsic_top-final,bench_cluster_cycles_per_msi,4
 imsic_top-final,bench_ingress_cycles_per_msi,1
 imsic_top-final,bench_msi_to_irq_cycles,10
-imsic_top-final,cell_area_um2,1998.63
+imsic_top-final,cell_area_um2,2010.06
 imsic_top-final,core_area_um2,171302
 imsic_top-final,die_area_um2,172222
 imsic_top-final,excepted_endpoints,40
 imsic_top-final,exceptions,3
-imsic_top-final,hold_slack_ns,0.007506
+imsic_top-final,hold_slack_ns,0.014842
 imsic_top-final,max_delays_ns,0.5
 imsic_top-final,period_ns,1.176
-imsic_top-final,power_mw,136.992
-imsic_top-final,setup_slack_ns,0.018371
-imsic_top-final,synth_cells,8713
-imsic_top-final,timed_endpoints,11392
-imsic_top-final,wire_length_um,139583
+imsic_top-final,power_mw,136.973
+imsic_top-final,setup_slack_ns,0.01898
+imsic_top-final,synth_cells,8792
+imsic_top-final,timed_endpoints,11446
+imsic_top-final,wire_length_um,139986
