@@ -16,8 +16,9 @@ from their sign-off runs or, where stated, from the project's own checks.
 Run P22 signed off both revisions at both levels with the same floorplan,
 and run P23 rebuilt both from an empty build folder with the same figures
 (release 1.0). Run P27 rebuilt both from an empty build folder with spare
-cells at both levels (release 1.1). The hand-off views of ``make handoff``
-come from P27's databases, and the figures are in its run record. The final revision keeps the outline,
+cells at both levels (release 1.1). Run P29 rebuilt both
+with the mend of the control slave. The hand-off views of ``make handoff``
+come from P29's databases, and the figures are in its run record. The final revision keeps the outline,
 macros and pins (Specification, section "Final revision"), so everything here
 about placement and pins holds for it too.
 
@@ -595,13 +596,13 @@ project's SDC than the views come from, by the hashes in its report.
 
 The read-back uses the same timer and netlist as sign-off, and the delivered
 SPEF is sign-off's own extraction but for its date, so the two agree up to
-rounding. On P23 and on P27 every endpoint agreed within 0.01 ps. The tolerance of 2 ps
+rounding. On P23, P27 and P29 every endpoint agreed within 0.01 ps. The tolerance of 2 ps
 leaves room for that and stays well below the 8 ps of hold uncertainty and
 below the 5 ps or more by which the faults that the check is there to find
 move a figure (a case in the wrong place, a budget off by a corner's clock
 arrival, a changed uncertainty).
 
-.. list-table:: Slack of P27's views, read back and from sign-off alike, ps
+.. list-table:: Slack of P29's views, read back and from sign-off alike, ps
    :header-rows: 1
 
    * - level, revision, mode
@@ -640,33 +641,33 @@ arrival, a changed uncertainty).
      - 24.2
      - 14.3
    * - ``imsic_top`` base ``func``
-     - 15.5
-     - 162.7
-     - 240.8
-     - 23.6
-     - 12.8
-     - 4.2
+     - 6.8
+     - 157.4
+     - 228.2
+     - 40.8
+     - 26.1
+     - 14.7
    * - ``imsic_top`` base ``shift``
-     - 451.2
-     - 467.2
-     - 472.1
-     - 23.6
-     - 12.8
-     - 4.2
+     - 463.6
+     - 456.4
+     - 451.8
+     - 40.8
+     - 26.1
+     - 14.7
    * - ``imsic_top`` final ``func``
-     - 18.4
-     - 163.6
-     - 241.3
-     - 30.6
-     - 16.3
-     - 7.5
+     - 19.0
+     - 151.5
+     - 221.1
+     - 36.7
+     - 21.9
+     - 14.8
    * - ``imsic_top`` final ``shift``
-     - 460.6
-     - 457.5
-     - 455.2
-     - 30.6
-     - 16.3
-     - 7.5
+     - 389.2
+     - 405.9
+     - 413.9
+     - 36.7
+     - 21.9
+     - 14.8
 
 ``scripts/handoff.sh --check`` repeats these checks on views already written.
 ``scripts/handoff.sh --self-test`` runs the read-back of the base top on three

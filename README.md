@@ -29,10 +29,14 @@ control slave: a control-port write of DOORBELL or a counter that arrived
 while the core side was in reset was answered OKAY and lost. Such a write
 now waits in the slave until the core side is out of reset, and then takes
 effect and is answered (`efec37f`; Interface, section "Control port"; run
-record `runs/p29_control_reset.rst`). P29 rebuilt both partitions and the
-base top with the mend from an empty build folder and signed them off. The
-final top has not been rebuilt with it, so the final revision at `main` is
-not signed off at the top; release 1.1's final top (P27) predates the mend.
+record `runs/p29_control_reset.rst`). P29 rebuilt both levels of both
+revisions with the mend from an empty build folder and signed off all four
+configurations, with flat timing and the own checks of both revisions. On
+the way the clock-tree stage met a fault of the tree builder on the final
+top, mended in `0cc8738` (a clock pin that the builder leaves unconnected
+joins the nearest leaf); the other three levels' clock-tree stages give
+byte-equal databases with it. The figures in this README come from P29 at
+`0cc8738` unless a row names another run.
 
 Release 1.1 is commit `4ba950d`. It ships both revisions, the base revision and
 the final revision with per-hart interrupt moderation, on one floorplan,
@@ -50,8 +54,8 @@ and the base top's run failed `levels` and `record` only because it started
 before the base partition's run had ended (run record). The release runs
 (`signoff run --release`) of all four configurations ran on P27's data:
 all four passed (29, 30, 30 and 31 checks, `record` among them). Release 1.0 is commit `daaa6b8` (P23). The targets and what
-release 1.1's P27 measured against them (the base top with the mend, P29,
-stands beside P27 under "Status"; P29's partitions gave the same figures):
+release 1.1's P27 measured against them (both tops with the mend, P29,
+stand beside P27's under "Status"; P29's partitions gave the same figures):
 
 | target | specification | base revision | final revision | run |
 |---|---|---|---|---|
@@ -84,43 +88,48 @@ stands beside P27 under "Status"; P29's partitions gave the same figures):
 
 RTL freeze was declared at commit `ba1f798` for the base revision; since
 then one fault has been mended in the top's control slave (`efec37f`). The
-final revision is the base RTL with `eco/moderation/rtl.patch` applied. The
-targets table above is release 1.1's (P27, `runs/p27_release_1_1.rst`);
-P29's figures follow (`runs/p29_control_reset.rst`). P29's recorded runs
-wrote `runs/signoff.csv`, whose partition rows are equal to P27's; its
-final top rows are still P27's.
+final revision is the base RTL with `eco/moderation/rtl.patch` applied.
+The layouts at `main` are P29's (`runs/p29_control_reset.rst`), and its
+recorded runs wrote `runs/signoff.csv`. The partitions' rows there are
+equal to P27's.
 
 P29 is `SIGNOFF_RECORD=1 make signoff` in a fresh clone of `efec37f` with
 `build/` linked to an empty folder, on this 15-core machine with 47 GiB of
-memory and no swap. Its first invocation built both partitions side by
-side and was stopped once they had ended; a second one, with
-`TOP_SCHEDULE=serial`, found the partitions up to date and ran their
-sign-off runs, the base top, and then the base top's sign-off run and own
-checks. Before that sign-off run started, the clone was moved to `8c2c5ff`,
-which adds the bench case, the model, the documents and CI, and no flow
-input. The final top's flow had not finished when this commit was made
-(run record).
+memory and no swap, run in three invocations over two sessions. The first
+built both partitions side by side and was stopped once they had ended.
+The second, with `TOP_SCHEDULE=serial`, found the partitions up to date and
+ran their sign-off runs, the base top, and the base top's sign-off run and
+own checks; before that sign-off run the clone was moved to `8c2c5ff`
+(bench case, model, documents and CI, no flow input). The session ended the
+final top's flow in synthesis. The third ran the final top's flow and its
+sign-off run and own checks, as the serial schedule does, at `0cc8738`,
+which mends the clock-tree stage after the tree builder left a clock gate
+of the final top unclocked. With that change the clock-tree stages of both
+partitions and of the base top were run again and wrote databases equal
+byte for byte to P29's, and every later stage of theirs was up to date, so
+their sign-off runs stand for `0cc8738` (run record).
 
 | run | level, revision | verdict |
 |---|---|---|
 | P29 | partition, base | **SIGNOFF PASS**, 28 checks |
 | P29 | partition, final | **SIGNOFF PASS**, 29 checks (the `[frozen]` table among them) |
 | P29 | top, base (on the base partition's views) | **SIGNOFF PASS**, 29 checks (`levels` among them); flat timing PASS |
-| P29 | top, final | not run with the mend (see "Closed and open") |
+| P29 | top, final (on the final partition's views) | **SIGNOFF PASS**, 30 checks (`[frozen]` and `levels` among them); flat timing PASS |
 
 The partitions' RTL did not change, and P29 rebuilt them with every
-recorded figure equal to P27's. The base top with the mend, against P27's:
+recorded figure equal to P27's. The tops with the mend, against P27's:
 
-| figure | P27 | P29 |
-|---|---|---|
-| cells at synthesis / routed, with the spares | 8,713 / 14,775 | 8,792 / 14,711 |
-| spare-cell groups (cells) | 25 (275) | 27 (297) |
-| setup at SS (sign-off; flat, own check) | +15.5 ps; +6.7 ps | +6.8 ps; +6.7 ps |
-| hold at FF (sign-off; flat, own check) | +4.2 ps; +4.2 ps | +14.7 ps; +11.8 ps |
-| clock balance across the boundary, SS / TT / FF | 13.5 / 14.5 / 16.8 ps | 11.2 / 14.2 / 16.3 ps |
-| clock slew; port register skew at SS | 45.9 ps; 34.9 ps | 41.4 ps; 36.0 ps |
-| static IR drop, VDD / VSS | 1.43% / 1.46% | 1.43% / 1.46% |
-| mutants, all / control | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
+| figure | base, P27 | base, P29 | final, P27 | final, P29 |
+|---|---|---|---|---|
+| cells at synthesis / routed, with the spares | 8,713 / 14,775 | 8,792 / 14,711 | 8,713 / 14,576 | 8,792 / 14,699 |
+| spare-cell groups (cells) | 25 (275) | 27 (297) | 25 (275) | 26 (286) |
+| setup at SS (sign-off; flat, own check) | +15.5 ps; +6.7 ps | +6.8 ps; +6.7 ps | +18.4 ps; +9.6 ps | +19.0 ps; +9.6 ps |
+| hold at FF (sign-off; flat, own check) | +4.2 ps; +4.2 ps | +14.7 ps; +11.8 ps | +7.5 ps; +7.5 ps | +14.8 ps; +14.3 ps |
+| clock balance across the boundary, SS / TT / FF | 13.5 / 14.5 / 16.8 ps | 11.2 / 14.2 / 16.3 ps | 20.4 / 9.1 / 11.7 ps | 15.2 / 3.2 / 9.5 ps |
+| clock slew; port register skew at SS | 45.9 ps; 34.9 ps | 41.4 ps; 36.0 ps | 45.7 ps; 39.4 ps | 40.6 ps; 36.5 ps |
+| worst slew at SS (limit 320 ps) | 298.9 ps | 287.6 ps | 289.5 ps | 272.0 ps |
+| static IR drop, VDD / VSS | 1.43% / 1.46% | 1.43% / 1.46% | 1.44% / 1.47% | 1.44% / 1.47% |
+| mutants, all / control | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 |
 
 Release 1.1's runs:
 
@@ -149,6 +158,8 @@ Release 1.1's runs:
 - `make handoff` on P27's databases: every mode and corner read back from
   the delivered netlist, SPEF, Liberty and SDC within 0.01 ps of sign-off,
   none negative (the tops' `shift` hold at SS +23.64 ps and +30.55 ps).
+  Since P29 the hand-off views come from P29's databases, with the same
+  result (48 slacks within 0.01 ps, none negative).
 - Own checks: flat timing (base after the fix, final as run), scan shift
   through all 28 chains, four-state and figures pass for both revisions.
 - Memory: no swap. The tops' detailed routing (23.3 and 23.7 GB) and ECO
@@ -167,11 +178,12 @@ mode, the flow of both levels from RTL to GDS with an ECO stage on the
 routed database, spare cells at both levels, the partition's views for the
 top, the bump feed points of the top, CI in five lanes side by side (17
 steps), the hand-off views of both levels and revisions (`make handoff`,
-built from P27's databases, with an SDC for each mode and corner that
+built from P29's databases, with an SDC for each mode and corner that
 times as sign-off does when read back from the delivered files) with the
 integration notes (`doc/integration.rst`), release 1.0 (P23), release
-1.1 (P27, P28), and the mend of control writes during a core reset at the
-partitions and the base top (P29).
+1.1 (P27, P28), and the mend of control writes during a core reset at
+both levels of both revisions (P29), with the clock-tree stage's mend for a
+clock pin that the tree builder leaves unconnected (`0cc8738`).
 
 Closed by P16 to P18, each with its cause in the run records: the top's port
 skew (the first ECO round delays the clock driver of port registers clocked
@@ -243,17 +255,6 @@ scripted stage (`flow/scripts/floorplan_from_base.tcl`), and both of its
 levels are signed off with outline, ports, pins and pin order unchanged.
 
 Open:
-- The final top has not been rebuilt or signed off with the mend of the
-  control slave. P29 ran the tops one after the other so that the base top
-  could be signed off within the session; at this machine's speed (P29's
-  base top took 7,626 s to GDS, P27's 5,527 s beside the final top) the
-  final top's flow and sign-off run did not fit. The final revision's RTL,
-  bench, coverage and mutants pass with the mend at both levels (CI), and
-  its partition is signed off in P29; its top needs `make signoff` (or
-  `REVISION=final make top-gds` and its sign-off run) again.
-- The hand-off views (`make handoff`) and the read-back table of the
-  integration notes come from P27's databases, whose tops predate the mend;
-  they have not been built from P29's base top.
 - The ECO stage still routes the whole top again in detail (P27: 1,659 and
   1,696 s, 21.0 and 21.6 GB). Routing only the changed nets in a scratch
   session that holds the other nets as special wiring routed them with no
@@ -261,19 +262,23 @@ Open:
   against the held wires (taken out in `fbb586d`); with keepouts at those
   corners (tried on P27's base top), 23 such corners were left after five
   attempts. A metal-only change on the spares needs this too.
-- The final top's clock balance at SS is 20.4 ps: within the
-  specification's 30 ps, 0.4 ps over the 20 ps that release 1.1 aimed at.
-  The ECO's balance predicted −6.0 ps at `u_cluster3`, whose clock pin got
-  a new pad in that round; after routing it reads −20.4 ps (run record).
-- No single `make signoff` has yet passed all eight steps. P27 (from an
-  empty folder, at `1289694`) failed two, on a fault of the flat check and
-  on a check ended out of memory; P28 (at `4ba950d`, over P27's flow
-  results) failed one, because the base top's sign-off run read the base
-  partition's run before it ended. Since `efec37f` a top's sign-off run
-  waits for its partition's; in P29 the base top's run waited for it and
-  passed `levels`. P29 ran the memory guard of `4ba950d` from an empty
-  folder for the partitions and the base top, with no process ended by the
-  kernel.
+- No single `make signoff` has yet passed all eight steps in one
+  invocation. P27 (from an empty folder, at `1289694`) failed two, on a
+  fault of the flat check and on a check ended out of memory; P28 (at
+  `4ba950d`, over P27's flow results) failed one, because the base top's
+  sign-off run read the base partition's run before it ended. P29 passed
+  every step from an empty folder, but in three invocations over two
+  sessions and three commits (Status), and the release runs were not run
+  on its data. At this machine's speed the tops alone took 7,626 s (base,
+  to GDS) and 7,841 s (final, from the clock tree) and their sign-off runs
+  4,471 and 6,108 s, so the whole run in one invocation does not fit in
+  one session beside the rest.
+- The base top's setup at SS is +6.8 ps (P27 +15.5 ps), on an input-port
+  path into ingress: the clock tree's latency balancing put no delay buffer
+  ahead of the register tree this time (P27's had one of 38 ps at SS), so
+  ungated registers are clocked 83 ps before the ports' reference (the mean
+  register arrival), and three hold buffers take 228 ps of the port's
+  388 ps path. Why the builder left the buffer out was not traced.
 - The base partition's setup at SS is +5.3 ps with the spares in its rows
   (P23 +14.6 ps): it passes, with less margin.
 - The top's spares are 2.73% of its own cells in P27 (25 groups; P29's
@@ -291,8 +296,9 @@ Open:
   clock's source latency at its ports, as OpenSTA does; no other timer was
   tried.
 - The final revision's benches take 44.7 s (top) and 47.7 s (partition) for
-  all their runs in P27's sign-off runs, against signoff's guide of 40 s,
-  which makes gate-level simulation and mutants slow.
+  all their runs in P27's sign-off runs, and the final top's 98 s in P29's
+  on this slower machine, against signoff's guide of 40 s, which makes
+  gate-level simulation and mutants slow.
 
 The testbench catches the mutants at both levels above the bars (at the top
 29 of 30 over all modules and 19 of 20 in control logic, at the partition 30
