@@ -237,10 +237,11 @@ Closed by release 1.1 (P24 to P28), each in its run record:
   and in the run's sample of memory in use.
 
 CI runs function, coverage and mutants of all four configurations, the
-final top's among them. Its 17 steps passed in 2,469 s on a clean clone of
-`8c2c5ff` with an empty HOME, run at lower priority beside P29's base top
-(detailed routing and ECO stage); the final top's lane was the longest
-(2,469 s on 4 threads), then the final partition's (2,199 s on 3). Without
+final top's among them. Its 17 steps passed on a clean clone of `0cc8738`
+with an empty HOME, run at lower priority beside P29's final top (detailed
+routing); the final top's lane was the longest (2,893 s on 4 threads), then
+the final partition's (2,550 s on 3). On `8c2c5ff`, beside the base top, it
+took 2,469 s. Without
 the final top's mutants, CI took 523 s on a clean clone of `4ba950d` with
 nothing else running; it has not been timed alone since. Function and
 mutants of a configuration run in one signoff run, whose groups run side
