@@ -212,8 +212,8 @@ results are what ``0cc8738`` builds.
 
 The final top's flow from the clock tree on took 7,841 s from the restart
 (detailed routing 4,034 s, 23.7 GB; ECO stage 3,139 s, 22.0 GB, three
-rounds, 0 router markers). The ECO's balance added a pad at ``u_cluster3``
-and two root buffers and predicted a widest gap of 17.8 ps over the three
+rounds, 0 router markers). The ECO's balance added pads at ``u_cluster3``
+and ``u_cluster1`` and two root buffers, and predicted a widest gap of 17.8 ps over the three
 corners. The spare-cell stage placed 26 groups (286 cells; the base top 27),
 4 of them for the translation, notice queue and control slave. The final
 stage, one session per mode and corner::
@@ -252,7 +252,8 @@ Own checks of the final revision::
 The flat setup at SS, +9.6 ps, is the final partition's own worst path, as
 in P27. The clock balance across the boundary is 15.2 ps at SS, where P27's
 final top had 20.4 ps, within the 20 ps that release 1.1 aimed at. The
-final top's step (sign-off run and own checks) ended after 7,369 s, at 08:49, with "sign-off of final passed".
+final top's step (sign-off run and own checks) ended after 7,369 s, at
+08:49, with "sign-off of final passed".
 
 Hand-off views
 --------------
@@ -271,7 +272,8 @@ What did not run
 ----------------
 
 ``make signoff`` did not run as one invocation from an empty folder: P29 is
-three invocations in one clone and build folder, at three commits
+three invocations (the third started twice) in one clone and build folder,
+at three commits
 (``efec37f``, ``8c2c5ff``, ``0cc8738``), the last two without a flow input
 other than the clock-tree mend, whose effect on the levels built before it
 is shown above. The release runs (``signoff run --release``) were not run
@@ -279,4 +281,5 @@ on P29's data.
 
 The README's lead picture, ``runs/imsic_top_base_spares.png``, is P29's
 base top drawn from its final database (``make top-spares_image``, 27 spare
-groups marked).
+groups marked); ``runs/imsic_top_final_spares.png`` is P29's final top
+(26 groups).
