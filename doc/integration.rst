@@ -8,19 +8,16 @@ Besides those it takes ``clk``, two resets, the scan ports and the supply.
 The ports and registers are described in the Interface document, and the
 design behind them in the Specification.
 
-Placement, pin, grid and scan-chain figures come from run P11 (partition)
-and run P12 (top) of the base revision, which later runs keep (outline,
-macros, pins and pin order are frozen). Timing, clock, IR-drop and power
-figures come from runs P16 (partition) and P18 (top) of the base revision,
-from their sign-off runs or, where stated, from the project's own checks.
-Run P22 signed off both revisions at both levels with the same floorplan,
-and run P23 rebuilt both from an empty build folder with the same figures
-(release 1.0). Run P27 rebuilt both from an empty build folder with spare
-cells at both levels (release 1.1). Run P29 rebuilt both
-with the mend of the control slave. The hand-off views of ``make handoff``
-come from P29's databases, and the figures are in its run record. The final revision keeps the outline,
-macros and pins (Specification, section "Final revision"), so everything here
-about placement and pins holds for it too.
+The delivered layouts are run P29's, which signed off both revisions at both
+levels on one floorplan, and the hand-off views of ``make handoff`` come
+from P29's databases. Placement, pin and grid figures come from run P11
+(partition) and run P12 (top) of the base revision, which every later run
+keeps (outline, macros, pins and pin order are frozen). Timing, clock,
+IR-drop, power and scan-chain figures are P29's, from its sign-off runs or,
+where stated, from the project's own checks; a figure from another run names
+it. The final revision keeps the outline, macros and pins (Specification,
+section "Final revision"), so everything here about placement and pins holds
+for it too.
 
 Outline and placement
 ---------------------
@@ -205,23 +202,24 @@ because their drops add (Specification, section "Power grid").
      - run
    * - ``imsic_cluster``, its M6 pins to its cells
      - 1%
-     - 0.44% / 0.26%
-     - P16
+     - base 0.44% / 0.26%, final 0.50% / 0.52%
+     - P29
    * - ``imsic_top``, bumps to the partition pins and its own cells
      - 2%
-     - 1.43% / 1.46%
-     - P18
+     - base 1.43% / 1.46%, final 1.44% / 1.47%
+     - P29
    * - both
      - 3%
-     - 1.87% on VDD, 1.72% on VSS
-     - P16 and P18
+     - base 1.87% / 1.72%, final 1.94% / 1.99%
+     - P29
 
 The SRAMs are taken at 4 mW for each ``fakeram_256x128``, 6 mW for the
 ``fakeram7_2048x39`` and 2 mW for the ``fakeram7_256x32``. The top's analysis
 takes each partition at the power of its own sign-off run (30.0 mW on the
-workload in P16; in P11 the SRAMs counted 25.7 mW of it against the 16 mW that
-the specification assumes, so the top's figure is pessimistic by that much).
-The whole block draws 136.3 mW on the workload in P18.
+workload in the base revision, 30.1 mW in the final; the SRAMs count 25.7 mW
+of it against the 16 mW that the specification assumes, so the top's figure
+is pessimistic by that much). The whole block draws 136.3 mW on the workload
+in the base revision and 137.0 mW in the final.
 
 Clocks
 ------
@@ -350,10 +348,10 @@ asynchronous reset that the scan flop lacks.
      - length
    * - 0 to 3
      - the top's own
-     - not recorded for P12
+     - 564 flops each, in both revisions
    * - 4 + 6n to 9 + 6n
      - chains 0 to 5 of partition n
-     - 990 and 991 flops (P11)
+     - 990 and 991 flops in the base revision, 1068 and 1069 in the final
 
 For example, chain 5 of partition 2 is bit 21 at the top. The ``SDFH`` flop
 has only an inverting output, and each flop passes it to the next, so a chain
@@ -411,8 +409,9 @@ delay.
 The driver is ``BUFx4_ASAP7_75t_L`` on every input, clock and resets
 included. The partition's 500 ps are the top's 470 ps plus 30 ps for the top's
 short wire and the clock skew between the levels. Inside the top, every port
-register is clocked within 38.4 ps of the mean at SS (run P18), and inside the
-partition within 18.9 ps (run P16), against a limit of 58.8 ps.
+register is clocked within 36.0 ps of the mean at SS (36.5 ps in the final
+revision), and inside the partition within 13.6 ps (21.0 ps), against a limit
+of 58.8 ps.
 
 What the views leave out
 ------------------------
@@ -474,23 +473,27 @@ device table to the MSI table's address (Specification, section "Timing").
    * - figure
      - value
      - run
-   * - hold of the partition at FF, its worst endpoint a data input of an
-       SRAM with its 50 ps hold time
-     - +11.4 ps
-     - P16
+   * - setup of the base partition at SS, its worst endpoint an input of
+       the enable SRAM of bank 1 with its 50 ps setup time
+     - +5.3 ps
+     - P29
    * - SRAM power on the workload, from the views
-     - 9.7 mW of a partition's 30.0 mW
-     - P11
+     - 25.7 mW of a partition's 30.0 mW
+     - P29
    * - static IR drop, with the SRAM power of the views and the assumed
        SRAM power of section "Power"
-     - 1.43% / 1.46% (top), 0.44% / 0.26% (partition)
-     - P18, P16
+     - section "Power"
+     - P29
 
-The worst setup paths of the two levels do not run through an SRAM: in P16
-from ``u_hart_port.request_sel[5]`` to ``u_hart_port.hart_rsp_data[0]``
-(+14.6 ps), in P18 from the input ``msi_awvalid`` to
-``u_ingress.outstanding[3]`` (+12.9 ps). Paths through an SRAM were not
-ranked separately.
+The base partition's worst setup path, from ``u_hart_port.request_hart[0]``
+to ``g_bank[1].u_bank.u_enable.u_ram``, ends at an SRAM, so its slack is an
+estimate. The other worst paths do not run through an SRAM: the final
+partition's from ``g_bank[0].u_bank.active[55]`` to a file's
+``row_index[11]`` (+9.6 ps), the tops' from input ports into
+``u_ingress.aw_form_ok`` (``msi_awaddr[43]``, +6.8 ps, base;
+``msi_awvalid``, +19.0 ps, final). The worst hold paths at FF run between
+registers at both levels. Paths through an SRAM were not ranked
+separately.
 
 Hand-off views
 --------------

@@ -255,6 +255,75 @@ final top had 20.4 ps, within the 20 ps that release 1.1 aimed at. The
 final top's step (sign-off run and own checks) ended after 7,369 s, at
 08:49, with "sign-off of final passed".
 
+The tops against release 1.1
+-----------------------------
+
+P29's partitions gave every recorded figure equal to P27's. The tops with
+the mend, against release 1.1's P27 (``p27_release_1_1.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, P27
+     - base, P29
+     - final, P27
+     - final, P29
+   * - cells at synthesis / routed, with the spares
+     - 8,713 / 14,775
+     - 8,792 / 14,711
+     - 8,713 / 14,576
+     - 8,792 / 14,699
+   * - spare-cell groups (cells)
+     - 25 (275)
+     - 27 (297)
+     - 25 (275)
+     - 26 (286)
+   * - setup at SS (sign-off; flat, own check)
+     - +15.5 ps; +6.7 ps
+     - +6.8 ps; +6.7 ps
+     - +18.4 ps; +9.6 ps
+     - +19.0 ps; +9.6 ps
+   * - hold at FF (sign-off; flat, own check)
+     - +4.2 ps; +4.2 ps
+     - +14.7 ps; +11.8 ps
+     - +7.5 ps; +7.5 ps
+     - +14.8 ps; +14.3 ps
+   * - clock balance across the boundary, SS / TT / FF
+     - 13.5 / 14.5 / 16.8 ps
+     - 11.2 / 14.2 / 16.3 ps
+     - 20.4 / 9.1 / 11.7 ps
+     - 15.2 / 3.2 / 9.5 ps
+   * - clock slew; port register skew at SS
+     - 45.9 ps; 34.9 ps
+     - 41.4 ps; 36.0 ps
+     - 45.7 ps; 39.4 ps
+     - 40.6 ps; 36.5 ps
+   * - worst slew at SS (limit 320 ps)
+     - 298.9 ps
+     - 287.6 ps
+     - 289.5 ps
+     - 272.0 ps
+   * - static IR drop, VDD / VSS
+     - 1.43% / 1.46%
+     - 1.43% / 1.46%
+     - 1.44% / 1.47%
+     - 1.44% / 1.47%
+   * - mutants, all / control logic
+     - 29 of 30 / 19 of 20
+     - 29 of 30 / 19 of 20
+     - 30 of 30 / 19 of 20
+     - 30 of 30 / 19 of 20
+
+The flow's final report of each of the four configurations, one session
+per mode and corner (``reports/final.summary``), gives twelve setup and hold
+figures, func and shift at SS, TT and FF; read beside sign-off's
+``report.json``, each agrees within 0.1 ps (at most 0.05 ps apart).
+
+The benches' runs took 30.1 s (base partition), 41.1 s (base top), 84.8 s
+(final partition) and 98.0 s (final top) in P29's sign-off runs, against
+signoff's guide of 40 s.
+
 Hand-off views
 --------------
 
@@ -278,6 +347,12 @@ at three commits
 other than the clock-tree mend, whose effect on the levels built before it
 is shown above. The release runs (``signoff run --release``) were not run
 on P29's data.
+
+The partitions' sign-off runs read the bench and reference model of
+``efec37f`` (their reports' input hashes), since they ran before the clone
+was moved to ``8c2c5ff``, which adds the bench case and changes the model
+for a core reset. The tops' runs read those of ``8c2c5ff``, which equal
+``0cc8738``'s.
 
 The README's lead picture, ``runs/imsic_top_base_spares.png``, is P29's
 base top drawn from its final database (``make top-spares_image``, 27 spare
