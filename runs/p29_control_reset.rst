@@ -354,6 +354,28 @@ was moved to ``8c2c5ff``, which adds the bench case and changes the model
 for a core reset. The tops' runs read those of ``8c2c5ff``, which equal
 ``0cc8738``'s.
 
+Partitions' sign-off repeated
+-----------------------------
+
+Both partitions' sign-off runs were repeated, without ``--record``, in a
+fresh clone of ``b1f7427`` (the bench, model, RTL, patches, constraints and
+configurations of ``0cc8738``) with ``build/`` linked to P29's build
+folder, after ``make moderation`` had rewritten the final revision's sources
+with the same content. The two ran side by side with ``-j 7`` each, from
+15:00 on the 24th, each with its own ``--out``::
+
+    SIGNOFF PASS imsic_cluster-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS imsic_cluster-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The reports' input hashes give ``tb/imsic_tb.sv`` and
+``model/imsic_model.sv`` of ``0cc8738`` (and the final revision's patched
+copies that the final top's run read). The ``record`` check found each of
+the 18 recorded figures equal to P29's row in ``runs/signoff.csv`` (setup
++5.3 and +9.6 ps, hold +11.8 and +14.3 ps). Mutants: base 30 of 30 and 18
+of 20 in control logic, final 29 of 30 and 20 of 20, with the survivors of
+P29's runs. The runs took 1,567 s and 2,271 s (largest process 7.0 and
+7.5 GiB); the benches' runs took 37.8 s and 90.8 s.
+
 The README's lead picture, ``runs/imsic_top_base_spares.png``, is P29's
 base top drawn from its final database (``make top-spares_image``, 27 spare
 groups marked); ``runs/imsic_top_final_spares.png`` is P29's final top

@@ -69,8 +69,8 @@ fault has been mended since, in the top's control slave (`efec37f`).
 
 | run | level, revision | verdict |
 |---|---|---|
-| P29 | partition, base | **SIGNOFF PASS**, 28 checks |
-| P29 | partition, final | **SIGNOFF PASS**, 29 checks (the `[frozen]` table among them) |
+| P29 | partition, base | **SIGNOFF PASS**, 28 checks; repeated with `0cc8738`'s bench and model: **SIGNOFF PASS**, 29 checks (`record` among them) |
+| P29 | partition, final | **SIGNOFF PASS**, 29 checks (the `[frozen]` table among them); repeated: **SIGNOFF PASS**, 30 checks |
 | P29 | top, base (on the base partition's views) | **SIGNOFF PASS**, 29 checks (`levels` among them); flat timing PASS |
 | P29 | top, final (on the final partition's views) | **SIGNOFF PASS**, 30 checks (`[frozen]` and `levels` among them); flat timing PASS |
 
@@ -83,10 +83,14 @@ What was run:
   `0cc8738`. With it, the clock-tree stages of the three configurations
   built before it wrote databases equal byte for byte to their first ones,
   and every later stage of theirs was up to date, so the four layouts are
-  what `0cc8738` builds (run record). The partitions' sign-off runs ran at
-  `efec37f`, with the bench and reference model from before `8c2c5ff`
-  (a bench case and a model change for a core reset); the tops' ran with
-  those of `0cc8738`. Its recorded runs wrote `runs/signoff.csv`.
+  what `0cc8738` builds (run record). Its recorded runs wrote
+  `runs/signoff.csv`. The partitions' recorded runs read the bench and
+  reference model of `efec37f`, from before a bench case and a model change
+  for a core reset in `8c2c5ff`; the tops' read those of `0cc8738`. Both
+  partitions' sign-off runs were therefore repeated on P29's layouts at
+  `b1f7427`, with the bench and model of `0cc8738`, side by side on 7
+  threads each: both passed, every recorded figure equal to P29's row
+  (the `record` check), with the same mutant survivors.
 - The flow's final report times each mode and corner in a session of its
   own; its twelve setup and hold figures of each configuration agree with
   sign-off's within 0.1 ps.
@@ -175,8 +179,8 @@ Open:
 - The hand-off SDC's `ctl_clk` budgets assume that a timer adds a generated
   clock's source latency at its ports, as OpenSTA does; no other timer was
   tried.
-- The benches' runs took 30.1 s (base partition), 41.1 s (base top), 84.8 s
-  (final partition) and 98.0 s (final top) in P29's sign-off runs, against
+- The benches' runs took 37.8 s (base partition), 41.1 s (base top), 90.8 s
+  (final partition) and 98.0 s (final top) in the sign-off runs above, against
   signoff's guide of 40 s, which makes gate-level simulation and mutants
   slow.
 - Mutants that survive the default draw, each argued from the RTL and not
