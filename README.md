@@ -129,18 +129,17 @@ without anything outside the project; sign-off of all four configurations
 specification and interface are done, its RTL, model and bench patches are
 in `eco/moderation/`, and its partition is placed on the base revision's
 floorplan by a scripted stage (`flow/scripts/floorplan_from_base.tcl`).
-Release 1.0 is commit `daaa6b8` (run P23). How
-each item was closed, with its figures before and after, is in the run
-records (`runs/runs.rst`).
+Release 1.0 is commit `daaa6b8` (run P23). How each item was closed, with
+its figures before and after, is in the run records (`runs/runs.rst`).
 
 CI runs function, coverage and mutants of all four configurations. Its 17
-steps passed on a clean clone of `0cc8738` with an empty HOME, at lower
-priority beside P29's final top (detailed routing); the final top's lane was
-the longest (2,893 s on 4 threads), then the final partition's (2,550 s on
-3). It has not been timed on an idle machine since `4ba950d` (523 s without
-the final top's mutants). Function and mutants of a configuration run in one
-signoff run, whose groups run side by side on its threads, and the short
-steps follow the partition flow in its lane.
+steps passed on a clean clone of `41d4b28` with an empty HOME, with nothing
+else running, in 2,194 s (37 minutes, against the 20 that CI aims at): the
+final top's lane was the longest (2,194 s on 4 threads), then the final
+partition's (1,956 s on 3). Later commits change the README only. Function
+and mutants of a configuration run in one signoff run, whose groups run side
+by side on its threads, and the short steps follow the partition flow in its
+lane.
 
 Open:
 - No single `make signoff` has passed all eight steps in one invocation.
@@ -183,6 +182,8 @@ Open:
   (final partition) and 98.0 s (final top) in the sign-off runs above, against
   signoff's guide of 40 s, which makes gate-level simulation and mutants
   slow.
+- CI takes 37 minutes on an idle machine, against the 20 it aims at; the
+  final revision's function and mutant lanes set that time.
 - Mutants that survive the default draw, each argued from the RTL and not
   shown by a test or a proof:
   - Base partition: a top-identity reload condition stuck at 1
