@@ -216,10 +216,13 @@ because their drops add (Specification, section "Power grid").
 The SRAMs are taken at 4 mW for each ``fakeram_256x128``, 6 mW for the
 ``fakeram7_2048x39`` and 2 mW for the ``fakeram7_256x32``. The top's analysis
 takes each partition at the power of its own sign-off run (30.0 mW on the
-workload in the base revision, 30.1 mW in the final; the SRAMs count 25.7 mW
-of it against the 16 mW that the specification assumes, so the top's figure
-is pessimistic by that much). The whole block draws 136.3 mW on the workload
-in the base revision and 137.0 mW in the final.
+workload in the base revision, 30.1 mW in the final). Of that, P29's
+sign-off runs count 25.7 mW for the four SRAMs in both revisions: the 16 mW
+that the sign-off configuration adds for them (4 mW a macro, as the
+specification assumes) and what the SRAMs' views give on the workload, which
+run P11 measured as 9.7 mW. The top's figure is therefore pessimistic by
+the views' 9.7 mW a partition. The whole block draws 136.3 mW on the
+workload in the base revision and 137.0 mW in the final.
 
 Clocks
 ------
@@ -478,8 +481,8 @@ device table to the MSI table's address (Specification, section "Timing").
      - +5.3 ps
      - P29
    * - SRAM power on the workload, from the views
-     - 25.7 mW of a partition's 30.0 mW
-     - P29
+     - 9.7 mW of a partition's 30.0 mW
+     - P11
    * - static IR drop, with the SRAM power of the views and the assumed
        SRAM power of section "Power"
      - section "Power"
